@@ -1,0 +1,76 @@
+{
+  "top": "borax_cluster",
+  "files": [
+    "rtl/common/borax_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/rf_64x64.sv",
+    "rtl/shard/borax_shard.sv",
+    "rtl/cluster/flow_hash_pkg.sv",
+    "rtl/cluster/borax_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cluster_tb",
+    "files": [
+      "tb/cluster_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/model/borax_model_pkg.sv",
+  "macros": [
+    "borax_shard",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/borax_cluster/setup.tcl",
+    "sdc": [
+      "constraints/borax_cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_hit_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}
