@@ -25,7 +25,7 @@ def masks():
     chosen = []
     while len(chosen) < HASH_BITS:
         weight = chooser.randint(16, 24)
-        # prefer the key bits used least so far, so every key bit reaches two to five outputs
+        # prefer the key bits used least so far, so the key bits are used about equally
         order = sorted(range(KEY_BITS), key=lambda bit: (use[bit], chooser.random()))
         picked = order[:weight]
         mask = sum(1 << bit for bit in picked)

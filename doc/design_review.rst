@@ -1,0 +1,106 @@
+Borax-FC design review
+======================
+
+Before any design work, the architecture was reviewed by readers who had only the requirements and the architecture and no part in writing them. Each finding is a failing case worked through the design. A second reading of the architecture found five more cases (R2-1 to R2-5), each of which held. The Borax-FC specification already carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A flow's install writes the set in cycle *w* and its tracker entry is freed at once. Its next packet read the set in *w* − 1, misses, finds no entry and allocates the flow again, so the flow can be installed twice with two backends.
+     - serious
+     - A retiring state. The entry is freed only with its list empty and at least four cycles after the install write, and a lookup that matches it joins it.
+     - pipeline model in Murphi, ``shard_tb +test=install_window``
+   * - DR-2
+     - Two new flows of one set are installed a cycle apart. The second reads the set before the first writes it and rewrites all four words from its stale copy, so the first flow is lost.
+     - serious
+     - An install waits at S0 while an earlier install to the same set is between its read and its write.
+     - pipeline model in Murphi, ``shard_tb +test=same_set``
+   * - DR-3
+     - The drain pops the last packet of a list in the cycle in which a join to that list is in S4. If the free is decided first, the joined packet is never sent and its park slot leaks. After 64 such events the shard stalls.
+     - serious
+     - The entry is freed only when its last descriptor has entered the response queue and no join to it is in S4.
+     - pipeline model in Murphi, ``shard_tb +test=drain_join``
+   * - DR-4
+     - From a cold cache every lookup misses. The tracker fills while five more lookups are in S0 to S4, and stalling S4 also blocks the install that would free an entry, so the shard deadlocks. Response back-pressure fails the same way.
+     - serious
+     - The lookup pipeline never stalls. Lookups are admitted on credit for tracker entries, park slots and response-queue slots, and installs never wait on lookups.
+     - ``shard_tb +test=cold``, ``tracker_full``, ``park_full`` and ``backpressure``, ``cluster_tb +test=cold``
+   * - DR-5
+     - At 24 tracker entries four shards can hold 96 new flows against a 64-entry insert queue. If S4 waits on ``newflow_ready``, the install at the queue head cannot reach its stalled shard and the queue never drains.
+     - serious
+     - Newflows leave from a picker over waiting entries, and each shard spends one of 16 insert-queue credits per newflow, returned with its install.
+     - ``cluster_tb +test=cold`` at 16 tracker entries, and the same traffic at 8 and 24
+   * - DR-6
+     - With ``rst_core_n`` low, an AHB table write raises its request and no acknowledge comes, so ``hreadyout`` stays low and blocks the bus for the whole reset.
+     - serious
+     - The fabric side synchronizes core-ready and answers table and core-register accesses with ERROR, raising no request, while it is low.
+     - ``cluster_tb +test=core_reset``
+   * - DR-7
+     - A fabric reset lands while the core side runs a read, merge and write from fabric flops. Address and data go to zero, so the write is lost or lands in word 0.
+     - serious
+     - The core side captures address, data, size and direction when its synchronized request rises and works from that copy.
+     - ``cluster_tb +test=fabric_reset``
+   * - DR-8
+     - About 614 bits cross the 12 um horizontal channel at the west edge of the south-east shard, 85% of its usable tracks.
+     - serious
+     - Newflow carries only {tag, slot}, the pin order follows the channel, and the channel has no rows or straps. About 474 bits remain.
+     - first global route of the top
+   * - DR-9
+     - Over the outline less the partitions and the keep-out (15,300 um\ :sup:`2`), 6,200 um\ :sup:`2` of top content is 40%, and no 2x2 outline leaves less.
+     - serious
+     - The horizontal channel is a routing channel with a placement blockage, and utilization is taken over the placeable area of about 11,600 um\ :sup:`2`.
+     - utilization script at the top's first placement
+   * - DR-10
+     - About 9,700 flops, 4,600 multiplexers and up to 9,800 XOR cells for four dense hashes come to about 25,000 top cells, not 16,000.
+     - serious
+     - Hash masks of 16 to 24 key bits, a cell table by unit in the specification, and the planned size corrected from the first synthesis.
+     - first synthesis, cell count by unit
+   * - DR-11
+     - One tracker entry is about 170 cells, so 8 to 24 entries move the shard by only about 1,400 cells, while its estimate itemizes to well under 22,000.
+     - serious
+     - ``TRACKER_ENTRIES`` is set from the first synthesis to come nearest 22,000, and the planned size is corrected if it stays off.
+     - first synthesis of the shard at 8, 16 and 24 entries
+   * - DR-12
+     - A request sampled at edge *c* is answered at edge *c* + 6, so the shard uses all 6 edges of its limit, not 5.
+     - minor
+     - The budget shows 6 of 6, the response queue bypasses when empty, and no stage is added in the shard.
+     - ``shard_tb +test=latency``
+   * - DR-13
+     - One ``lkup_rsp_ready`` that depends on ``lkup_rsp_pipe`` must go to the top and back within one cycle.
+     - minor
+     - ``lkup_rsp_ready[3:0]`` comes from top flops, one bit per destination queue.
+     - flat timing of the response paths, ``cluster_tb +test=backpressure``
+   * - R2-1
+     - A drain takes a response-queue slot that an admitted lookup counted on. The lookup reaches S5 with the queue full and its response is lost.
+     - serious
+     - A drain takes a slot only when the free slots exceed those reserved by the lookups in S0 to S4, and admission is held off while a drain waits.
+     - ``shard_tb +test=backpressure``, pipeline model in Murphi
+   * - R2-2
+     - A reset of one domain clears the handshake's address, data or read data just as the other domain samples it, so a table write or a read returns wrong data.
+     - serious
+     - The handshake's source flops on both sides have no reset and change only for a new access. After a fabric reset no access starts until the old acknowledge has fallen.
+     - ``cluster_tb +test=core_reset`` and ``fabric_reset``
+   * - R2-3
+     - The mirrored placements (MY and R180) reverse the pin order along the channel, so buses double back and about 675 to 762 wires need the channel's 770 tracks.
+     - serious
+     - Every partition port is on the edge facing the channel, the north copies are R0 and the south copies MX, and the order west to east is requests, install and newflow, responses.
+     - first global route of the top
+   * - R2-4
+     - The pipeline model, at two tracker entries and three park slots, is too small for lookups to overlap around a live tracker entry, so it cannot find the ordering faults it is meant to check.
+     - serious
+     - A second configuration with two flows, at least eight tracker entries and eight park slots as scalarsets. The small one stays for the full cases.
+     - pipeline model in Murphi, both configurations
+   * - R2-5
+     - With six response-queue entries the admission credit runs out at full rate, and a shard takes only about 0.67 lookups per cycle.
+     - serious
+     - Eight entries, with ``lkup_req_ready`` driven from a flop.
+     - ``cluster_tb +test=throughput``, ``shard_tb +test=heavy``
+
+The fixes for R2-1 to R2-5 change the architecture, so they are reviewed again by a reviewer who had no part in them, and this table will carry that review's findings.

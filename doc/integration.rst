@@ -1,0 +1,216 @@
+Borax-FC integration notes
+==========================
+
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of about 308 x 264 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port and the scan ports on its south edge, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - clock
+     - function mode
+     - scan shift
+     - notes
+   * - ``clk_core``
+     - 909 ps (1.1 GHz)
+     - 5,000 ps
+     - pipes, shards, insert engine, core scan chains
+   * - ``clk_fabric``
+     - 2,500 ps (400 MHz)
+     - 5,000 ps
+     - AHB-Lite port, fabric scan chain
+
+The two clocks are asynchronous to each other, and your constraints must treat them so. Inside Borax-FC they meet only in the AHB crossing, whose handshake holds its data stable for at least two edges of the receiving clock. Those paths are bounded by a maximum delay of one core period in the block's constraints rather than cut. Borax-FC has no divided or generated clock.
+
+The block was timed with 27 ps of setup uncertainty on ``clk_core``, 75 ps on ``clk_fabric`` and 8 ps of hold uncertainty, at SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold. Your clock at the pin should not be worse. ``clk_core`` at the top drives the four shards' clock pins, and the top's tree balances their insertion delay. Latency to the port registers is given in the top's Liberty views.
+
+
+Resets and sequencing
+---------------------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low and asynchronous at the pins. Each is synchronized inside by two flops on its own clock, and every flop behind it resets synchronously. A reset therefore needs its clock running, and it reaches the logic two edges after the pin falls.
+
+* At power-up, hold both resets low with both clocks running for at least 4 edges of each clock (10 ns covers both). Release them in either order.
+* You can assert either reset alone at any time, with its clock running and for at least 4 edges. A core reset alone clears the cache and drops the lookups in flight, and the selection table keeps its contents. A fabric reset alone returns the AHB slave to idle and leaves lookups untouched.
+* After a core reset, ``pipeP_req_ready`` rises no later than 300 ``clk_core`` edges (about 273 ns) after the pin rises, once the shards have swept their sets. Software sees the same point as ``STATUS.core_ready`` (bit 0 at 0x1004) and must not access the table or the core registers before it, or it gets ERROR.
+* The selection table has no reset. Write all 2,048 slots after power-up, before the pipes send lookups, or the first new flows get undefined backends.
+
+No port takes a transfer while the logic behind it is in reset. During a fabric reset the AHB port keeps ``hreadyout`` high and answers OKAY, as AHB-Lite requires, without effect. The full behaviour at each port is in the Borax-FC interface, Reset behaviour.
+
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that lies outside Borax-FC, given as input and output delay against the port's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 16 30
+
+   * - ports
+     - edge
+     - clock
+     - outside, func
+     - driver and load
+   * - ``pipeP_req_*``, inputs and ``pipeP_req_ready``
+     - west
+     - ``clk_core``
+     - 360 ps
+     - BUFx2 driver, 3 fF load
+   * - ``pipeP_rsp_*``, outputs and ``pipeP_rsp_ready``
+     - east
+     - ``clk_core``
+     - 410 ps
+     - BUFx2 driver, 6 fF load
+   * - ``ahb_*``
+     - south
+     - ``clk_fabric``
+     - 1,250 ps each way
+     - BUFx2 driver, 4 fF load
+   * - partition ports of ``borax_shard``
+     - lookup edge
+     - ``clk_core``
+     - 55% of the period (500 ps)
+     - met by the top in flat timing
+
+In shift mode every port of both levels has 2.0 ns outside, with a BUFx2 driver and a 4 fF load. Every pipe port is registered in flops next to its pin, and the AHB outputs come from flops. The pipe inputs are short paths because the parser is adjacent on the west. The responses have more time outside because the queue manager is farther away on the east.
+
+
+Pins and floorplan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - edge
+     - span (um)
+     - pins
+     - ports
+   * - west
+     - y 0 to 126
+     - 680
+     - ``pipe0_req`` to ``pipe3_req``
+   * - east
+     - y 126 to 214, below the keep-out
+     - 328
+     - ``pipe0_rsp`` to ``pipe3_rsp``
+   * - south
+     - x 0 to 50
+     - about 304
+     - AHB (97), clocks, resets, ``scan_en``, ``scan_in`` and ``scan_out`` (202)
+   * - north
+     -
+     - none
+     -
+
+The north-west shard occupies the west edge above y 138, and the south row of shards occupies the south edge east of x 50, so the top's pins sit only on its own regions' edges. The south edge holds 304 pins in 50 um, which fits at a pin pitch of 0.144 um on M5 or on two layers. Place the pipe parser against the west edge and the queue manager against the east edge, between y 126 and y 214.
+
+A 50 x 50 um keep-out at the north-east corner (x 258 to 308, y 214 to 264) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
+
+Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards route signals on M1 to M6 and use M7 straps as power pins.
+
+
+Power
+-----
+
+The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. About 30 bumps fall on a 308 x 264 um outline, and the exact number depends on where the chip's array lands on it. Each bump is given to sign-off as source points on the M9 straps under its pad, so the IR figures hold only for bumps at those places. Tell the block owner if the array moves.
+
+The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow.
+
+The SRAM models carry no power. The power figures use estimates of 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 79.5 mW for the 23 macros. Every SRAM power figure is an estimate.
+
+
+Scan
+----
+
+Borax-FC has full scan with clock gating at both levels. The chains are stitched after placement, and ``scan_out`` is tied low in the RTL until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - chains
+     - count
+     - clock
+     - ``scan_in`` and ``scan_out`` bits
+   * - top, core
+     - 36
+     - ``clk_core``
+     - 0 to 35
+   * - top, fabric
+     - 1
+     - ``clk_fabric``
+     - 36
+   * - shard *s*, chain *c*
+     - 4 x 16
+     - ``clk_core``
+     - 37 + 16\ *s* + *c*
+   * - total at the top
+     - 101
+     -
+     -
+
+No chain holds more than 300 flops, and no chain mixes clocks, so there are no lockup latches. The counts are set again after the first synthesis. Run shift at 200 MHz on both clocks with ``scan_en`` high. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The reset synchronizer flops are on the chains, so the test patterns control the internal resets and the reset pins need no special value during test.
+
+
+Hand-off views
+--------------
+
+The Makefile builds these views for each level from its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - layout, with the shards and SRAM macros merged in
+   * - LEF
+     - abstract with pins, obstructions on M1 to M7 and the M8 and M9 power pins
+   * - Liberty
+     - one timing view per corner (SS, TT and FF)
+   * - netlist
+     - Verilog netlist after routing, with scan stitched
+   * - SPEF
+     - extracted parasitics per corner
+   * - SDC
+     - constraints for ``func`` and for ``shift``
+
+Timing in the views rests on SRAM Liberty that is typical only, derated by 10% for the slow corner, so every SRAM timing figure in them is an estimate.
+
+
+SRAM macros
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 20 16 30
+
+   * - macro
+     - count
+     - size (um)
+     - power, estimate
+     - use
+   * - fakeram_256x128
+     - 16
+     - 16.72 x 84.0
+     - 4 mW
+     - way store, 4 in each shard
+   * - fakeregfile_64x64
+     - 5
+     - 8.36 x 28.0
+     - 1.5 mW
+     - park buffer in each shard, insert queue at the top
+   * - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - 4 mW
+     - selection table at the top
+
+The macros are the kit's abstract SRAMs. Their read takes about 218 ps after the clock before the derate, and every input needs about 50 ps of hold. Every figure in this section is an estimate.

@@ -1,0 +1,614 @@
+Borax-FC interface
+==================
+
+Borax-FC is the connection cache of one cluster. Four fast-path pipes send flow lookups to the cluster top ``borax_cluster``, which hashes each key and routes the lookup to one of four shards. Each shard is an instance of the partition ``borax_shard`` and answers with the flow's backend. New flows get their backend from a selection table that you write over AHB-Lite. This document gives what you see at the ports and registers of both levels. The design behind them is in the Borax-FC specification.
+
+Every port is synchronous to ``clk_core`` (1.1 GHz, 909 ps) except the AHB port and the fabric scan chain, which are synchronous to ``clk_fabric`` (400 MHz, 2,500 ps). The two clocks are asynchronous. All resets are active low. Edges are rising edges of the port's own clock, and an edge count is a difference of edge numbers (a transfer at edge *c* and one at edge *c* + 6 are 6 edges apart).
+
+
+Handshakes
+----------
+
+Every stream port uses valid and ready. A transfer takes place at an edge at which valid and ready are both high. The response port of the shard has one ready bit per destination pipe, and there the transfer takes place when ``lkup_rsp_valid`` and ``lkup_rsp_ready[lkup_rsp_pipe]`` are both high.
+
+The source can raise valid without waiting for ready. Once valid is high, the source keeps it high and holds the payload signals of the port unchanged until the transfer. The sink can raise or lower ready in any cycle. Payload signals are don't-care while valid is low.
+
+Borax-FC drives its ready and valid outputs from flops (through at most the reset gating of `Reset behaviour`_), so none of them depends on an input in the same cycle. The testbench must keep the source rule at Borax-FC inputs and should check it at Borax-FC outputs.
+
+
+Cluster ports
+-------------
+
+``P`` stands for the pipe number 0 to 3. Each pipe has its own copy of the request and response ports.
+
+.. list-table:: ``borax_cluster`` ports
+   :header-rows: 1
+   :widths: 22 7 6 10 55
+
+   * - name
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock, 909 ps in function mode, 5,000 ps in scan shift
+   * - ``clk_fabric``
+     - 1
+     - in
+     -
+     - fabric clock, 2,500 ps in function mode, 5,000 ps in scan shift
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - core domain reset, active low, synchronized inside
+   * - ``rst_fabric_n``
+     - 1
+     - in
+     - async
+     - fabric domain reset, active low, synchronized inside
+   * - ``pipeP_req_valid``
+     - 1
+     - in
+     - core
+     - a lookup is offered
+   * - ``pipeP_req_ready``
+     - 1
+     - out
+     - core
+     - the pipe's ingress register can take the lookup
+   * - ``pipeP_req_key``
+     - 104
+     - in
+     - core
+     - flow key, the IPv4 5-tuple (see `Flow key and hash`_)
+   * - ``pipeP_req_desc``
+     - 64
+     - in
+     - core
+     - packet descriptor, returned unchanged with the response
+   * - ``pipeP_rsp_valid``
+     - 1
+     - out
+     - core
+     - a response is offered
+   * - ``pipeP_rsp_ready``
+     - 1
+     - in
+     - core
+     - the queue manager can take the response
+   * - ``pipeP_rsp_desc``
+     - 64
+     - out
+     - core
+     - descriptor of a lookup that this pipe sent
+   * - ``pipeP_rsp_backend``
+     - 16
+     - out
+     - core
+     - backend of the lookup's flow
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - fabric
+     - slave select
+   * - ``ahb_haddr``
+     - 16
+     - in
+     - fabric
+     - byte address
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - fabric
+     - IDLE (0), BUSY (1), NONSEQ (2), SEQ (3)
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - fabric
+     - 1 for a write
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - fabric
+     - 0 byte, 1 halfword, 2 word
+   * - ``ahb_hburst``
+     - 3
+     - in
+     - fabric
+     - ignored
+   * - ``ahb_hprot``
+     - 4
+     - in
+     - fabric
+     - ignored
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - fabric
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - 1
+     - in
+     - fabric
+     - the previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - fabric
+     - low to insert a wait state
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - fabric
+     - read data, valid in the last cycle of a read that ends with OKAY
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - fabric
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - scan shift enable, held low in function mode
+   * - ``scan_in``
+     - 101
+     - in
+     - see text
+     - scan chain inputs
+   * - ``scan_out``
+     - 101
+     - out
+     - see text
+     - scan chain outputs, tied low until the chains are stitched
+
+Scan chain *k* of the top is on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 35 are the top's core chains (``clk_core``), chain 36 is its fabric chain (``clk_fabric``), and chain 37 + 16 *s* + *c* is chain *c* of shard *s*. The counts are ``CORE_SCAN_CHAINS``, ``FABRIC_SCAN_CHAINS`` and ``SHARD_SCAN_CHAINS`` in ``borax_pkg`` and can change after the first synthesis.
+
+
+Lookups at the cluster
+----------------------
+
+Flow key and hash
+~~~~~~~~~~~~~~~~~
+
+The key is carried on ``pipeP_req_key`` as follows. Addresses and ports keep their network bit order, so bit 103 is the most significant bit of the source address.
+
+.. list-table:: Key layout
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 103:72
+     - IPv4 source address
+   * - 71:40
+     - IPv4 destination address
+   * - 39:24
+     - source port
+   * - 23:8
+     - destination port
+   * - 7:0
+     - IP protocol
+
+The hash treats the key as a 104-bit vector, so the layout matters only to the pipes. Hash bit *i* (0 to 47) is the parity of ``key & HASH_MASK[i]``, where bit *j* of a mask selects ``key[j]``. The fields of the hash are:
+
+.. list-table:: Hash fields
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - owner shard
+     - ``hash[47:46]``
+   * - set
+     - ``hash[45:38]``
+   * - signature
+     - ``hash[37:0]``
+   * - selection-table slot
+     - ``hash[10:0]`` (signature bits 10:0)
+
+The cache tells flows apart by their 48-bit hash only. Two keys with one hash are one flow to Borax-FC, and the testbench should identify flows the same way. The masks are generated with the RTL package ``flow_hash_pkg`` and are listed here.
+
+.. include:: hash_masks.rst
+
+Responses
+~~~~~~~~~
+
+Every lookup accepted at the west edge gets exactly one response on the same pipe's response port, unless a core reset drops it (see `Reset behaviour`_). The response carries the lookup's descriptor unchanged and the backend of its flow.
+
+A flow's backend is fixed when the flow is installed in the cache. The insert engine then reads the 16-bit selection-table slot given by ``hash[10:0]`` and stores that value with the flow. Later lookups of the flow return the stored value, even after the slot has been rewritten, until the flow is evicted. A flow is evicted only by the install of another flow into its full set (eight ways), and a later lookup of an evicted flow installs it again with the slot's current value. If you do not rewrite a slot while its flows are live, the backend of every response is simply the slot's value. If you do, accept the old or the new value for the flows of that slot, or track installs as the specification describes.
+
+Order
+~~~~~
+
+Responses of one flow that entered on one pipe leave that pipe's east edge in the order in which the pipe's lookups were accepted at the west edge. Responses of different flows can leave in any order, because a hit can pass a miss that waits for its install, and lookups to different shards are independent.
+
+When two pipes send lookups of one flow, the owner shard serves them in the order in which it accepts them from the request crossbar. That order, and the order between the two pipes' east edges, is free. Within each pipe the rule above still holds.
+
+Cluster latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hit latency is the number of edges from the handshake that accepts a lookup at the west edge to the handshake that delivers its response at the east edge, measured without contention (one lookup in flight, a hit, the response ready high). It is 11 edges by design and must be at most 12.
+
+With all four pipes offering a lookup each cycle, uniform hashes, 1 lookup in 16 from a new flow, all ``pipeP_rsp_ready`` high, and the cache warmed with the other flows, the cluster must accept at least 3.0 lookups per cycle at the west edge, summed over the four pipes and averaged over the measured window. ``cluster_tb +test=throughput`` prints this figure as ``FIGURE sustained_lookups_per_cycle``.
+
+A pipe whose ``pipeP_rsp_ready`` stays low stops that pipe's responses. Because each shard answers in order, a shard whose oldest response is for that pipe stops taking lookups from every pipe. In time ``pipeP_req_ready`` can fall on every pipe until the response ready rises again. Nothing is lost or reordered.
+
+
+Selection table and registers
+-----------------------------
+
+The AHB-Lite port is a 32-bit little-endian slave on ``clk_fabric``. A transfer is taken at an edge at which ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers, and cycles with ``ahb_hsel`` low, get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is served as a sequence of single transfers.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table:: AHB map (byte addresses)
+   :header-rows: 1
+   :widths: 16 18 10 10 12 34
+
+   * - address
+     - name
+     - access
+     - domain
+     - reset value
+     - contents
+   * - 0x0000 to 0x0FFF
+     - selection table
+     - RW
+     - core
+     - none, kept over a core reset
+     - 2,048 16-bit slots, slot *s* at byte address 2 *s*
+   * - 0x1000
+     - ``ID``
+     - RO
+     - fabric
+     - 0x4246_4301
+     - constant
+   * - 0x1004
+     - ``STATUS``
+     - RO
+     - fabric
+     - bit 0 not reset, bits 31:1 zero
+     - bit 0 ``core_ready``, bits 31:1 read 0
+   * - 0x1100
+     - ``INSTALL_COUNT``
+     - RO
+     - core
+     - 0
+     - installs sent to the shards since the core reset ended, wraps at 2\ :sup:`32`
+   * - 0x1104
+     - ``LOOKUP_COUNT``
+     - RO
+     - core
+     - 0
+     - lookups accepted at the west edge since the core reset ended, all pipes, wraps at 2\ :sup:`32`
+   * - 0x1108
+     - ``INSERT_LEVEL``
+     - RO
+     - core
+     - 0
+     - bits 6:0 insert-queue entries in use (0 to 64), bits 31:7 read 0
+
+Every other address is unmapped.
+
+``core_ready`` is high when the core domain is out of reset and all four shards have finished their reset sweeps, as seen by the fabric domain through a two-flop synchronizer. A fabric reset does not clear the fabric domain's view of it, so ``STATUS`` reads the true value in the first cycle after a fabric reset.
+
+The core registers are sampled at one core edge between the address phase and the end of the data phase. While lookups run, a read returns a value between the counts before and after the transfer. With the cluster idle it returns the exact count. ``INSTALL_COUNT`` counts install handshakes at the four shards' install ports, and ``LOOKUP_COUNT`` adds up to four per cycle.
+
+Selection table
+~~~~~~~~~~~~~~~
+
+The word at byte address 4 *k* holds slot 2 *k* in bits 15:0 and slot 2 *k* + 1 in bits 31:16. Byte, halfword and word transfers are allowed if naturally aligned. A write changes only the bytes that its size and address select (byte lane *n* is ``hwdata`` bits 8\ *n* + 7 to 8\ *n*). A read of any size returns the whole 32-bit word on ``hrdata``, and the master uses the lanes it needs.
+
+Each write to the table is done as one read, merge and write of a 64-bit SRAM word, so the two slots of a word change together. An access that ends with OKAY has been done in the core domain when its data phase ends. A read that follows a write returns the new value.
+
+Response timing
+~~~~~~~~~~~~~~~
+
+``ID`` and ``STATUS`` answer with zero wait states. Their data phase is the cycle after the address phase, with ``hreadyout`` high and ``hresp`` OKAY.
+
+Table and core-register accesses cross to the core domain. ``hreadyout`` is low while the crossing runs and then goes high with OKAY. The number of wait states depends on the phase of the two clocks. With the clocks at their function-mode periods it must be between 1 and 16 for every access, including one that follows another at once or that waits for an access captured before a fabric reset. Insert-engine traffic never delays an AHB access, because AHB takes priority at the table.
+
+An ERROR response has two cycles, both with ``hresp`` high. ``hreadyout`` is low in the first and high in the second. An access that is refused before it crosses gets the ERROR in its first two data-phase cycles. An access that loses ``core_ready`` during its crossing gets wait states first and then the two ERROR cycles. ``hrdata`` has no meaning in an ERROR.
+
+Errors
+~~~~~~
+
+An access gets ERROR, and has no effect, in each of these cases:
+
+* The address is unmapped.
+* It is a write to a register (all registers are read-only).
+* It is a register access whose ``hsize`` is not 2 (word).
+* It is unaligned (a halfword at an odd address or a word at an address that is not a multiple of 4), or its ``hsize`` is 3 or more.
+* It is a table or core-register access while ``core_ready`` is low. No request is sent to the core domain.
+
+A table or core-register access also gets ERROR if ``core_ready`` falls while it crosses. A write that ends this way may or may not have been done, and if it was done it was done whole.
+
+
+Shard ports
+-----------
+
+All shard ports are synchronous to ``clk_core``. The top drives each shard's inputs from its own flops and samples each shard output into flops. ``TRACKER_ENTRIES`` is a parameter of ``borax_shard`` (16 planned, 8 to 24 allowed), and tags run from 0 to ``TRACKER_ENTRIES`` − 1.
+
+.. list-table:: ``borax_shard`` ports
+   :header-rows: 1
+   :widths: 22 7 6 65
+
+   * - name
+     - width
+     - dir
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - core clock
+   * - ``rst_core_n``
+     - 1
+     - in
+     - core reset, active low, asynchronous, synchronized inside
+   * - ``lkup_req_valid``
+     - 1
+     - in
+     - a lookup is offered
+   * - ``lkup_req_ready``
+     - 1
+     - out
+     - the shard admits a lookup (from a flop)
+   * - ``lkup_req_set``
+     - 8
+     - in
+     - set, ``hash[45:38]``
+   * - ``lkup_req_sig``
+     - 38
+     - in
+     - signature, ``hash[37:0]``
+   * - ``lkup_req_pipe``
+     - 2
+     - in
+     - pipe that sent the lookup, returned with the response
+   * - ``lkup_req_desc``
+     - 64
+     - in
+     - packet descriptor, returned unchanged
+   * - ``lkup_rsp_valid``
+     - 1
+     - out
+     - a response is offered
+   * - ``lkup_rsp_ready``
+     - 4
+     - in
+     - bit *p* high when the top can take a response for pipe *p*
+   * - ``lkup_rsp_pipe``
+     - 2
+     - out
+     - destination pipe, the lookup's ``lkup_req_pipe``
+   * - ``lkup_rsp_desc``
+     - 64
+     - out
+     - the lookup's descriptor
+   * - ``lkup_rsp_backend``
+     - 16
+     - out
+     - the flow's backend
+   * - ``newflow_valid``
+     - 1
+     - out
+     - a new flow needs a backend
+   * - ``newflow_ready``
+     - 1
+     - in
+     - the insert engine can take the new flow
+   * - ``newflow_tag``
+     - 5
+     - out
+     - tracker entry of the new flow
+   * - ``newflow_slot``
+     - 11
+     - out
+     - selection-table slot, ``lkup_req_sig[10:0]`` of the flow
+   * - ``install_valid``
+     - 1
+     - in
+     - an install is offered
+   * - ``install_ready``
+     - 1
+     - out
+     - the shard can take the install
+   * - ``install_tag``
+     - 5
+     - in
+     - tag of an earlier newflow
+   * - ``install_backend``
+     - 16
+     - in
+     - backend for that flow
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, held low in function mode
+   * - ``scan_in``
+     - 16
+     - in
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - scan chain outputs, tied low until the chains are stitched
+
+Lookups at the shard
+~~~~~~~~~~~~~~~~~~~~
+
+At the shard a flow is identified by {``lkup_req_set``, ``lkup_req_sig``}. Every accepted lookup gets exactly one response, unless a core reset drops it. A lookup that hits gets the backend stored in the cache. A lookup that misses, and finds no pending entry for its flow, allocates a tracker entry and is parked. The shard then sends one newflow for the entry. Every later lookup of that flow joins the entry's list until the entry is freed. When the install arrives, the shard writes the flow into the set and sends the parked lookups with the installed backend.
+
+Responses of one flow leave the shard in the order in which the shard accepted the lookups, across the miss, the install and the drain. Responses of different flows can leave in any order. The response port is one queue in order, so a response at its head waits for its own pipe's ready bit and holds back the responses behind it.
+
+``lkup_req_ready`` is high only when the shard has room for the lookups it may yet admit. Free tracker entries, free park slots and free response-queue slots must each exceed the lookups already between the port and the decision stage, plus one. It can also go low for up to two cycles per install, because the install takes two cycles of the way SRAMs, and it is low while a drain waits for a response-queue slot. It never depends on ``lkup_req_valid``.
+
+New flows and installs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each newflow carries the tracker tag and the flow's slot. The insert engine must answer every newflow with exactly one install of the same tag, and send no other install. It can answer after any delay and in any order among the outstanding tags. A tag is used again only after its install has been taken and its parked lookups have been sent.
+
+``install_ready`` does not depend on the response port, on lookups or on ``newflow_ready``. After the reset sweep it is low only for a few cycles at a time, while an earlier install is using the way SRAMs or is between its read and its write of the same set, and never for more than 8 cycles in a row. ``newflow_valid`` can stay high for any time while ``newflow_ready`` is low, and lookups continue meanwhile (new flows keep parking until the tracker or the park buffer is full).
+
+In the cluster the insert engine gives each shard 16 credits. It spends one for each newflow it takes and returns it with the install to that shard. ``newflow_ready`` is high while the shard's holding register in the engine is free and the shard has a credit left.
+
+Shard latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hit latency at the shard is the number of edges from the ``lkup_req`` handshake to the ``lkup_rsp`` handshake, measured without contention with the destination pipe's ready bit high. A lookup accepted at edge *c* is answered at edge *c* + 6, and 6 is the limit. ``shard_tb +test=latency`` and ``cluster_tb +test=latency`` print the figure as ``FIGURE hit_latency_cycles``.
+
+The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles.
+
+
+State read by assertions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench can read the way SRAMs and the selection table through the wrapper instances below, for assertions and for loading the table without AHB. The instance paths are part of this interface. Paths in a shard are relative to the shard instance.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - instance
+     - wrapper
+     - contents
+   * - ``g_way_sram[k].u_way`` in a shard
+     - ``sram_256x128``
+     - word *set*, way 2\ *k* in bits 63:0 and way 2\ *k* + 1 in bits 127:64
+   * - ``u_park`` in a shard
+     - ``rf_64x64``
+     - park buffer, one descriptor per slot
+   * - ``u_table.g_bank[b].u_sram`` in the top
+     - ``sram_256x64``
+     - slot *s* in bank *s*\ [10], word *s*\ [9:2], bits 16\ *s*\ [1:0] + 15 to 16\ *s*\ [1:0]
+   * - ``u_insert.u_queue`` in the top
+     - ``rf_64x64``
+     - insert queue
+
+Each 64-bit way entry is laid out as follows. The reset sweep writes zero to all 256 words of the four SRAMs.
+
+.. list-table:: Way entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62:25
+     - signature
+   * - 24:9
+     - backend
+   * - 8:6
+     - age, the entry's rank in its set by install order (0 newest)
+   * - 5:0
+     - zero
+
+The valid entries of a set always hold distinct ranks 0 to *n* − 1 and distinct signatures. An install fills the lowest-numbered invalid way, or the way of rank 7 if the set is full, at rank 0, and every other valid entry of the set moves up one rank. Hits do not change ranks.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes of requests that meet on one address or resource
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two pipes send one flow
+     - The owner shard serves the lookups in its acceptance order, and all get the same backend. The order between pipes at the east edge is free, and each pipe keeps its own order.
+   * - a lookup of a flow during its miss, install or drain
+     - It joins the flow's list and leaves after the lookups of the flow accepted before it, with the installed backend.
+   * - a join in the cycle of the last drain pop
+     - The joined lookup is sent after the popped one. No lookup or park slot is lost, and the tracker entry stays in use until the joined lookup has entered the response queue.
+   * - a lookup of the set being installed
+     - A lookup that read the set before the install write sees the old contents, one that read it after sees the new. A lookup of the installed flow joins its tracker entry in either case. A lookup of a flow that the install evicts hits if it read the set before the write, and misses and installs the flow again if it read after.
+   * - two installs to one set
+     - The second waits until the first has written the set. Both flows are installed, the second at rank 0 and the first at rank 1.
+   * - the next lookup of a flow around its install write
+     - The flow is installed once. No set ever holds one signature twice.
+   * - AHB write of a slot that an insert reads
+     - The insert gets the whole old or the whole new 16-bit value of the slot, and which one is free.
+   * - AHB access and insert read in one cycle
+     - The AHB access goes first, and the insert read waits.
+   * - two AHB accesses
+     - They are served one at a time in bus order. A read after a write returns the written data.
+   * - AHB access during a core reset
+     - See `Reset behaviour`_.
+   * - AHB access during a fabric reset
+     - See `Reset behaviour`_.
+
+
+Reset behaviour
+---------------
+
+Each domain has its own reset, and either can be asserted alone. A reset pin is sampled by a two-flop synchronizer on its own clock, so the clock must run while the reset is low. Call edge 0 the first edge of the domain's clock that samples the pin low, and edge *R* the first that samples it high again. The domain's logic is in reset from edge 2 to edge *R* + 1 and runs normally from edge *R* + 2. Transfers at edges 0 and 1 complete as usual. Hold a reset low for at least 4 edges of its clock. Because the pins are asynchronous, silicon can see either edge one cycle later than simulation.
+
+No port takes a transfer while the logic behind it is in reset. The valid and ready outputs of a domain are low from edge 2 until the domain can use a transfer again, and so are the ready signals that the top gives a shard.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears the four shards (all sets are swept to invalid, and the trackers, park buffers and response queues are emptied), the request and response crossbars, the insert engine and the core registers. Lookups that are in flight are dropped, including any accepted at edges 0 and 1, and they get no response. Newflows and installs in flight are dropped as well, so a testbench that stands in for the insert engine must forget its outstanding newflows at a core reset and send no install for them. The selection table keeps its contents.
+
+After the reset, each shard sweeps its 256 sets. ``lkup_req_ready``, ``install_ready`` and ``pipeP_req_ready`` stay low until the sweep is done. They rise no earlier than 256 edges and no later than 300 edges after edge *R*, and a lookup offered in the first cycle that ready is high is accepted and served normally (as a miss, since the cache is empty). ``core_ready`` rises at the same time in the core domain and reaches ``STATUS`` two or three fabric edges later.
+
+The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. The fabric side can see ``core_ready`` fall up to three fabric edges after the core logic entered reset, and an access that crosses in that time ends with ERROR as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
+
+Fabric reset
+~~~~~~~~~~~~
+
+A fabric reset returns the AHB slave to idle and leaves the core domain running. Lookups, installs and the core registers are not affected.
+
+While the fabric logic is in reset (edges 2 to *R* + 1), ``hreadyout`` is high and ``hresp`` is OKAY, and a transfer sampled then has no effect. A transfer whose data phase is cut by the reset ends at once with OKAY and undefined read data. If it was a table write, it is done whole if the core side had captured it and not at all otherwise, and which one is free. A table access captured by the core side always completes there from its own copy of address, data, size and direction.
+
+After the reset, the fabric side starts no new crossing until the acknowledge of a crossing from before the reset has fallen. An access in the first cycle after the reset is accepted at once and served normally, with extra wait states if it has to wait for that acknowledge. ``STATUS`` reads the true ``core_ready`` at once.
+
+Summary by port
+~~~~~~~~~~~~~~~
+
+.. list-table:: Ports during and after each reset
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - port
+     - core reset alone
+     - after the core reset
+     - fabric reset alone
+   * - ``pipeP_req``
+     - ready low from edge 2
+     - ready rises when the sweep is done
+     - unaffected
+   * - ``pipeP_rsp``
+     - valid low from edge 2, lookups in flight dropped
+     - valid rises with the first response
+     - unaffected
+   * - AHB table and core registers
+     - ERROR while ``core_ready`` is low
+     - served once ``STATUS`` shows ``core_ready``
+     - OKAY with no effect, ``hreadyout`` high
+   * - AHB ``ID`` and ``STATUS``
+     - served, ``core_ready`` reads 0
+     - served
+     - OKAY with no effect, ``hreadyout`` high
+   * - ``lkup_req``
+     - ready low from edge 2
+     - ready rises when the sweep is done
+     - not on this domain
+   * - ``lkup_rsp``
+     - valid low from edge 2, ready from the top low from edge 2
+     - valid rises with the first response
+     - not on this domain
+   * - ``newflow``
+     - valid low from edge 2, ready from the top low from edge 2
+     - valid rises with the first new flow
+     - not on this domain
+   * - ``install``
+     - ready low from edge 2, valid from the top low from edge 2
+     - ready rises when the sweep is done
+     - not on this domain
+
+Both resets are asserted together at power-up, with both clocks running. They can be released in either order.
