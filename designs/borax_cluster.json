@@ -70,7 +70,7 @@
     {
       "port": "rst_fabric_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ]
 }

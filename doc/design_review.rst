@@ -1,7 +1,7 @@
 Borax-FC design review
 ======================
 
-Before any design work, the architecture was reviewed by readers who had only the requirements and the architecture and no part in writing them. Each finding is a failing case worked through the design. A second reading of the architecture found five more cases (R2-1 to R2-5), each of which held. The Borax-FC specification already carries every fix below.
+Before any design work, the architecture was reviewed by readers who had only the requirements and the architecture and no part in writing them. Each finding is a failing case worked through the design. A second reading of the architecture found five more cases (R2-1 to R2-5), each of which held. Their fixes changed the architecture, so the changed plan was reviewed again by a reviewer who had no part in them, and that review found seven more cases (R3-1 to R3-7). The Borax-FC specification carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Before any design work, the architecture was reviewed by readers who had only th
      - At 24 tracker entries four shards can hold 96 new flows against a 64-entry insert queue. If S4 waits on ``newflow_ready``, the install at the queue head cannot reach its stalled shard and the queue never drains.
      - serious
      - Newflows leave from a picker over waiting entries, and each shard spends one of 16 insert-queue credits per newflow, returned with its install.
-     - ``cluster_tb +test=cold`` at 16 tracker entries, and the same traffic at 8 and 24
+     - ``cluster_tb +test=cold`` at 16 and at 24 tracker entries
    * - DR-6
      - With ``rst_core_n`` low, an AHB table write raises its request and no acknowledge comes, so ``hreadyout`` stays low and blocks the bus for the whole reset.
      - serious
@@ -63,10 +63,10 @@ Before any design work, the architecture was reviewed by readers who had only th
      - Hash masks of 16 to 24 key bits, a cell table by unit in the specification, and the planned size corrected from the first synthesis.
      - first synthesis, cell count by unit
    * - DR-11
-     - One tracker entry is about 170 cells, so 8 to 24 entries move the shard by only about 1,400 cells, while its estimate itemizes to well under 22,000.
+     - One tracker entry is about 170 cells, so 8 to 24 entries move the shard by only about 2,700 cells, while its estimate itemizes to well under 22,000.
      - serious
-     - ``TRACKER_ENTRIES`` is set from the first synthesis to come nearest 22,000, and the planned size is corrected if it stays off.
-     - first synthesis of the shard at 8, 16 and 24 entries
+     - ``TRACKER_ENTRIES`` is set from the first synthesis to come nearest 22,000 among the sizes that meet throughput (see R3-7), and the planned size is corrected if it stays off.
+     - first synthesis of the shard at 16 and 24 entries
    * - DR-12
      - A request sampled at edge *c* is answered at edge *c* + 6, so the shard uses all 6 edges of its limit, not 5.
      - minor
@@ -102,5 +102,38 @@ Before any design work, the architecture was reviewed by readers who had only th
      - serious
      - Eight entries, with ``lkup_req_ready`` driven from a flop.
      - ``cluster_tb +test=throughput``, ``shard_tb +test=heavy``
-
-The fixes for R2-1 to R2-5 change the architecture, so they are reviewed again by a reviewer who had no part in them, and this table will carry that review's findings.
+   * - R3-1
+     - The response port is stalled and the queue has one slot beyond those held for the lookups in S0 to S4. A drain enters it while the registered ``lkup_req_ready``, computed from the same free count, admits one more lookup. Nine responses then meet eight entries.
+     - serious
+     - A drain enters only when the free slots exceed the lookups in S0 to S4 plus the ready flop, and the ready flop's next value is computed from the free slots less the drain that enters.
+     - ``shard_tb +test=backpressure``, pipeline model in Murphi
+   * - R3-2
+     - A fabric reset lands after the core side has captured a request but before it acknowledges. The fabric side's check that the old acknowledge has fallen reads a synchronizer that the reset has cleared, so it starts a new access at once. A read returns the previous read's data, or a write is skipped and answered OKAY.
+     - serious
+     - The fabric reset is synchronous and used without a synchronizer. The fabric synchronizers of core-ready, the acknowledge and a new busy level have no reset, and no request is raised until the busy level and the acknowledge are both low.
+     - ``cluster_tb +test=fabric_reset``
+   * - R3-3
+     - The fabric reset passes a two-flop synchronizer while the bus master leaves reset at once. The first transfer after the reset meets a slave still in reset and is dropped with OKAY, and ``core_ready`` reads 0 for two edges from its reset synchronizer, so a table access gets a false ERROR.
+     - serious
+     - ``rst_fabric_n`` is deasserted synchronously to ``clk_fabric`` and drives the fabric flops directly, so the slave leaves reset with the bus. ``hreadyout`` is high and ``hresp`` OKAY in reset.
+     - ``cluster_tb +test=fabric_reset``, with an access in the first cycle after the reset
+   * - R3-4
+     - A core reset of a few edges lands while a table write crosses. When the core leaves reset the request is still high, so the core side runs the write during the sweep while the fabric side, having seen ``core_ready`` fall, answers ERROR.
+     - minor
+     - The core side takes no request until its sweep is done and it has seen the request low once. An acknowledge that reaches the fabric side on the same edge as the fall of ``core_ready`` wins, with OKAY.
+     - ``cluster_tb +test=core_reset``
+   * - R3-5
+     - An ``hsize`` wider than the bus to the table, and an AHB write of a slot that an insert reads in the same cycle, have no stated outcome.
+     - minor
+     - An ``hsize`` above 2 gets ERROR. The order of the write and the insert read is free, and the insert gets the whole old or the whole new backend.
+     - ``cluster_tb +test=ahb_table``
+   * - R3-6
+     - Chains stitched after placement are not yet in the placed database at which CI stops its floorplan and scan check, and equivalence would compare the stitched ``scan_out`` with the RTL's tied-low outputs.
+     - minor
+     - Chains are stitched at the end of global placement. Equivalence holds ``scan_en`` at 0 and leaves the scan outputs out on both sides.
+     - floorplan and scan check in CI, equivalence
+   * - R3-7
+     - At 8 tracker entries two waiting flows leave 6 free entries, no more than the five lookups in S0 to S4 plus one, so admission throttles every hit, although the tracker should bound only how many flows wait.
+     - minor
+     - With *E* entries the shard keeps full rate while at most *E* − 7 entries are in use. ``TRACKER_ENTRIES`` is set from the throughput run as well as from size, and never below 16.
+     - ``cluster_tb +test=throughput`` at the chosen size

@@ -32,11 +32,16 @@ The block was timed with 27 ps of setup uncertainty on ``clk_core``, 75 ps on ``
 Resets and sequencing
 ---------------------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low and asynchronous at the pins. Each is synchronized inside by two flops on its own clock, and every flop behind it resets synchronously. A reset therefore needs its clock running, and it reaches the logic two edges after the pin falls.
+Both resets are active low, and every flop behind them resets synchronously, so a reset needs its clock running.
+
+``rst_core_n`` is asynchronous at the pin. It is synchronized inside by two flops on ``clk_core`` and reaches the logic two edges after the pin falls.
+
+``rst_fabric_n`` goes to the fabric flops directly, with no synchronizer, so that the AHB slave leaves reset on the same edge as the bus. It must be deasserted synchronously to ``clk_fabric``, as AHB-Lite's HRESETn is, and it is timed as an input on ``clk_fabric`` with the AHB budget below. Drive it from the bus's reset flop, so that its assertion meets the same timing.
 
 * At power-up, hold both resets low with both clocks running for at least 4 edges of each clock (10 ns covers both). Release them in either order.
 * You can assert either reset alone at any time, with its clock running and for at least 4 edges. A core reset alone clears the cache and drops the lookups in flight, and the selection table keeps its contents. A fabric reset alone returns the AHB slave to idle and leaves lookups untouched.
-* After a core reset, ``pipeP_req_ready`` rises no later than 300 ``clk_core`` edges (about 273 ns) after the pin rises, once the shards have swept their sets. Software sees the same point as ``STATUS.core_ready`` (bit 0 at 0x1004) and must not access the table or the core registers before it, or it gets ERROR.
+* The AHB slave takes the first transfer after a fabric reset. Its table and core-register accesses can get a few extra wait states while an access from before the reset finishes in the core domain.
+* After a core reset, ``pipeP_req_ready`` rises no later than 300 ``clk_core`` edges (about 273 ns) after the pin rises, once the shards have swept their sets. Software sees the same point as ``STATUS.core_ready`` (bit 0 at 0x1004) and must not access the table or the core registers before it, or it gets ERROR. A table write that ends with ERROR because of a core reset can still have been done, so read the word back before you rely on it.
 * The selection table has no reset. Write all 2,048 slots after power-up, before the pipes send lookups, or the first new flows get undefined backends.
 
 No port takes a transfer while the logic behind it is in reset. During a fabric reset the AHB port keeps ``hreadyout`` high and answers OKAY, as AHB-Lite requires, without effect. The full behaviour at each port is in the Borax-FC interface, Reset behaviour.
@@ -66,7 +71,7 @@ Each budget is the part of the clock period that lies outside Borax-FC, given as
      - ``clk_core``
      - 410 ps
      - BUFx2 driver, 6 fF load
-   * - ``ahb_*``
+   * - ``ahb_*`` and ``rst_fabric_n``
      - south
      - ``clk_fabric``
      - 1,250 ps each way
@@ -128,7 +133,7 @@ The SRAM models carry no power. The power figures use estimates of 4 mW for each
 Scan
 ----
 
-Borax-FC has full scan with clock gating at both levels. The chains are stitched after placement, and ``scan_out`` is tied low in the RTL until then.
+Borax-FC has full scan with clock gating at both levels. The chains are stitched at the end of global placement, and ``scan_out`` is tied low in the RTL until then. Equivalence of the RTL with a netlist holds ``scan_en`` at 0 and leaves the scan outputs out.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +160,7 @@ Borax-FC has full scan with clock gating at both levels. The chains are stitched
      -
      -
 
-No chain holds more than 300 flops, and no chain mixes clocks, so there are no lockup latches. The counts are set again after the first synthesis. Run shift at 200 MHz on both clocks with ``scan_en`` high. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The reset synchronizer flops are on the chains, so the test patterns control the internal resets and the reset pins need no special value during test.
+No chain holds more than 300 flops, and no chain mixes clocks, so there are no lockup latches. The counts are set again after the first synthesis. Run shift at 200 MHz on both clocks with ``scan_en`` high. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
 
 
 Hand-off views

@@ -48,8 +48,8 @@ Cluster ports
    * - ``rst_fabric_n``
      - 1
      - in
-     - async
-     - fabric domain reset, active low, synchronized inside
+     - fabric
+     - fabric domain reset, active low, deasserted synchronously to ``clk_fabric``, used without a synchronizer
    * - ``pipeP_req_valid``
      - 1
      - in
@@ -322,16 +322,17 @@ An access gets ERROR, and has no effect, in each of these cases:
 * The address is unmapped.
 * It is a write to a register (all registers are read-only).
 * It is a register access whose ``hsize`` is not 2 (word).
-* It is unaligned (a halfword at an odd address or a word at an address that is not a multiple of 4), or its ``hsize`` is 3 or more.
+* Its ``hsize`` is 3 or more, wider than the bus.
+* It is unaligned (a halfword at an odd address or a word at an address that is not a multiple of 4).
 * It is a table or core-register access while ``core_ready`` is low. No request is sent to the core domain.
 
-A table or core-register access also gets ERROR if ``core_ready`` falls while it crosses. A write that ends this way may or may not have been done, and if it was done it was done whole.
+A table or core-register access also gets ERROR if ``core_ready`` falls while it crosses. If the acknowledge and the fall of ``core_ready`` reach the fabric side on the same edge, the access ends with OKAY and was done. A write that ends with ERROR this way is not done after the core reset, because the core side takes no request until its sweep is done and it has seen the request low. It can still have been done whole before the reset, if the core side wrote the word and the reset cleared the acknowledge before the fabric side sampled it, so read the word back after such an ERROR.
 
 
 Shard ports
 -----------
 
-All shard ports are synchronous to ``clk_core``. The top drives each shard's inputs from its own flops and samples each shard output into flops. ``TRACKER_ENTRIES`` is a parameter of ``borax_shard`` (16 planned, 8 to 24 allowed), and tags run from 0 to ``TRACKER_ENTRIES`` − 1.
+All shard ports are synchronous to ``clk_core``. The top drives each shard's inputs from its own flops and samples each shard output into flops. ``TRACKER_ENTRIES`` is a parameter of ``borax_shard`` (16 to 24), and tags run from 0 to ``TRACKER_ENTRIES`` − 1.
 
 .. list-table:: ``borax_shard`` ports
    :header-rows: 1
@@ -461,7 +462,7 @@ Shard latency and throughput
 
 Hit latency at the shard is the number of edges from the ``lkup_req`` handshake to the ``lkup_rsp`` handshake, measured without contention with the destination pipe's ready bit high. A lookup accepted at edge *c* is answered at edge *c* + 6, and 6 is the limit. ``shard_tb +test=latency`` and ``cluster_tb +test=latency`` print the figure as ``FIGURE hit_latency_cycles``.
 
-The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles.
+The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles. The rate also holds while earlier flows hold tracker entries, as long as at most ``TRACKER_ENTRIES`` − 7 entries are in use.
 
 
 State read by assertions
@@ -530,10 +531,8 @@ Where requests meet
      - The second waits until the first has written the set. Both flows are installed, the second at rank 0 and the first at rank 1.
    * - the next lookup of a flow around its install write
      - The flow is installed once. No set ever holds one signature twice.
-   * - AHB write of a slot that an insert reads
-     - The insert gets the whole old or the whole new 16-bit value of the slot, and which one is free.
-   * - AHB access and insert read in one cycle
-     - The AHB access goes first, and the insert read waits.
+   * - AHB write of a slot and an insert read of that slot in the same cycle
+     - The order is free. The insert gets the whole old or the whole new 16-bit value of the slot, and the AHB access is not delayed.
    * - two AHB accesses
      - They are served one at a time in bus order. A read after a write returns the written data.
    * - AHB access during a core reset
@@ -545,70 +544,81 @@ Where requests meet
 Reset behaviour
 ---------------
 
-Each domain has its own reset, and either can be asserted alone. A reset pin is sampled by a two-flop synchronizer on its own clock, so the clock must run while the reset is low. Call edge 0 the first edge of the domain's clock that samples the pin low, and edge *R* the first that samples it high again. The domain's logic is in reset from edge 2 to edge *R* + 1 and runs normally from edge *R* + 2. Transfers at edges 0 and 1 complete as usual. Hold a reset low for at least 4 edges of its clock. Because the pins are asynchronous, silicon can see either edge one cycle later than simulation.
+Each domain has its own reset, and either can be asserted alone. Both are active low and reset the logic synchronously, so the clock must run while a reset is low. Hold each reset low for at least 4 edges of its clock. At power-up both resets are asserted together, with both clocks running, and they can be released in either order.
 
-No port takes a transfer while the logic behind it is in reset. The valid and ready outputs of a domain are low from edge 2 until the domain can use a transfer again, and so are the ready signals that the top gives a shard.
+No port takes a transfer while the logic behind it is in reset. The valid and ready outputs of the core domain, and the ready signals that the top gives a shard, are low at edge 2 of a core reset (see below) and stay low until the logic behind them can use a transfer again. The AHB port follows AHB-Lite instead, so ``hreadyout`` is high and ``hresp`` OKAY while the fabric logic is in reset, and a transfer sampled then has no effect.
 
 Core reset
 ~~~~~~~~~~
+
+``rst_core_n`` is asynchronous and sampled by a two-flop synchronizer. Call edge 0 the first ``clk_core`` edge that samples the pin low, and edge *R* the first that samples it high again. The core logic is in reset from edge 2 to edge *R* + 1 and runs normally from edge *R* + 2. Transfers at edges 0 and 1 complete as usual. Because the pin is asynchronous, silicon can see either edge one cycle later than simulation.
 
 A core reset clears the four shards (all sets are swept to invalid, and the trackers, park buffers and response queues are emptied), the request and response crossbars, the insert engine and the core registers. Lookups that are in flight are dropped, including any accepted at edges 0 and 1, and they get no response. Newflows and installs in flight are dropped as well, so a testbench that stands in for the insert engine must forget its outstanding newflows at a core reset and send no install for them. The selection table keeps its contents.
 
 After the reset, each shard sweeps its 256 sets. ``lkup_req_ready``, ``install_ready`` and ``pipeP_req_ready`` stay low until the sweep is done. They rise no earlier than 256 edges and no later than 300 edges after edge *R*, and a lookup offered in the first cycle that ready is high is accepted and served normally (as a miss, since the cache is empty). ``core_ready`` rises at the same time in the core domain and reaches ``STATUS`` two or three fabric edges later.
 
-The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. The fabric side can see ``core_ready`` fall up to three fabric edges after the core logic entered reset, and an access that crosses in that time ends with ERROR as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
+The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. The fabric side can see ``core_ready`` fall up to three fabric edges after the core logic entered reset, and an access that crosses in that time ends as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
 
 Fabric reset
 ~~~~~~~~~~~~
 
+``rst_fabric_n`` must be deasserted synchronously to ``clk_fabric``, as the AHB-Lite bus reset is, because it reaches the fabric logic without a synchronizer. Call edge 0 the first ``clk_fabric`` edge that samples it low, and edge *R* the first that samples it high again. The fabric logic is in reset from edge 0 to edge *R* − 1 and runs normally from edge *R*, so the slave leaves reset on the same edge as the bus.
+
 A fabric reset returns the AHB slave to idle and leaves the core domain running. Lookups, installs and the core registers are not affected.
 
-While the fabric logic is in reset (edges 2 to *R* + 1), ``hreadyout`` is high and ``hresp`` is OKAY, and a transfer sampled then has no effect. A transfer whose data phase is cut by the reset ends at once with OKAY and undefined read data. If it was a table write, it is done whole if the core side had captured it and not at all otherwise, and which one is free. A table access captured by the core side always completes there from its own copy of address, data, size and direction.
+From edge 0 until edge *R*, ``hreadyout`` is high and ``hresp`` is OKAY, and a transfer whose address phase is sampled at edges 0 to *R* − 1 has no effect. A transfer whose data phase is cut by the reset ends with OKAY and undefined read data. If it was a table write, it is done whole if the core side had captured it and not at all otherwise, and which one is free. A table access captured by the core side always completes there from its own copy of address, data, size and direction.
 
-After the reset, the fabric side starts no new crossing until the acknowledge of a crossing from before the reset has fallen. An access in the first cycle after the reset is accepted at once and served normally, with extra wait states if it has to wait for that acknowledge. ``STATUS`` reads the true ``core_ready`` at once.
+A transfer whose address phase is sampled at edge *R* or later is served normally. ``ID`` and ``STATUS`` answer at once, and ``STATUS`` reads the true ``core_ready``. A table or core-register access gets extra wait states, within the limit of `Response timing`_, until an access captured before the reset has finished in the core domain, and then crosses as usual.
 
 Summary by port
 ~~~~~~~~~~~~~~~
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1
-   :widths: 20 27 27 26
+   :widths: 16 21 21 21 21
 
    * - port
-     - core reset alone
+     - core reset
      - after the core reset
-     - fabric reset alone
+     - fabric reset
+     - after the fabric reset
    * - ``pipeP_req``
      - ready low from edge 2
      - ready rises when the sweep is done
+     - unaffected
      - unaffected
    * - ``pipeP_rsp``
      - valid low from edge 2, lookups in flight dropped
      - valid rises with the first response
      - unaffected
+     - unaffected
    * - AHB table and core registers
      - ERROR while ``core_ready`` is low
      - served once ``STATUS`` shows ``core_ready``
      - OKAY with no effect, ``hreadyout`` high
+     - served from edge *R*, with wait states until an access captured before the reset has finished
    * - AHB ``ID`` and ``STATUS``
      - served, ``core_ready`` reads 0
      - served
      - OKAY with no effect, ``hreadyout`` high
+     - served from edge *R*, ``STATUS`` true at once
    * - ``lkup_req``
      - ready low from edge 2
      - ready rises when the sweep is done
-     - not on this domain
+     - unaffected
+     - unaffected
    * - ``lkup_rsp``
      - valid low from edge 2, ready from the top low from edge 2
      - valid rises with the first response
-     - not on this domain
+     - unaffected
+     - unaffected
    * - ``newflow``
      - valid low from edge 2, ready from the top low from edge 2
      - valid rises with the first new flow
-     - not on this domain
+     - unaffected
+     - unaffected
    * - ``install``
      - ready low from edge 2, valid from the top low from edge 2
      - ready rises when the sweep is done
-     - not on this domain
-
-Both resets are asserted together at power-up, with both clocks running. They can be released in either order.
+     - unaffected
+     - unaffected

@@ -24,7 +24,7 @@ Levels, clocks and modes
    * - fabric clock
      - ``clk_fabric``, 2,500 ps (400 MHz) in function mode, 5,000 ps in shift, asynchronous to ``clk_core``
    * - resets
-     - ``rst_core_n`` and ``rst_fabric_n``, active low, asynchronous at the pin
+     - ``rst_core_n``, active low, asynchronous at the pin, and ``rst_fabric_n``, active low, synchronous to ``clk_fabric``
    * - modes
      - ``func``, and ``shift`` (scan shift and slow capture at 200 MHz)
    * - corners
@@ -53,9 +53,13 @@ Every stream between units is a valid/ready handshake. Ready outputs at both lev
 Resets
 ------
 
-Each domain has a two-flop reset synchronizer (``reset_sync``), and the domain's flops reset synchronously from it. They therefore map to plain scan flops, because ASAP7 has no scan flop with an asynchronous reset. The cost is that a reset needs its clock running, and that it reaches the logic at the second edge after the pin is sampled low. The shard has its own synchronizer on its ``rst_core_n`` pin, so a shard and the top can enter and leave reset one edge apart in silicon.
+Every flop of both domains resets synchronously, so it maps to a plain scan flop, because ASAP7 has no scan flop with an asynchronous reset. A reset therefore needs its clock running. The two resets reach their flops in different ways.
 
-Each valid and ready output of a domain is the AND of its flop and the domain's synchronized reset, which is itself a flop. The output thus falls one edge before the logic behind it enters reset and stays low for the whole reset, so no port takes a transfer while the logic behind it is in reset. The same gating is applied on both sides of every partition port, which covers the edge of skew between a shard's synchronizer and the top's.
+``rst_core_n`` is asynchronous at the pin and passes a two-flop reset synchronizer (``reset_sync``) on ``clk_core``. It reaches the logic at the second edge after the pin is sampled low. The shard has its own synchronizer on its ``rst_core_n`` pin, so a shard and the top can enter and leave reset one edge apart in silicon.
+
+``rst_fabric_n`` is the AHB-Lite bus reset, which is deasserted synchronously to the bus clock. The fabric flops use it directly as a synchronous reset, with no synchronizer, and it is timed as an input on ``clk_fabric``. The slave thus leaves reset on the same edge as the bus and takes the first transfer after the reset. A synchronizer would hold the slave in reset for two edges after the master has left it, and that first transfer would be dropped with OKAY.
+
+Each valid and ready output of the core domain is the AND of its flop and the synchronized reset, which is itself a flop. The output thus falls one edge before the logic behind it enters reset and stays low for the whole reset, so no port takes a transfer while the logic behind it is in reset. The same gating is applied on both sides of every partition port, which covers the edge of skew between a shard's synchronizer and the top's. In the fabric domain the request to the core side is a flop that resets to 0, so it needs no gating. ``hreadyout`` resets to 1 and ``hresp`` to OKAY, as AHB-Lite requires of a slave in reset, and an address phase sampled in reset has no effect.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -64,14 +68,16 @@ A core reset clears the four shards, the two crossbars, the insert engine and th
 
 When the reset ends, each shard sweeps its 256 sets to invalid, one set per cycle, by writing zero to the set's word in all four way SRAMs. ``lkup_req_ready`` and ``install_ready`` stay low until the sweep is done. The top's core-ready flag rises when its own logic is out of reset and all four shards have raised ``install_ready`` since the reset, and ``pipeP_req_ready`` stays low until then. Ready rises between 256 and 300 edges after the pin is sampled high.
 
-The fabric domain goes on running. It sees core-ready fall through its synchronizer and answers table and core-register accesses with ERROR until core-ready is back. ``ID`` and ``STATUS`` stay available.
+The fabric domain goes on running. It sees core-ready fall through its synchronizer and answers table and core-register accesses with ERROR until core-ready is back. ``ID`` and ``STATUS`` stay available. The core side of the AHB crossing takes no request until the sweep is done and it has seen the request low once (see `Core side`_).
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-A fabric reset returns the AHB slave to idle. The core domain is not affected. While the fabric logic is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, as AHB-Lite requires of a slave in reset, and a transfer sampled then has no effect. A table access that the core side has already captured completes there from the core's own copy. After the reset, the fabric side starts no new crossing until the acknowledge from before the reset has fallen.
+A fabric reset returns the AHB slave to idle. The core domain is not affected. A table access that the core side has already captured completes there from the core's own copy. After the reset, the fabric side raises no request until the core side's acknowledge and busy level, as seen through their synchronizers, are both low. A table or core-register access that arrives meanwhile is held with ``hreadyout`` low.
 
-The synchronizers that carry core-ready and the acknowledge into the fabric domain have no reset. They carry levels that the core domain owns, so after a fabric reset the fabric side sees the true values in its first cycle and can serve an access at once.
+The synchronizers that carry core-ready, the acknowledge and the busy level into the fabric domain have no reset. They carry levels that the core domain owns, so after a fabric reset the fabric side sees their true values in its first cycle. ``STATUS`` reads the true core-ready, and no access gets an ERROR from a core-ready that only the reset had cleared.
+
+The minimum fabric reset of 4 edges comes from the crossing. A request that the reset cuts can still be captured by the core side about two core edges later, and 4 edges give its busy level time to pass the fabric synchronizer before the slave leaves reset.
 
 The port-by-port behaviour during and after each reset, with the edge numbers that the testbench checks, is given in the Borax-FC interface, Reset behaviour.
 
@@ -138,7 +144,7 @@ A hit does not change the set. An install fills the lowest-numbered invalid way,
 Tracker
 ~~~~~~~
 
-The pending-flow tracker has ``TRACKER_ENTRIES`` entries (16 planned, 8 to 24 allowed), and the tag of an entry is its index. Each entry holds the set, the signature, its state, the head and tail of its list of parked packets, the backend once installed, a newflow-pending flag and a count of cycles since its install write.
+The pending-flow tracker has ``TRACKER_ENTRIES`` entries (16 to 24, see `Size`_), and the tag of an entry is its index. Each entry holds the set, the signature, its state, the head and tail of its list of parked packets, the backend once installed, a newflow-pending flag and a count of cycles since its install write.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +187,9 @@ Lookups are admitted on credit, so that no lookup ever finds the tracker, the pa
 
 The response queue has 8 entries so that the shard can take a lookup in every cycle indefinitely when all lookups hit and the response port is ready. At that rate five lookups are in S0 to S4 and one response is in the head register, which leaves 7 free slots against 5 + 1. With 6 entries there would be 5 free slots against 6, and the shard would take only about 0.67 lookups per cycle.
 
-A drain shares the response queue with hits. A drain may take a slot only when the free slots exceed those reserved for admitted lookups (the lookups in S0 to S4, and the one that ``lkup_req_ready`` may admit while it is high), so it can never take the slot that an admitted hit relies on. While a drain is waiting for a slot, ``lkup_req_ready`` is held low, so a stream of hits cannot starve it.
+The same count holds for the tracker. With *E* entries the shard keeps one lookup per cycle only while at least 7 entries are free, that is, while at most *E* − 7 are in use by flows that wait, drain or retire. ``TRACKER_ENTRIES`` is therefore set from the cluster throughput run as well as from size, and never below 16, where up to 9 flows can be in the tracker without slowing hits. The tracker should bound only how many flows wait, and at 8 entries two waiting flows would already throttle every hit.
+
+A drain shares the response queue with hits. A drain enters the queue only when the free slots exceed the lookups in S0 to S4 plus the present value of the ready flop (1 or 0). The next value of the flop is computed from the free slots less the drain that enters in the same cycle, if any. Free slots then always cover the lookups in flight plus the ready flop, so a drain can never take a slot that an admitted lookup or the ready flop has claimed. Without the subtraction, a drain and the ready flop could both claim the last free slot while the response port is stalled, and 9 responses would meet 8 entries. At full rate with all hits no drain runs, and the rate is unchanged. While a drain is waiting for a slot, ``lkup_req_ready`` is held low, so a stream of hits cannot starve it.
 
 An install owns the way SRAMs for two cycles, one to read the set and one to write it, and takes priority over lookups at the port. Because ``lkup_req_ready`` is registered, one lookup can still arrive when an install takes the port. It waits in a one-entry skid register in front of S0, and ``lkup_req_ready`` stays low while the skid is in use. This is the only place where a lookup waits, and it waits before S0, so the pipeline behind it never stalls. Installs therefore always reach the SRAMs, and ``install_ready`` depends on nothing downstream of the shard.
 
@@ -215,7 +223,7 @@ Each shard's newflow is taken into a holding register of its own. A round-robin 
 
 The engine holds 16 credits for each shard. It spends one when it takes a newflow from the shard and returns it when the shard takes the install. ``newflow_ready`` is high while the shard's holding register is free and the shard has a credit. Because 4 x 16 credits match the 64 entries of the queue, the queue never overflows at any tracker size up to 24. A shard with more waiting flows than credits keeps its newflow valid until a credit returns, and its lookups go on meanwhile.
 
-The selection table is two ``sram_256x64`` instances. Slot *s* is in SRAM *s*\ [10], word *s*\ [9:2], bits 16\ *s*\ [1:0] + 15 to 16\ *s*\ [1:0]. When an AHB access and an insert read want the table in the same cycle, the AHB access goes first and the insert read waits. An insert read therefore gets either the whole old or the whole new value of a slot that AHB writes.
+The selection table is two ``sram_256x64`` instances. Slot *s* is in SRAM *s*\ [10], word *s*\ [9:2], bits 16\ *s*\ [1:0] + 15 to 16\ *s*\ [1:0]. When an AHB access and an insert read want the table in the same cycle, the AHB access goes first and the insert read waits. An AHB write is a read, a merge and a write on separate cycles, so an insert read of the same slot can fall before or after its write. The order is free, and the insert gets either the whole old or the whole new backend.
 
 ``INSTALL_COUNT``, ``LOOKUP_COUNT`` and ``INSERT_LEVEL`` are kept in the core domain next to the engine and the ingress.
 
@@ -223,19 +231,23 @@ The selection table is two ``sram_256x64`` instances. Slot *s* is in SRAM *s*\ [
 AHB crossing
 ------------
 
-The AHB slave decodes each transfer in the fabric domain. ``ID`` and ``STATUS`` are answered there with zero wait states. Table and core-register accesses cross to the core domain by a four-phase request and acknowledge handshake, with a two-flop synchronizer on the request and on the acknowledge and ``hreadyout`` low meanwhile.
+The AHB slave decodes each transfer in the fabric domain. ``ID`` and ``STATUS`` are answered there with zero wait states. Table and core-register accesses cross to the core domain by a four-phase request and acknowledge handshake, with ``hreadyout`` low meanwhile. A two-flop synchronizer carries the request into the core domain. Three more carry the acknowledge, a busy level and core-ready into the fabric domain, and they have no reset (see `Fabric reset alone`_).
 
 Fabric side
 ~~~~~~~~~~~
 
-When a table or core-register access passes its checks, the fabric side loads its source flops (address, write data, size and direction) and then raises the request. Write data arrives in the first data-phase cycle, so the request rises after that cycle. The source flops have no reset and change only for a new access, so a fabric reset cannot change them while the core side samples them. When the synchronized acknowledge rises, the fabric side ends the transfer with OKAY and the core side's read data, and lowers the request. A new crossing starts only when the synchronized acknowledge is low.
+When a table or core-register access passes its checks, the fabric side loads its source flops (address, write data, size and direction) and then raises the request. Write data arrives in the first data-phase cycle, so the request rises after that cycle. The source flops have no reset and change only for a new access, so a fabric reset cannot change them while the core side samples them. When the synchronized acknowledge rises, the fabric side ends the transfer with OKAY and the core side's read data, and lowers the request. A new request is raised only when the synchronized acknowledge and busy level are both low.
 
-The fabric side also synchronizes the core-ready flag. While it is low, table and core-register accesses get the two-cycle ERROR and raise no request. If it falls while a request is up and the acknowledge has not come, the access ends with ERROR and the request falls.
+While the synchronized core-ready is low, table and core-register accesses get the two-cycle ERROR and raise no request. If core-ready falls while a request is up and the acknowledge has not come, the access ends with ERROR and the request falls. When the acknowledge and the fall of core-ready reach the fabric side on the same edge, the acknowledge wins and the access ends with OKAY.
 
 Core side
 ~~~~~~~~~
 
-When the synchronized request is high, the acknowledge is low and core-ready is high, the core side captures address, data, size and direction into its own flops and runs the access from that copy. A table read reads the 64-bit word and registers it. A table write reads the word, merges the selected bytes and writes the word back. A core-register read samples the register. The core side then loads its read data and response flops, which have no reset and change only for a new access, and raises the acknowledge. It lowers the acknowledge when the synchronized request has fallen.
+The core side captures an access when the synchronized request is high, the acknowledge is low, core-ready is high and the request has been seen low since the core reset ended. It copies address, data, size and direction into its own flops, raises the busy level and runs the access from that copy. A table read reads the 64-bit word and registers it. A table write reads the word, merges the selected bytes and writes the word back. A core-register read samples the register. The core side then loads its read data and response flops, which have no reset and change only for a new access, and raises the acknowledge. When the synchronized request has fallen, it lowers the acknowledge and the busy level together.
+
+The busy level covers the cycles between the capture and the acknowledge, in which the acknowledge alone would show the core side as idle. After a fabric reset the fabric side waits for both to be low, so a new access cannot reload the source flops while the core side copies them.
+
+A request that is still high when the core leaves reset was raised before the reset. The fabric side ends it with OKAY if it saw the acknowledge, and otherwise with ERROR once it sees core-ready low. The core side ignores it until it has seen the request fall, so it never runs an access twice or runs a write during the sweep that the fabric side reports as failed.
 
 The crossing takes about 2 to 3 core edges for the request, 3 core edges for a read, merge and write, and 2 to 3 fabric edges for the acknowledge, or about 5 to 6 fabric cycles of wait states. The return to zero of the handshake takes about 4 more before the next crossing can start. The interface allows up to 16 wait states.
 
@@ -325,6 +337,8 @@ Clocking
 ``clk_core`` has one tree in each partition and one at the top. The top's tree drives the four partition clock pins, its own flops and its SRAMs, and balances the partitions' insertion delay from their timing views. SRAM clock pins are taken off the macro tree and hung on the register tree after the tree is built. ``clk_fabric`` has a small tree of its own in the AHB slave.
 
 Clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with ``test_enable`` tied to ``scan_en``. ``scan_en`` is held at 0 by case analysis in ``func`` and is free in ``shift``, where it is timed at 200 MHz. Chains never mix clocks, so no lockup latch is needed.
+
+The RTL ties ``scan_out`` low, and the chains are stitched at the end of global placement, ordered by the placed flops. The placed database that CI holds to the floorplan and scan targets therefore has them. Equivalence between the RTL and a netlist holds ``scan_en`` at 0 and leaves the scan outputs out of the compare on both sides.
 
 
 Floorplan
@@ -579,7 +593,7 @@ The masks in the Borax-FC interface, Flow key and hash, select 966 key bits in a
      - about 3,500
      - about 22,000 (3,500 scan flops and 18,500 other cells)
 
-The planned estimate gives the shard as a total of 3,500 scan flops and 18,500 other cells. The flop rows above are split out from the widths in this specification. The tracker moves the size only by about 170 cells an entry, or about 1,400 cells between 8 and 24 entries, so ``TRACKER_ENTRIES`` alone cannot bring the shard to 22,000 cells if the count is far off. It is set within 8 to 24 after the first synthesis to come nearest, and the rest is corrected in this section.
+The planned estimate gives the shard as a total of 3,500 scan flops and 18,500 other cells. The flop rows above are split out from the widths in this specification. The tracker moves the size only by about 170 cells an entry, or about 1,400 cells between 16 and 24 entries, so ``TRACKER_ENTRIES`` alone cannot bring the shard to 22,000 cells if the count is far off. It is set within 16 to 24 from two runs. ``cluster_tb +test=throughput`` must meet its figure at the chosen size, and among the sizes that do, the first synthesis picks the one nearest 22,000 cells. The rest is corrected in this section.
 
 Scan chains follow the flop counts. The shard's 16 chains hold about 220 flops each and the top's 36 core chains about 265, under the limit of 300. The counts are set again after the first synthesis.
 
@@ -611,8 +625,10 @@ A reference model in SystemVerilog predicts each response's backend and the orde
      - hit latency, ``FIGURE hit_latency_cycles``, at most 6
    * - ``shard_tb +test=heavy``
      - full rate, random keys, 1 in 8 new flows, power activity
-   * - ``shard_tb +test=cold``, ``tracker_full``, ``park_full``, ``backpressure``
-     - admission from a cold cache, at a full tracker and park buffer, and with response ready low for a long time
+   * - ``shard_tb +test=cold``, ``tracker_full``, ``park_full``
+     - admission from a cold cache and at a full tracker and park buffer
+   * - ``shard_tb +test=backpressure``
+     - response ready low for a long time while drains wait, no response lost
    * - ``shard_tb +test=install_window``
      - the flow's next packet in each cycle around the install write, no flow installed twice
    * - ``shard_tb +test=same_set``
@@ -626,7 +642,7 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=latency``
      - hit latency, ``FIGURE hit_latency_cycles``, at most 12
    * - ``cluster_tb +test=throughput``
-     - ``FIGURE sustained_lookups_per_cycle``, at least 3.0
+     - ``FIGURE sustained_lookups_per_cycle``, at least 3.0, at the chosen ``TRACKER_ENTRIES``
    * - ``cluster_tb +test=heavy``
      - full rate on all pipes, random keys, 1 in 8 new flows, power activity
    * - ``cluster_tb +test=cold``
@@ -634,9 +650,9 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=ahb_table``
      - table writes and reads of every size, register reads, every ERROR case, an AHB write to a slot that an insert reads
    * - ``cluster_tb +test=core_reset``
-     - core reset alone in mid-traffic with AHB accesses during it, then a pipe lookup and an AHB access in the first cycle after it
+     - core reset alone in mid-traffic with AHB accesses during it, a short core reset in the middle of a table write, then a pipe lookup and an AHB access in the first cycle after it
    * - ``cluster_tb +test=fabric_reset``
-     - fabric reset alone in the middle of table writes, then readback
+     - fabric reset alone in the middle of table writes and reads, an access in the first cycle after it, then readback
    * - ``cluster_tb +test=backpressure``
      - pipe response ready low for a long time
    * - ``cluster_tb +test=same_flow_pipes``
