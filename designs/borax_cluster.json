@@ -8,8 +8,22 @@
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/rf_64x64.sv",
+    "rtl/shard/borax_shard_gated_register.sv",
+    "rtl/shard/borax_shard_response_fifo.sv",
     "rtl/shard/borax_shard.sv",
     "rtl/cluster/flow_hash_pkg.sv",
+    "rtl/cluster/flow_hash.sv",
+    "rtl/cluster/round_robin_arbiter.sv",
+    "rtl/cluster/queue_fifo.sv",
+    "rtl/cluster/cluster_ingress.sv",
+    "rtl/cluster/request_crossbar.sv",
+    "rtl/cluster/response_port.sv",
+    "rtl/cluster/cluster_egress.sv",
+    "rtl/cluster/insert_engine.sv",
+    "rtl/cluster/selection_table.sv",
+    "rtl/cluster/status_registers.sv",
+    "rtl/cluster/ahb_slave.sv",
+    "rtl/cluster/ahb_core_port.sv",
     "rtl/cluster/borax_cluster.sv"
   ],
   "inc": [],

@@ -12,6 +12,7 @@ module ahb_core_port (
   input  logic                  request_write,
   input  logic [31:0]           request_write_data,
   output logic                  acknowledge,
+  output logic                  busy,
   output logic [31:0]           response_read_data,
 
   // selection table
@@ -40,6 +41,9 @@ module ahb_core_port (
   logic        request_sync;
   logic        dropped_q;
   logic        acknowledge_q;
+  logic        busy_q;
+  logic        seen_low_q;
+  logic        capture;
   logic [12:0] address_q;
   logic [1:0]  size_q;
   logic        write_q;
@@ -49,12 +53,18 @@ module ahb_core_port (
   logic        table_enable_q;
   logic        table_write_q;
 
+  // No reset here, so that the request is seen low only when it was low
   sync_bit u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_sync)
   );
+
+  // Take a request only after the sweep, and only one raised since the
+  // core reset. A request that was up across the reset is the fabric
+  // side's to end, with ERROR.
+  assign capture = (state_q == IDLE) && request_sync && !acknowledge_q && core_ready && seen_low_q;
 
   // Byte lanes of the 64-bit word
   logic [3:0]  lanes;
@@ -73,18 +83,26 @@ module ahb_core_port (
     end
   end
 
-  // Run the access from the local copy
+  // Run the access from the local copy. Busy covers the access and the
+  // return to zero, and falls with the acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q       <= IDLE;
       dropped_q     <= 1'b0;
       acknowledge_q <= 1'b0;
+      busy_q        <= 1'b0;
+      seen_low_q    <= 1'b0;
     end else begin
+      if (!request_sync) begin
+        seen_low_q <= 1'b1;
+      end
+
       case (state_q)
         IDLE: begin
           dropped_q <= 1'b0;
-          if (request_sync && core_ready) begin
+          if (capture) begin
             state_q <= START;
+            busy_q  <= 1'b1;
           end
         end
         START: begin
@@ -99,6 +117,7 @@ module ahb_core_port (
         FINISH: begin
           if (dropped_q || !request_sync) begin
             state_q <= IDLE;
+            busy_q  <= 1'b0;
           end else begin
             state_q       <= RELEASE;
             acknowledge_q <= 1'b1;
@@ -108,6 +127,7 @@ module ahb_core_port (
           if (!request_sync) begin
             state_q       <= IDLE;
             acknowledge_q <= 1'b0;
+            busy_q        <= 1'b0;
           end
         end
       endcase
@@ -128,7 +148,7 @@ module ahb_core_port (
       table_enable_q <= 1'b0;
       table_write_q  <= 1'b0;
     end else begin
-      table_enable_q <= ((state_q == IDLE) && request_sync && core_ready && !request_address[12])
+      table_enable_q <= (capture && !request_address[12])
                      || ((state_q == TABLE_DATA) && write_q);
       table_write_q  <= (state_q == TABLE_DATA) && write_q;
     end
@@ -136,7 +156,7 @@ module ahb_core_port (
 
   // Capture the request when it is taken
   always_ff @(posedge clk) begin
-    if ((state_q == IDLE) && request_sync && core_ready) begin
+    if (capture) begin
       address_q    <= request_address;
       size_q       <= request_size;
       write_q      <= request_write;
@@ -165,6 +185,7 @@ module ahb_core_port (
   end
 
   assign acknowledge        = acknowledge_q;
+  assign busy               = busy_q;
   assign response_read_data = read_data_q;
 
   assign table_enable     = table_enable_q;
@@ -172,9 +193,15 @@ module ahb_core_port (
   assign table_address    = address_q[11:3];
   assign table_write_data = merged_q;
 
-  // Handshake invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(acknowledge_q) |-> $past(request_sync));
+  // Handshake rules
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(acknowledge_q) |-> $past(request_sync && !dropped_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $fell(acknowledge_q) |-> $past(!request_sync));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) acknowledge_q |-> (state_q == RELEASE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) acknowledge_q |-> busy_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy_q == (state_q != IDLE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   $rose(busy_q) |-> $past(request_sync && core_ready && seen_low_q && !acknowledge_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $fell(busy_q) |-> $past(!request_sync || dropped_q));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state_q != IDLE) |-> core_ready);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    table_enable_q == (((state_q == START) && !address_q[12]) || (state_q == TABLE_WRITE)));

@@ -27,6 +27,7 @@ module ahb_slave (
   output logic        request_write,
   output logic [31:0] request_write_data,
   input  logic        acknowledge,
+  input  logic        busy,
   input  logic [31:0] response_read_data
 );
 
@@ -50,18 +51,27 @@ module ahb_slave (
   logic        write_q;
   logic [31:0] write_data_q;
 
-  // Follow the core domain through a fabric reset. These synchronizers
-  // have no reset, so their outputs are valid in the first cycle after it.
+  // These synchronizers have no reset. They carry levels that the core
+  // domain owns, so they stay true through a fabric reset.
   logic acknowledge_sync;
+  logic busy_sync;
   logic core_ready_sync;
   logic core_reset_sync_n;
   logic core_ok;
+  logic core_idle;
 
   sync_bit u_acknowledge_sync (
     .clk      (clk),
     .rst_n    (1'b1),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
+  );
+
+  sync_bit u_busy_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (busy),
+    .sync_out (busy_sync)
   );
 
   sync_bit u_core_ready_sync (
@@ -78,7 +88,8 @@ module ahb_slave (
     .sync_out (core_reset_sync_n)
   );
 
-  assign core_ok = core_ready_sync && core_reset_sync_n;
+  assign core_ok   = core_ready_sync && core_reset_sync_n;
+  assign core_idle = !acknowledge_sync && !busy_sync;
 
   // Decode the address phase
   logic address_phase;
@@ -91,6 +102,7 @@ module ahb_slave (
   logic is_register;
   logic transfer_error;
   logic core_access;
+  logic raise;
 
   assign address_phase    = hsel && hready && htrans[1]
                          && ((state_q == IDLE) || (state_q == ERROR_SECOND));
@@ -107,6 +119,10 @@ module ahb_slave (
                          || (is_register && (hwrite || (hsize != 3'd2)));
   assign core_access      = is_table || is_core_register;
 
+  // Raise the request only while the core side is idle. After a fabric
+  // reset it can still be running an access captured before the reset.
+  assign raise = (state_q == DATA) && core_ok && core_idle;
+
   // Transfer sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,7 +137,7 @@ module ahb_slave (
           if (!core_ok) begin
             state_q <= ERROR_FIRST;
             hresp_q <= 1'b1;
-          end else if (!acknowledge_sync) begin
+          end else if (raise) begin
             state_q   <= HANDSHAKE;
             request_q <= 1'b1;
           end
@@ -165,17 +181,20 @@ module ahb_slave (
     end
   end
 
-  // Source registers of the crossing change only for a new access
+  // Source flops of the crossing have no reset and load only for an
+  // access that will cross, never in reset
   always_ff @(posedge clk) begin
-    if (address_phase && !transfer_error && core_access && core_ok) begin
+    if (rst_n && address_phase && !transfer_error && core_access && core_ok) begin
       address_q <= haddr[12:0];
       size_q    <= hsize[1:0];
       write_q   <= hwrite;
     end
   end
 
+  // Take the write data as the request rises, since the master holds it
+  // through the wait states
   always_ff @(posedge clk) begin
-    if ((state_q == DATA) && write_q) begin
+    if (rst_n && raise && write_q) begin
       write_data_q <= hwdata;
     end
   end
@@ -189,10 +208,17 @@ module ahb_slave (
   assign request_write      = write_q;
   assign request_write_data = write_data_q;
 
-  // Handshake invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(request_q) |-> $past(!acknowledge_sync && core_ok));
+  // Handshake rules
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(request_q) |-> $past(core_idle && core_ok));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_q |-> (state_q == HANDSHAKE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (request_q && $past(request_q)) |-> $stable({address_q, size_q, write_q, write_data_q}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   ((state_q == HANDSHAKE) && acknowledge_sync) |=> (hreadyout_q && !hresp_q && !request_q));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state_q == ERROR_FIRST) |-> (!hreadyout_q && hresp_q));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state_q == ERROR_SECOND) |-> (hreadyout_q && hresp_q));
+
+  // Slave in reset answers OKAY with no wait
+  assert property (@(posedge clk) !rst_n |=> (hreadyout_q && !hresp_q && !request_q));
 
 endmodule

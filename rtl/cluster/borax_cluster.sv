@@ -82,21 +82,26 @@ module borax_cluster
   localparam int RESPONSE_BITS        = DESC_BITS + BACKEND_BITS;
   localparam int OWN_SCAN_CHAINS      = CORE_SCAN_CHAINS + FABRIC_SCAN_CHAINS;
 
-  // Reset synchronizers
-  logic rst_core_sync_n;
-  logic rst_fabric_sync_n;
+  // Core reset synchronizer, with the second stage repeated for each group
+  // of port gates so that every valid and ready output is one gate from a
+  // flop. The copies agree as long as the first stage resolves within the
+  // cycle, which the synchronizer needs anyway, so keep its loads close.
+  // rst_fabric_n is synchronous to clk_fabric and is used as it is.
+  logic              core_reset_first_stage;
+  logic              rst_core_sync_n;
+  logic [PIPES-1:0]  ingress_reset_n;
+  logic [PIPES-1:0]  egress_reset_n;
+  logic [SHARDS-1:0] request_reset_n;
+  logic [SHARDS-1:0] shard_east_reset_n;
 
-  reset_sync u_core_reset (
-    .clk         (clk_core),
-    .rst_async_n (rst_core_n),
-    .rst_sync_n  (rst_core_sync_n)
-  );
-
-  reset_sync u_fabric_reset (
-    .clk         (clk_fabric),
-    .rst_async_n (rst_fabric_n),
-    .rst_sync_n  (rst_fabric_sync_n)
-  );
+  always_ff @(posedge clk_core) begin
+    core_reset_first_stage <= rst_core_n;
+    rst_core_sync_n        <= core_reset_first_stage;
+    ingress_reset_n        <= {PIPES{core_reset_first_stage}};
+    egress_reset_n         <= {PIPES{core_reset_first_stage}};
+    request_reset_n        <= {SHARDS{core_reset_first_stage}};
+    shard_east_reset_n     <= {SHARDS{core_reset_first_stage}};
+  end
 
   // Pipe ports as arrays
   logic [PIPES-1:0]        pipe_req_valid;
@@ -120,8 +125,8 @@ module borax_cluster
   assign pipe_rsp_ready   = {pipe3_rsp_ready, pipe2_rsp_ready, pipe1_rsp_ready, pipe0_rsp_ready};
 
   // Drop valid and ready outputs one edge before the logic enters reset
-  assign {pipe3_req_ready, pipe2_req_ready, pipe1_req_ready, pipe0_req_ready} = pipe_req_ready & {PIPES{rst_core_sync_n}};
-  assign {pipe3_rsp_valid, pipe2_rsp_valid, pipe1_rsp_valid, pipe0_rsp_valid} = pipe_rsp_valid & {PIPES{rst_core_sync_n}};
+  assign {pipe3_req_ready, pipe2_req_ready, pipe1_req_ready, pipe0_req_ready} = pipe_req_ready & ingress_reset_n;
+  assign {pipe3_rsp_valid, pipe2_rsp_valid, pipe1_rsp_valid, pipe0_rsp_valid} = pipe_rsp_valid & egress_reset_n;
 
   assign pipe0_rsp_desc    = pipe_rsp_desc[0];
   assign pipe1_rsp_desc    = pipe_rsp_desc[1];
@@ -260,7 +265,7 @@ module borax_cluster
     end
   end
 
-  assign lkup_req_valid = crossbar_valid & {SHARDS{rst_core_sync_n}};
+  assign lkup_req_valid = crossbar_valid & request_reset_n;
 
   request_crossbar u_request_crossbar0 (
     .clk             (clk_core),
@@ -344,7 +349,7 @@ module borax_cluster
     .queue_pop        (response_pop[0])
   );
 
-  assign lkup_rsp_ready[0] = response_room[0] & {PIPES{rst_core_sync_n}};
+  assign lkup_rsp_ready[0] = response_room[0] & {PIPES{shard_east_reset_n[0]}};
 
   response_port #(
     .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH)
@@ -362,7 +367,7 @@ module borax_cluster
     .queue_pop        (response_pop[1])
   );
 
-  assign lkup_rsp_ready[1] = response_room[1] & {PIPES{rst_core_sync_n}};
+  assign lkup_rsp_ready[1] = response_room[1] & {PIPES{shard_east_reset_n[1]}};
 
   response_port #(
     .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH)
@@ -380,7 +385,7 @@ module borax_cluster
     .queue_pop        (response_pop[2])
   );
 
-  assign lkup_rsp_ready[2] = response_room[2] & {PIPES{rst_core_sync_n}};
+  assign lkup_rsp_ready[2] = response_room[2] & {PIPES{shard_east_reset_n[2]}};
 
   response_port #(
     .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH)
@@ -398,7 +403,7 @@ module borax_cluster
     .queue_pop        (response_pop[3])
   );
 
-  assign lkup_rsp_ready[3] = response_room[3] & {PIPES{rst_core_sync_n}};
+  assign lkup_rsp_ready[3] = response_room[3] & {PIPES{shard_east_reset_n[3]}};
 
   // Egress
   logic [SHARDS-1:0]        egress_not_empty [PIPES];
@@ -498,8 +503,8 @@ module borax_cluster
     .level            (insert_level)
   );
 
-  assign newflow_ready = engine_newflow_ready & {SHARDS{rst_core_sync_n}};
-  assign install_valid = engine_install_valid & {SHARDS{rst_core_sync_n}};
+  assign newflow_ready = engine_newflow_ready & shard_east_reset_n;
+  assign install_valid = engine_install_valid & shard_east_reset_n;
 
   selection_table u_table (
     .clk            (clk_core),
@@ -534,13 +539,12 @@ module borax_cluster
   logic        bus_request_write;
   logic [31:0] bus_request_write_data;
   logic        bus_acknowledge;
+  logic        bus_busy;
   logic [31:0] bus_read_data;
-  logic        slave_hreadyout;
-  logic        slave_hresp;
 
   ahb_slave u_ahb (
     .clk                (clk_fabric),
-    .rst_n              (rst_fabric_sync_n),
+    .rst_n              (rst_fabric_n),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
     .htrans             (ahb_htrans),
@@ -548,9 +552,9 @@ module borax_cluster
     .hsize              (ahb_hsize),
     .hwdata             (ahb_hwdata),
     .hready             (ahb_hready),
-    .hreadyout          (slave_hreadyout),
+    .hreadyout          (ahb_hreadyout),
     .hrdata             (ahb_hrdata),
-    .hresp              (slave_hresp),
+    .hresp              (ahb_hresp),
     .core_reset_n       (rst_core_n),
     .core_ready         (core_ready_q),
     .request            (bus_request),
@@ -559,12 +563,9 @@ module borax_cluster
     .request_write      (bus_request_write),
     .request_write_data (bus_request_write_data),
     .acknowledge        (bus_acknowledge),
+    .busy               (bus_busy),
     .response_read_data (bus_read_data)
   );
-
-  // Answer OKAY with no wait state while the slave is in reset
-  assign ahb_hreadyout = slave_hreadyout | !rst_fabric_sync_n;
-  assign ahb_hresp     = slave_hresp & rst_fabric_sync_n;
 
   ahb_core_port u_ahb_core (
     .clk                (clk_core),
@@ -576,6 +577,7 @@ module borax_cluster
     .request_write      (bus_request_write),
     .request_write_data (bus_request_write_data),
     .acknowledge        (bus_acknowledge),
+    .busy               (bus_busy),
     .response_read_data (bus_read_data),
     .table_enable       (bus_table_enable),
     .table_write        (bus_table_write),
@@ -708,5 +710,14 @@ module borax_cluster
 
   // Pipe ready only while the core is ready
   assert property (@(posedge clk_core) disable iff (rst_core_sync_n !== 1'b1) |pipe_req_ready |-> core_ready_q);
+
+  // Port gates follow the reset of the logic behind them
+  assert property (@(posedge clk_core) !$isunknown(rst_core_sync_n) |->
+                   ({ingress_reset_n, egress_reset_n, request_reset_n, shard_east_reset_n} == {(2 * PIPES + 2 * SHARDS){rst_core_sync_n}}));
+  assert property (@(posedge clk_core) !rst_core_sync_n |->
+                   !(|{pipe0_req_ready, pipe1_req_ready, pipe2_req_ready, pipe3_req_ready,
+                       pipe0_rsp_valid, pipe1_rsp_valid, pipe2_rsp_valid, pipe3_rsp_valid,
+                       lkup_req_valid, lkup_rsp_ready[0], lkup_rsp_ready[1], lkup_rsp_ready[2], lkup_rsp_ready[3],
+                       newflow_ready, install_valid}));
 
 endmodule
