@@ -54,7 +54,16 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=latency"
+      "+test=latency",
+      "+test=throughput",
+      "+test=heavy",
+      "+test=cold",
+      "+test=ahb_table",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=same_flow_pipes",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,8 @@
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/rf_64x64.sv",
+    "rtl/shard/borax_shard_gated_register.sv",
+    "rtl/shard/borax_shard_response_fifo.sv",
     "rtl/shard/borax_shard.sv"
   ],
   "inc": [],
@@ -33,7 +35,17 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=latency"
+      "+test=latency",
+      "+test=heavy",
+      "+test=cold",
+      "+test=tracker_full",
+      "+test=park_full",
+      "+test=backpressure",
+      "+test=install_window",
+      "+test=same_set",
+      "+test=drain_join",
+      "+test=reset",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

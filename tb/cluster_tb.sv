@@ -1,0 +1,1655 @@
+// Cluster testbench
+
+`timescale 1ns/1ps
+
+`include "model/borax_model_pkg.sv"
+
+module cluster_tb;
+
+  import borax_pkg::*;
+  import flow_hash_pkg::*;
+  import borax_model_pkg::*;
+
+  localparam real       FABRIC_PERIOD_NS = 2.5;
+  localparam int        AHB_MAX_WAITS    = 16;
+  localparam int        AHB_HANG_CYCLES  = 40;
+  localparam bit [31:0] ID_VALUE         = 32'h4246_4301;
+  localparam int        SWEEP_MIN_EDGES  = 256;
+  localparam int        SWEEP_MAX_EDGES  = 300;
+  localparam int        LATENCY_LIMIT    = 12;
+  localparam longint    NEVER            = 64'sh3fff_ffff_ffff_ffff;
+  localparam real       FAR_FUTURE       = 1.0e30;
+
+  // AHB transfer types
+  localparam bit [1:0] TRANS_IDLE   = 2'd0;
+  localparam bit [1:0] TRANS_BUSY   = 2'd1;
+  localparam bit [1:0] TRANS_NONSEQ = 2'd2;
+  localparam bit [1:0] TRANS_SEQ    = 2'd3;
+
+  // AHB map
+  localparam int ADDR_ID            = 16'h1000;
+  localparam int ADDR_STATUS        = 16'h1004;
+  localparam int ADDR_INSTALL_COUNT = 16'h1100;
+  localparam int ADDR_LOOKUP_COUNT  = 16'h1104;
+  localparam int ADDR_INSERT_LEVEL  = 16'h1108;
+
+  // decoded kinds of AHB transfer
+  localparam int KIND_NONE     = 0;
+  localparam int KIND_FABRIC   = 1;
+  localparam int KIND_TABLE    = 2;
+  localparam int KIND_CORE_REG = 3;
+  localparam int KIND_REFUSED  = 4;
+
+  // core readiness as the fabric side may see it
+  localparam int CORE_READY     = 0;
+  localparam int CORE_NOT_READY = 1;
+  localparam int CORE_UNSURE    = 2;
+
+  typedef struct packed {
+    int     flow;
+    longint at_edge;
+  } lookup_item_t;
+
+  typedef struct packed {
+    int        id;
+    bit        sel;
+    bit [1:0]  trans;
+    bit        write;
+    bit [15:0] addr;
+    bit [2:0]  size;
+    bit [2:0]  burst;
+    bit [31:0] data;
+    longint    at_edge;
+    bit        follow;
+  } ahb_item_t;
+
+  // clocks and resets
+  real    period_ns;
+  logic   clk_core;
+  logic   clk_fabric;
+  logic   rst_core_n;
+  logic   rst_fabric_n;
+  longint cycle;
+  longint fabric_cycle;
+
+  // pipe ports
+  logic [PIPES-1:0]        req_valid;
+  logic [PIPES-1:0]        req_ready;
+  logic [KEY_BITS-1:0]     req_key [PIPES];
+  logic [DESC_BITS-1:0]    req_desc [PIPES];
+  logic [PIPES-1:0]        rsp_valid;
+  logic [PIPES-1:0]        rsp_ready;
+  logic [DESC_BITS-1:0]    rsp_desc [PIPES];
+  logic [BACKEND_BITS-1:0] rsp_backend [PIPES];
+
+  // AHB port
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+
+  // scan
+  logic                           scan_en;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_in;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_out;
+
+  borax_cluster dut (
+    .clk_core          (clk_core),
+    .clk_fabric        (clk_fabric),
+    .rst_core_n        (rst_core_n),
+    .rst_fabric_n      (rst_fabric_n),
+    .pipe0_req_valid   (req_valid[0]),
+    .pipe0_req_ready   (req_ready[0]),
+    .pipe0_req_key     (req_key[0]),
+    .pipe0_req_desc    (req_desc[0]),
+    .pipe1_req_valid   (req_valid[1]),
+    .pipe1_req_ready   (req_ready[1]),
+    .pipe1_req_key     (req_key[1]),
+    .pipe1_req_desc    (req_desc[1]),
+    .pipe2_req_valid   (req_valid[2]),
+    .pipe2_req_ready   (req_ready[2]),
+    .pipe2_req_key     (req_key[2]),
+    .pipe2_req_desc    (req_desc[2]),
+    .pipe3_req_valid   (req_valid[3]),
+    .pipe3_req_ready   (req_ready[3]),
+    .pipe3_req_key     (req_key[3]),
+    .pipe3_req_desc    (req_desc[3]),
+    .pipe0_rsp_valid   (rsp_valid[0]),
+    .pipe0_rsp_ready   (rsp_ready[0]),
+    .pipe0_rsp_desc    (rsp_desc[0]),
+    .pipe0_rsp_backend (rsp_backend[0]),
+    .pipe1_rsp_valid   (rsp_valid[1]),
+    .pipe1_rsp_ready   (rsp_ready[1]),
+    .pipe1_rsp_desc    (rsp_desc[1]),
+    .pipe1_rsp_backend (rsp_backend[1]),
+    .pipe2_rsp_valid   (rsp_valid[2]),
+    .pipe2_rsp_ready   (rsp_ready[2]),
+    .pipe2_rsp_desc    (rsp_desc[2]),
+    .pipe2_rsp_backend (rsp_backend[2]),
+    .pipe3_rsp_valid   (rsp_valid[3]),
+    .pipe3_rsp_ready   (rsp_ready[3]),
+    .pipe3_rsp_desc    (rsp_desc[3]),
+    .pipe3_rsp_backend (rsp_backend[3]),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // model and bench state
+  scoreboard    model;
+  flow_hasher   hasher;
+  prng          rng;
+  string        test_name;
+  int           seed;
+  bit           trace;
+  int           flow_by_hash [longint];
+  int           pool [$];
+  int           flow_slots [$];
+  int           spare_words [$];
+
+  // pipe requests
+  lookup_item_t pipe_queue [PIPES][$];
+  bit           presented [PIPES];
+  int           request_serial;
+  longint       accepted_total;
+  longint       lookups_since_reset;
+
+  // pipe responses
+  bit           rsp_hold [PIPES];
+  int           rsp_ready_percent;
+  bit           last_rsp_valid [PIPES];
+  logic [DESC_BITS+BACKEND_BITS-1:0] last_rsp_payload [PIPES];
+
+  // core reset tracking
+  longint       core_edge0;
+  longint       core_edge_r;
+  bit           core_window;
+  bit           core_last_high;
+  bit           core_judged;
+  bit           pipe_ready_seen [PIPES];
+  real          core_low_from [$];
+  real          core_low_sure [$];
+  real          core_high_from [$];
+  real          core_high_sure [$];
+
+  // fabric reset tracking
+  longint       fabric_edge0;
+  longint       fabric_edge_r;
+  bit           fabric_last_high;
+  bit           fabric_judged;
+
+  // AHB master
+  ahb_item_t    ahb_queue [$];
+  ahb_item_t    follow_item;
+  ahb_item_t    armed_item;
+  bit           armed;
+  ahb_item_t    after_reset_item;
+  bit           after_reset_armed;
+  bit           address_active;
+  ahb_item_t    address_item;
+  bit           data_active;
+  ahb_item_t    data_item;
+  int           data_kind;
+  real          data_start;
+  longint       data_edge;
+  bit           data_in_reset;
+  int           data_waits;
+  bit           data_error_seen;
+  longint       data_lookups_before;
+  table_write   data_writes [$];
+  int           data_slots [$];
+  bit [31:0]    data_old_word;
+  logic         select_q;
+  int           ahb_serial;
+  bit           ahb_done [int];
+  bit [31:0]    ahb_read_data [int];
+  bit           ahb_error [int];
+  int           ahb_waits [int];
+  bit [31:0]    ambiguous_old [int];
+  bit           expect_idle_registers;
+  longint       idle_install_count;
+
+  // Return the ready of the slave that owns the data phase, as the interconnect does
+  assign ahb_hready = select_q ? ahb_hreadyout : 1'b1;
+
+  // Generate the core clock from +period_ns
+  initial begin
+    real high_ns;
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // Start the fabric clock off the core clock's edges
+  initial begin
+    clk_fabric = 1'b0;
+    #0.317;
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) clk_fabric = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0) clk_fabric = 1'b0;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    fabric_cycle = 0;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_cycle <= fabric_cycle + 1;
+  end
+
+  // Stop once errors pile up
+  always @(posedge clk_core) begin
+    if (model != null && model.error_count >= model.error_limit) begin
+      $display("BENCH FAIL: %0d errors, stopping", model.error_count);
+      $finish;
+    end
+  end
+
+  function automatic flow_rec make_flow(int shard, int set, int slot);
+    flow_rec flow;
+    hash_t hash;
+    key_t key;
+    bit [63:0] high;
+    bit [63:0] low;
+    bit [63:0] noise;
+    forever begin
+      noise = rng.next();
+      hash[47:46] = (shard < 0) ? noise[1:0] : shard[1:0];
+      hash[45:38] = (set < 0) ? noise[9:2] : set[7:0];
+      hash[37:11] = noise[36:10];
+      hash[10:0]  = (slot < 0) ? flow_slots[rng.below(flow_slots.size())][10:0] : slot[10:0];
+      if (!flow_by_hash.exists(longint'(hash))) begin
+        break;
+      end
+    end
+    high = rng.next();
+    low = rng.next();
+    key = hasher.key_for(hash, {high[39:0], low});
+    if (hasher.hash(key) != hash) begin
+      $display("BENCH FAIL: key construction gave hash %h, wanted %h", hasher.hash(key), hash);
+      $finish;
+    end
+    flow = model.add_flow();
+    flow.key = key;
+    flow.hash = hash;
+    flow.shard = int'(hash[47:46]);
+    flow.set = int'(hash[45:38]);
+    flow.sig = hash[37:0];
+    flow.slot = int'(hash[10:0]);
+    flow_by_hash[longint'(hash)] = flow.id;
+    pool.push_back(flow.id);
+    return flow;
+  endfunction
+
+  function automatic flow_rec pick_flow(int new_numerator, int new_denominator);
+    if (pool.size() == 0 || rng.chance(new_numerator, new_denominator)) begin
+      return make_flow(-1, -1, -1);
+    end
+    return model.flows[pool[rng.below(pool.size())]];
+  endfunction
+
+  function automatic void send(flow_rec flow, int pipe, longint at_edge);
+    lookup_item_t item;
+    item.flow = flow.id;
+    item.at_edge = at_edge;
+    pipe_queue[pipe].push_back(item);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0t] core edge %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fabric(int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
+  // Offer lookups on one pipe, keeping its queue short
+  task automatic traffic_pipe(int pipe, int lookups, int new_numerator, int new_denominator, int idle_percent,
+                              longint until_edge);
+    for (int i = 0; i < lookups && cycle < until_edge; i++) begin
+      while (pipe_queue[pipe].size() >= 3 && cycle < until_edge) begin
+        @(posedge clk_core);
+      end
+      send(pick_flow(new_numerator, new_denominator), pipe,
+           (idle_percent > 0 && rng.chance(idle_percent, 100)) ? cycle + 2 + rng.below(6) : 0);
+    end
+  endtask
+
+  task automatic traffic(int lookups_per_pipe, int new_numerator, int new_denominator, int idle_percent,
+                         longint until_edge = NEVER);
+    fork
+      traffic_pipe(0, lookups_per_pipe, new_numerator, new_denominator, idle_percent, until_edge);
+      traffic_pipe(1, lookups_per_pipe, new_numerator, new_denominator, idle_percent, until_edge);
+      traffic_pipe(2, lookups_per_pipe, new_numerator, new_denominator, idle_percent, until_edge);
+      traffic_pipe(3, lookups_per_pipe, new_numerator, new_denominator, idle_percent, until_edge);
+    join
+  endtask
+
+  function automatic bit pipes_quiet();
+    for (int p = 0; p < PIPES; p++) begin
+      if (pipe_queue[p].size() != 0 || presented[p]) begin
+        return 0;
+      end
+    end
+    return model.outstanding() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!pipes_quiet()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        model.error($sformatf("not idle after %0d cycles: %0d lookups outstanding", limit, model.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  // Handle the pipes at each core edge
+
+  always @(posedge clk_core) begin
+    if (model != null) begin
+      core_edge();
+    end
+  end
+
+  task automatic core_edge();
+    // Number the reset edges as the core domain sees them
+    if (rst_core_n === 1'b0 && core_last_high) begin
+      core_window = 1;
+      core_edge0 = cycle;
+      core_edge_r = NEVER;
+      for (int p = 0; p < PIPES; p++) begin
+        pipe_ready_seen[p] = 0;
+      end
+      core_low_from.push_back($realtime - period_ns);
+      core_low_sure.push_back($realtime + 2.0 * period_ns + 4.0 * FABRIC_PERIOD_NS + 1.0);
+      core_high_from.push_back(FAR_FUTURE);
+      core_high_sure.push_back(FAR_FUTURE);
+    end
+    if (rst_core_n === 1'b1 && core_window && core_edge_r == NEVER) begin
+      core_edge_r = cycle;
+    end
+    core_last_high = (rst_core_n !== 1'b0);
+
+    if (core_window && cycle == core_edge0 + 2) begin
+      core_judged = 1;
+      model.reset_epoch();
+      model.bump("core_resets");
+      lookups_since_reset = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        last_rsp_valid[p] = 0;
+      end
+    end
+
+    // Check the pipe ports low from edge 2 until the sweep is done
+    if (core_window && cycle >= core_edge0 + 2) begin
+      bit all_seen;
+      all_seen = 1;
+      for (int p = 0; p < PIPES; p++) begin
+        if (!pipe_ready_seen[p]) begin
+          if (rsp_valid[p] !== 1'b0) begin
+            model.error($sformatf("pipe %0d response valid not low at edge %0d of the core reset", p, cycle - core_edge0));
+          end
+          if (req_ready[p] === 1'b1 && core_edge_r != NEVER) begin
+            longint distance;
+            pipe_ready_seen[p] = 1;
+            distance = cycle - core_edge_r;
+            if (p == 0) begin
+              $display("[%0t] pipe ready high %0d edges after the core reset pin rose", $realtime, distance);
+            end
+            if (distance < SWEEP_MIN_EDGES || distance > SWEEP_MAX_EDGES + 1) begin
+              model.error($sformatf("pipe %0d ready rose %0d edges after the core reset pin rose, expected %0d to %0d",
+                                    p, distance, SWEEP_MIN_EDGES, SWEEP_MAX_EDGES));
+            end
+            if (req_valid[p] === 1'b1) begin
+              model.bump("first_ready_cycle_lookups");
+            end
+            if (core_high_from[core_high_from.size() - 1] == FAR_FUTURE) begin
+              core_high_from[core_high_from.size() - 1] = $realtime - 10.0 * period_ns;
+              core_high_sure[core_high_sure.size() - 1] = $realtime + 4.0 * FABRIC_PERIOD_NS + 1.0;
+            end
+          end else if (req_ready[p] !== 1'b0) begin
+            model.error($sformatf("pipe %0d request ready is %b at edge %0d of the core reset", p, req_ready[p],
+                                  cycle - core_edge0));
+          end
+        end
+        all_seen &= pipe_ready_seen[p];
+      end
+      if (core_edge_r != NEVER && cycle > core_edge_r + SWEEP_MAX_EDGES + 1 && !all_seen) begin
+        model.error($sformatf("pipe ready not high %0d edges after the core reset pin rose", cycle - core_edge_r));
+        all_seen = 1;
+      end
+      if (all_seen) begin
+        core_window = 0;
+      end
+    end
+
+    if (core_judged) begin
+      if ($isunknown({req_ready, rsp_valid})) begin
+        model.error("pipe control output unknown after reset");
+      end
+    end
+
+    // Take responses at the east edge
+    for (int p = 0; p < PIPES; p++) begin
+      bit taken;
+      logic [DESC_BITS+BACKEND_BITS-1:0] payload;
+      taken = (rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1);
+      payload = {rsp_desc[p], rsp_backend[p]};
+      if (rsp_valid[p] === 1'b1 && $isunknown(payload)) begin
+        model.error($sformatf("pipe %0d response payload unknown while valid", p));
+      end
+      if (last_rsp_valid[p]) begin
+        if (rsp_valid[p] !== 1'b1) begin
+          model.error($sformatf("pipe %0d response valid fell before its transfer", p));
+        end else if (payload !== last_rsp_payload[p]) begin
+          model.error($sformatf("pipe %0d response changed before its transfer", p));
+        end
+      end
+      if (taken) begin
+        model.respond(p, rsp_desc[p], rsp_backend[p], cycle, $realtime);
+      end
+      if (rsp_valid[p] === 1'b1 && !taken) begin
+        model.bump("response_wait_cycles");
+      end
+      last_rsp_valid[p] = (rsp_valid[p] === 1'b1) && !taken;
+      last_rsp_payload[p] = payload;
+    end
+
+    // Retire lookups taken at the west edge
+    for (int p = 0; p < PIPES; p++) begin
+      if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1) begin
+        lookup_item_t item;
+        item = pipe_queue[p].pop_front();
+        void'(model.accept(model.flows[item.flow], p, req_desc[p], cycle, $realtime));
+        presented[p] = 0;
+        accepted_total++;
+        lookups_since_reset++;
+      end else if (req_valid[p] === 1'b1 && !core_window) begin
+        model.bump("request_wait_cycles");
+      end
+    end
+    if (req_valid == 4'hf && req_ready == 4'h0 && !core_window) begin
+      model.bump("all_pipes_blocked_cycles");
+    end
+
+    // Present the next requests and response ready
+    for (int p = 0; p < PIPES; p++) begin
+      if (!presented[p] && pipe_queue[p].size() > 0 && pipe_queue[p][0].at_edge <= cycle + 1) begin
+        flow_rec flow;
+        bit [63:0] noise;
+        flow = model.flows[pipe_queue[p][0].flow];
+        noise = rng.next();
+        request_serial++;
+        req_key[p]   <= flow.key;
+        req_desc[p]  <= {noise[63:REQUEST_ID_BITS], request_serial[REQUEST_ID_BITS-1:0]};
+        req_valid[p] <= 1'b1;
+        presented[p] = 1;
+      end else if (!presented[p]) begin
+        req_valid[p] <= 1'b0;
+        req_key[p]   <= 'x;
+        req_desc[p]  <= 'x;
+      end
+      rsp_ready[p] <= !rsp_hold[p] && rng.chance(rsp_ready_percent, 100);
+    end
+  endtask
+
+  // Core readiness that the fabric side can have seen during a transfer
+  function automatic int core_state(real from_time, real to_time);
+    int state;
+    state = CORE_READY;
+    foreach (core_low_from[i]) begin
+      if (to_time >= core_low_from[i] && from_time <= core_low_sure[i]) begin
+        return CORE_UNSURE;
+      end
+      if (to_time >= core_high_from[i] && from_time <= core_high_sure[i]) begin
+        return CORE_UNSURE;
+      end
+      if (from_time > core_low_sure[i] && to_time < core_high_from[i]) begin
+        state = CORE_NOT_READY;
+      end
+    end
+    return state;
+  endfunction
+
+  // Run the AHB master and judge the slave at each fabric edge
+
+  always @(posedge clk_fabric) begin
+    if (model != null) begin
+      fabric_edge();
+    end
+  end
+
+  function automatic int decode(ahb_item_t item);
+    int addr;
+    addr = int'(item.addr);
+    if (!item.sel || !item.trans[1]) begin
+      return KIND_NONE;
+    end
+    if (item.size >= 3 || (item.size == 1 && addr[0]) || (item.size == 2 && addr[1:0] != 0)) begin
+      return KIND_REFUSED;
+    end
+    if (addr < 16'h1000) begin
+      return KIND_TABLE;
+    end
+    if (addr == ADDR_ID || addr == ADDR_STATUS) begin
+      return (item.write || item.size != 2) ? KIND_REFUSED : KIND_FABRIC;
+    end
+    if (addr == ADDR_INSTALL_COUNT || addr == ADDR_LOOKUP_COUNT || addr == ADDR_INSERT_LEVEL) begin
+      return (item.write || item.size != 2) ? KIND_REFUSED : KIND_CORE_REG;
+    end
+    return KIND_REFUSED;
+  endfunction
+
+  function automatic bit fabric_in_reset(longint edge_number);
+    return fabric_edge0 != NEVER && edge_number >= fabric_edge0 + 2
+           && (fabric_edge_r == NEVER || edge_number <= fabric_edge_r + 1);
+  endfunction
+
+  function automatic bit [3:0] byte_lanes(ahb_item_t item);
+    case (item.size)
+      3'd0: return 4'b0001 << item.addr[1:0];
+      3'd1: return 4'b0011 << item.addr[1:0];
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] model_word(int word);
+    return {table_state_value(2 * word + 1), table_state_value(2 * word)};
+  endfunction
+
+  function automatic bit [15:0] table_state_value(int slot);
+    return model.table_state.value[slot];
+  endfunction
+
+  task automatic fabric_edge();
+    bit hready_now;
+    hready_now = (ahb_hready === 1'b1);
+
+    // Number the fabric reset edges
+    if (rst_fabric_n === 1'b0 && fabric_last_high) begin
+      fabric_edge0 = fabric_cycle;
+      fabric_edge_r = NEVER;
+      model.bump("fabric_resets");
+    end
+    if (rst_fabric_n === 1'b1 && fabric_edge0 != NEVER && fabric_edge_r == NEVER) begin
+      fabric_edge_r = fabric_cycle;
+    end
+    fabric_last_high = (rst_fabric_n !== 1'b0);
+    if (fabric_edge0 != NEVER && fabric_cycle == fabric_edge0 + 2) begin
+      fabric_judged = 1;
+    end
+    if (fabric_in_reset(fabric_cycle)) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        model.error($sformatf("AHB hreadyout %b hresp %b at edge %0d of the fabric reset, expected a ready OKAY",
+                              ahb_hreadyout, ahb_hresp, fabric_cycle - fabric_edge0));
+      end
+    end else if (fabric_judged && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+      model.error("AHB hreadyout or hresp unknown after reset");
+    end
+
+    // Follow the data phase
+    if (data_active) begin
+      if (data_kind == KIND_NONE) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          model.error($sformatf("idle or unselected transfer at %h answered hreadyout %b hresp %b",
+                                data_item.addr, ahb_hreadyout, ahb_hresp));
+        end
+        model.bump("ahb_idle_or_unselected");
+        ahb_read_data[data_item.id] = 32'd0;
+        ahb_error[data_item.id] = (ahb_hresp === 1'b1);
+        ahb_waits[data_item.id] = 0;
+        ahb_done[data_item.id] = 1;
+        data_active = 0;
+      end else if (hready_now) begin
+        finish_transfer();
+        data_active = 0;
+      end else begin
+        if (data_error_seen) begin
+          model.error($sformatf("ERROR at %h not followed by its second cycle", data_item.addr));
+        end
+        data_error_seen = (ahb_hresp === 1'b1);
+        data_waits++;
+        if (data_waits == AHB_HANG_CYCLES) begin
+          model.error($sformatf("AHB transfer at %h held %0d wait states, the bus hangs", data_item.addr, data_waits));
+        end
+      end
+    end
+
+    // Start the data phase of an address taken at this edge, and present the next
+    if (hready_now) begin
+      if (address_active) begin
+        start_transfer(address_item);
+      end
+      address_active = 0;
+      if (follow_item.id != 0) begin
+        ahb_queue.push_front(follow_item);
+        follow_item.id = 0;
+      end
+      if (after_reset_armed && fabric_edge_r != NEVER && fabric_cycle == fabric_edge_r + 1) begin
+        ahb_queue.push_front(after_reset_item);
+        after_reset_armed = 0;
+        model.bump("ahb_first_cycle_after_fabric_reset");
+      end
+      if (ahb_queue.size() > 0 && ahb_queue[0].at_edge <= fabric_cycle + 1) begin
+        address_item = ahb_queue.pop_front();
+        address_active = 1;
+        ahb_hsel   <= address_item.sel;
+        ahb_haddr  <= address_item.addr;
+        ahb_htrans <= address_item.trans;
+        ahb_hwrite <= address_item.write;
+        ahb_hsize  <= address_item.size;
+        ahb_hburst <= address_item.burst;
+        ahb_hprot  <= 4'(rng.below(16));
+      end else begin
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= TRANS_IDLE;
+        ahb_haddr  <= 16'(rng.below(65536));
+        ahb_hwrite <= rng.chance(1, 2);
+      end
+    end
+    if (hready_now) begin
+      select_q <= ahb_hsel;
+    end
+  endtask
+
+  // Start the data phase of a taken address
+  task automatic start_transfer(ahb_item_t item);
+    bit [31:0] noise;
+    bit [3:0] lanes;
+    data_active = 1;
+    data_item = item;
+    data_kind = decode(item);
+    data_start = $realtime;
+    data_edge = fabric_cycle;
+    data_in_reset = fabric_in_reset(fabric_cycle);
+    data_waits = 0;
+    data_error_seen = 0;
+    data_lookups_before = lookups_since_reset;
+    data_writes.delete();
+    data_slots.delete();
+
+    // Fill unselected lanes with noise
+    lanes = byte_lanes(item);
+    noise = 32'(rng.next());
+    for (int b = 0; b < 4; b++) begin
+      if (!lanes[b]) begin
+        item.data[8 * b +: 8] = noise[8 * b +: 8];
+      end
+    end
+    ahb_hwdata <= item.data;
+
+    if (data_kind == KIND_TABLE && item.write && !data_in_reset) begin
+      int word;
+      word = int'(item.addr[11:2]);
+      data_old_word = model_word(word);
+      for (int half = 0; half < 2; half++) begin
+        bit [1:0] enables;
+        enables = lanes[2 * half +: 2];
+        if (enables != 0) begin
+          data_writes.push_back(model.table_state.start_write(2 * word + half, enables,
+                                                             item.data[16 * half +: 16], $realtime));
+          data_slots.push_back(2 * word + half);
+        end
+      end
+    end
+  endtask
+
+  // Judge the response that ends a data phase
+  function automatic void finish_transfer();
+    bit error;
+    bit cut;
+    bit [31:0] read_data;
+    int state;
+    int word;
+    bit effect;
+    bit ambiguous;
+    error = (ahb_hresp === 1'b1);
+    read_data = ahb_hrdata;
+    cut = !data_in_reset && fabric_in_reset(fabric_cycle);
+    state = core_state(data_start, $realtime);
+    word = int'(data_item.addr[11:2]);
+    effect = 0;
+    ambiguous = 0;
+
+    // Check the two-cycle ERROR
+    if (error && !data_error_seen) begin
+      model.error($sformatf("ERROR at %h without its first cycle", data_item.addr));
+    end
+    if (!error && data_error_seen) begin
+      model.error($sformatf("first ERROR cycle at %h ended with OKAY", data_item.addr));
+    end
+
+    if (data_in_reset || cut) begin
+      if (error) begin
+        model.error($sformatf("transfer at %h during the fabric reset got ERROR", data_item.addr));
+      end
+      if (data_in_reset && data_waits != 0) begin
+        model.error($sformatf("transfer at %h during the fabric reset got %0d wait states", data_item.addr, data_waits));
+      end
+      model.bump(data_in_reset ? "ahb_in_fabric_reset" : "ahb_cut_by_fabric_reset");
+      if (cut && data_writes.size() > 0) begin
+        ambiguous_old[word] = data_old_word;
+        close_writes(1);
+      end
+    end else begin
+      case (data_kind)
+        KIND_REFUSED: begin
+          expect_refused(error, "refused");
+          model.bump("ahb_error_protocol");
+        end
+        KIND_FABRIC: begin
+          if (error || data_waits != 0) begin
+            model.error($sformatf("read of %h got %s after %0d wait states, expected a zero-wait OKAY",
+                                  data_item.addr, error ? "ERROR" : "OKAY", data_waits));
+          end else if (data_item.addr == ADDR_ID) begin
+            if (read_data !== ID_VALUE) begin
+              model.error($sformatf("ID read %h", read_data));
+            end
+          end else begin
+            if (read_data[31:1] !== 31'd0 || (state == CORE_READY && read_data[0] !== 1'b1)
+                || (state == CORE_NOT_READY && read_data[0] !== 1'b0)) begin
+              model.error($sformatf("STATUS read %h with the core %s", read_data,
+                                    state == CORE_READY ? "ready" : state == CORE_NOT_READY ? "in reset" : "changing"));
+            end
+            if (read_data[0] === 1'b0) begin
+              model.bump("status_not_ready_reads");
+            end
+          end
+          model.bump("ahb_fabric_reads");
+        end
+        default: begin
+          if (state == CORE_NOT_READY) begin
+            expect_refused(error, "core not ready");
+            model.bump("ahb_error_core_not_ready");
+          end else if (error) begin
+            if (state == CORE_READY) begin
+              model.error($sformatf("%s of %h got ERROR with the core ready", data_item.write ? "write" : "read",
+                                    data_item.addr));
+            end else begin
+              model.bump(data_waits > 1 ? "ahb_error_lost_core_ready" : "ahb_error_core_not_ready");
+              if (data_writes.size() > 0) begin
+                ambiguous_old[word] = data_old_word;
+                ambiguous = 1;
+              end
+            end
+          end else begin
+            if (data_waits < 1 || data_waits > AHB_MAX_WAITS) begin
+              model.error($sformatf("access to %h took %0d wait states, expected 1 to %0d", data_item.addr,
+                                    data_waits, AHB_MAX_WAITS));
+            end
+            effect = 1;
+            check_read(read_data, state);
+            model.bump(data_item.write ? "ahb_writes" : "ahb_reads");
+          end
+        end
+      endcase
+      if (data_writes.size() > 0) begin
+        close_writes(effect || ambiguous);
+      end
+    end
+
+    if (trace) begin
+      $display("[%0t] AHB %s %h size %0d data %h: %s after %0d waits%s%s, core %0d", $realtime,
+               data_item.write ? "write" : "read", data_item.addr, data_item.size,
+               data_item.write ? ahb_hwdata : read_data, error ? "ERROR" : "OKAY", data_waits,
+               data_in_reset ? ", in fabric reset" : "", cut ? ", cut by fabric reset" : "", state);
+    end
+    ahb_read_data[data_item.id] = (data_in_reset || cut) ? 32'd0 : read_data;
+    ahb_error[data_item.id] = error;
+    ahb_waits[data_item.id] = data_waits;
+    ahb_done[data_item.id] = 1;
+
+    // Release the access waiting on a ready STATUS
+    if (data_item.follow && armed && !error && read_data[0] === 1'b1) begin
+      follow_item = armed_item;
+      armed = 0;
+    end
+  endfunction
+
+  function automatic void expect_refused(bit error, string reason);
+    if (!error || data_waits != 1) begin
+      model.error($sformatf("%s %s of %h size %0d: got %s after %0d wait states, expected ERROR at once",
+                            reason, data_item.write ? "write" : "read", data_item.addr, data_item.size,
+                            error ? "ERROR" : "OKAY", data_waits));
+    end
+  endfunction
+
+  function automatic void close_writes(bit accepted);
+    foreach (data_writes[i]) begin
+      model.table_state.finish_write(data_slots[i], data_writes[i], accepted, $realtime);
+    end
+  endfunction
+
+  function automatic void check_read(bit [31:0] read_data, int state);
+    int word;
+    word = int'(data_item.addr[11:2]);
+    if (data_item.write) begin
+      return;
+    end
+    case (data_kind)
+      KIND_TABLE: begin
+        bit [31:0] expected;
+        expected = model_word(word);
+        if (!model.table_state.known[2 * word] || !model.table_state.known[2 * word + 1]) begin
+          return;
+        end
+        if (ambiguous_old.exists(word)) begin
+          if (read_data === expected) begin
+            model.bump("ambiguous_writes_done");
+          end else if (read_data === ambiguous_old[word]) begin
+            model.bump("ambiguous_writes_dropped");
+            model.table_state.value[2 * word] = ambiguous_old[word][15:0];
+            model.table_state.value[2 * word + 1] = ambiguous_old[word][31:16];
+          end else begin
+            model.error($sformatf("table word %0d read %h after an interrupted write, expected %h or %h",
+                                  word, read_data, ambiguous_old[word], expected));
+          end
+          ambiguous_old.delete(word);
+        end else if (read_data !== expected) begin
+          model.error($sformatf("table word %0d (address %h) read %h, expected %h", word, data_item.addr,
+                                read_data, expected));
+        end
+      end
+      KIND_CORE_REG: begin
+        if (state != CORE_READY) begin
+          return;
+        end
+        case (int'(data_item.addr))
+          ADDR_LOOKUP_COUNT: begin
+            if (longint'(read_data) < (data_lookups_before & 64'hffff_ffff)
+                || longint'(read_data) > (lookups_since_reset & 64'hffff_ffff)) begin
+              model.error($sformatf("LOOKUP_COUNT read %0d, expected %0d to %0d", read_data, data_lookups_before,
+                                    lookups_since_reset));
+            end
+          end
+          ADDR_INSTALL_COUNT: begin
+            if (longint'(read_data) > lookups_since_reset) begin
+              model.error($sformatf("INSTALL_COUNT read %0d with only %0d lookups", read_data, lookups_since_reset));
+            end
+            if (expect_idle_registers && longint'(read_data) != idle_install_count) begin
+              model.error($sformatf("INSTALL_COUNT read %0d with the cluster idle, expected %0d", read_data,
+                                    idle_install_count));
+            end
+          end
+          default: begin
+            if (read_data > 64) begin
+              model.error($sformatf("INSERT_LEVEL read %0d, at most 64", read_data));
+            end
+            if (expect_idle_registers && read_data != 0) begin
+              model.error($sformatf("INSERT_LEVEL read %0d with the cluster idle", read_data));
+            end
+            if (read_data > model.get("insert_level_max")) begin
+              model.count["insert_level_max"] = int'(read_data);
+            end
+          end
+        endcase
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Queue a transfer and return its number
+  function automatic int ahb_post(bit write, int addr, int size, bit [31:0] data, bit sel = 1,
+                                  bit [1:0] trans = TRANS_NONSEQ, longint at_edge = 0, bit [2:0] burst = 3'd0,
+                                  bit follow = 0);
+    ahb_item_t item;
+    ahb_serial++;
+    item.id = ahb_serial;
+    item.sel = sel;
+    item.trans = trans;
+    item.write = write;
+    item.addr = 16'(addr);
+    item.size = 3'(size);
+    item.burst = burst;
+    item.data = data;
+    item.at_edge = at_edge;
+    item.follow = follow;
+    ahb_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    while (!ahb_done.exists(id)) begin
+      @(posedge clk_fabric);
+    end
+  endtask
+
+  task automatic ahb_read(int addr, output bit [31:0] data, output bit error, input int size = 2);
+    int id;
+    id = ahb_post(0, addr, size, 32'd0);
+    ahb_wait(id);
+    data = ahb_read_data[id];
+    error = ahb_error[id];
+  endtask
+
+  task automatic ahb_write(int addr, bit [31:0] data, output bit error, input int size = 2);
+    int id;
+    id = ahb_post(1, addr, size, data);
+    ahb_wait(id);
+    error = ahb_error[id];
+  endtask
+
+  // Poll STATUS and make one access in the first cycle after it shows the core ready
+  task automatic access_when_ready(bit write, int addr, bit [31:0] data, output int id, input int limit = 400);
+    int status_id;
+    for (int tries = 0; tries < limit; tries++) begin
+      ahb_serial++;
+      armed_item = '0;
+      armed_item.id = ahb_serial;
+      armed_item.sel = 1;
+      armed_item.trans = TRANS_NONSEQ;
+      armed_item.write = write;
+      armed_item.addr = 16'(addr);
+      armed_item.size = 3'd2;
+      armed_item.data = data;
+      armed = 1;
+      status_id = ahb_post(0, ADDR_STATUS, 2, 32'd0, 1, TRANS_NONSEQ, 0, 3'd0, 1);
+      ahb_wait(status_id);
+      if (!armed) begin
+        id = armed_item.id;
+        ahb_wait(id);
+        if (ahb_error[id]) begin
+          model.error($sformatf("access to %h in the first cycle after STATUS showed the core ready got ERROR", addr));
+        end
+        model.bump("ahb_first_cycle_after_ready");
+        return;
+      end
+      armed = 0;
+    end
+    model.error("core never became ready on STATUS");
+    id = 0;
+  endtask
+
+  task automatic wait_core_ready(int limit);
+    bit [31:0] data;
+    bit error;
+    for (int tries = 0; tries < limit; tries++) begin
+      ahb_read(ADDR_STATUS, data, error);
+      if (!error && data[0] === 1'b1) begin
+        return;
+      end
+    end
+    model.error("STATUS never showed the core ready");
+  endtask
+
+  // Program table words with random values, keeping spare words for the AHB tests
+  task automatic program_table(int words, int spares);
+    int chosen [int];
+    int ids [$];
+    while (chosen.size() < words + spares) begin
+      chosen[int'(rng.below(1024))] = 1;
+    end
+    foreach (chosen[word]) begin
+      bit [31:0] value;
+      value = 32'(rng.next());
+      ids.push_back(ahb_post(1, 4 * word, 2, value));
+      if (spare_words.size() < spares) begin
+        spare_words.push_back(word);
+      end else begin
+        flow_slots.push_back(2 * word);
+        flow_slots.push_back(2 * word + 1);
+      end
+    end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (ahb_error[ids[i]]) begin
+        model.error("table programming got ERROR");
+      end
+    end
+    $display("[%0t] table programmed: %0d slots for flows, %0d spare words", $realtime, flow_slots.size(),
+             spare_words.size());
+  endtask
+
+  // Check the core registers with the cluster idle
+  task automatic check_idle_registers();
+    bit [31:0] data;
+    bit error;
+    wait_idle(20000);
+    wait_cycles(20);
+    idle_install_count = model.installed_flows() + model.get("reinstalls_seen");
+    expect_idle_registers = !model.sets_overflowed();
+    ahb_read(ADDR_LOOKUP_COUNT, data, error);
+    if (error || longint'(data) != (lookups_since_reset & 64'hffff_ffff)) begin
+      model.error($sformatf("LOOKUP_COUNT read %0d (%s) with the cluster idle, expected %0d", data,
+                            error ? "ERROR" : "OKAY", lookups_since_reset));
+    end
+    ahb_read(ADDR_INSTALL_COUNT, data, error);
+    ahb_read(ADDR_INSERT_LEVEL, data, error);
+    expect_idle_registers = 0;
+    $display("[%0t] idle registers read: %0d lookups, %0d installs expected", $realtime, lookups_since_reset,
+             idle_install_count);
+  endtask
+
+  // Hold a reset low for some edges of its own clock
+  task automatic core_reset(int low_edges);
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    repeat (low_edges) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+  endtask
+
+  task automatic fabric_reset(int low_edges);
+    @(posedge clk_fabric);
+    rst_fabric_n <= 1'b0;
+    repeat (low_edges) @(posedge clk_fabric);
+    rst_fabric_n <= 1'b1;
+  endtask
+
+  task automatic warm(int flows);
+    note($sformatf("warming %0d flows", flows));
+    for (int i = 0; i < flows; i++) begin
+      while (pipe_queue[i % PIPES].size() >= 3) begin
+        @(posedge clk_core);
+      end
+      send(make_flow(-1, -1, -1), i % PIPES, 0);
+    end
+    wait_idle(20000);
+    wait_cycles(30);
+  endtask
+
+  task automatic test_latency();
+    int warm_count;
+    warm(64);
+    warm_count = pool.size();
+    for (int i = 0; i < 32; i++) begin
+      send(model.flows[pool[i]], i % PIPES, cycle + 2);
+      wait_idle(200);
+      wait_cycles(6);
+    end
+    $display("FIGURE hit_latency_cycles %0d", model.max_hit_latency);
+    if (model.max_hit_latency == 0) begin
+      model.error("no hit was measured");
+    end else if (model.max_hit_latency > LATENCY_LIMIT) begin
+      model.error($sformatf("hit latency %0d edges, the limit is %0d", model.max_hit_latency, LATENCY_LIMIT));
+    end
+    model.require("hits", 32);
+    check_idle_registers();
+  endtask
+
+  task automatic test_throughput();
+    longint start_edge;
+    longint start_count;
+    real rate;
+    warm(1024);
+
+    // Offer on every pipe every cycle, and measure after warm-up
+    note("full rate on every pipe");
+    fork
+      traffic(3500, 1, 16, 0);
+      begin
+        wait_cycles(600);
+        start_edge = cycle;
+        start_count = accepted_total;
+        wait_cycles(2000);
+        rate = real'(accepted_total - start_count) / real'(cycle - start_edge);
+        $display("FIGURE sustained_lookups_per_cycle %.3f", rate);
+        $display("[%0t] %0d lookups in %0d cycles", $realtime, accepted_total - start_count, cycle - start_edge);
+        if (rate < 3.0) begin
+          model.error($sformatf("sustained %.3f lookups per cycle, at least 3.0 required", rate));
+        end
+      end
+    join
+    model.require("hits", 8000);
+    model.require("misses", 500);
+    check_idle_registers();
+  endtask
+
+  task automatic test_heavy();
+    warm(256);
+    traffic(2000, 1, 8, 0);
+    model.require("misses", 800);
+    model.require("joins", 50);
+    model.require("hits", 4000);
+    check_idle_registers();
+  endtask
+
+  task automatic test_cold();
+    bit [31:0] data;
+    bit error;
+    fork
+      traffic(400, 1, 1, 0);
+      begin
+        for (int i = 0; i < 30; i++) begin
+          ahb_read(ADDR_INSERT_LEVEL, data, error);
+          wait_fabric(8);
+        end
+      end
+    join
+    model.require("misses", 1500);
+    model.require("insert_level_max", 1);
+    check_idle_registers();
+  endtask
+
+  task automatic test_ahb_table();
+    bit [31:0] data;
+    bit error;
+    int ids [$];
+    int word;
+    int slot;
+
+    // Read the fabric registers
+    ahb_read(ADDR_ID, data, error);
+    ahb_read(ADDR_STATUS, data, error);
+
+    // Write and read back every size on spare words
+    note("table writes and reads of every size");
+    foreach (spare_words[i]) begin
+      word = spare_words[i];
+      ids.push_back(ahb_post(1, 4 * word, 2, 32'(rng.next())));
+      ids.push_back(ahb_post(0, 4 * word, 2, 0));
+      for (int b = 0; b < 4; b++) begin
+        ids.push_back(ahb_post(1, 4 * word + b, 0, 32'(rng.next())));
+        ids.push_back(ahb_post(0, 4 * word + b, 0, 0));
+      end
+      for (int h = 0; h < 2; h++) begin
+        ids.push_back(ahb_post(1, 4 * word + 2 * h, 1, 32'(rng.next())));
+        ids.push_back(ahb_post(0, 4 * word + 2 * h, 1, 0));
+        ids.push_back(ahb_post(0, 4 * word, 2, 0));
+      end
+    end
+
+    // Send a burst, a busy cycle, and idle and unselected transfers
+    word = spare_words[0];
+    ids.push_back(ahb_post(1, 4 * word, 2, 32'(rng.next()), 1, TRANS_NONSEQ, 0, 3'd3));
+    ids.push_back(ahb_post(0, 4 * word, 2, 0, 1, TRANS_BUSY, 0, 3'd3));
+    ids.push_back(ahb_post(0, 4 * word, 2, 0, 1, TRANS_SEQ, 0, 3'd3));
+    ids.push_back(ahb_post(1, 4 * spare_words[1], 2, 32'(rng.next()), 1, TRANS_SEQ, 0, 3'd3));
+    ids.push_back(ahb_post(1, 4 * word, 2, 32'hdead_beef, 1, TRANS_IDLE));
+    ids.push_back(ahb_post(1, 4 * word, 2, 32'hfeed_f00d, 0, TRANS_NONSEQ));
+    ids.push_back(ahb_post(0, 4 * word, 2, 0, 0, TRANS_NONSEQ));
+    ids.push_back(ahb_post(0, 4 * word, 2, 0));
+    ids.push_back(ahb_post(0, 4 * spare_words[1], 2, 0));
+
+    // Try every ERROR case of the map
+    note("ERROR cases");
+    ids.push_back(ahb_post(0, 16'h1008, 2, 0));
+    ids.push_back(ahb_post(0, 16'h1010, 2, 0));
+    ids.push_back(ahb_post(0, 16'h10fc, 2, 0));
+    ids.push_back(ahb_post(0, 16'h110c, 2, 0));
+    ids.push_back(ahb_post(1, 16'h2000, 2, 0));
+    ids.push_back(ahb_post(0, 16'hfffc, 2, 0));
+    ids.push_back(ahb_post(1, ADDR_ID, 2, 32'h1234_5678));
+    ids.push_back(ahb_post(1, ADDR_STATUS, 2, 32'hffff_ffff));
+    ids.push_back(ahb_post(1, ADDR_INSTALL_COUNT, 2, 32'h0));
+    ids.push_back(ahb_post(1, ADDR_LOOKUP_COUNT, 2, 32'h0));
+    ids.push_back(ahb_post(1, ADDR_INSERT_LEVEL, 2, 32'h0));
+    ids.push_back(ahb_post(0, ADDR_ID, 0, 0));
+    ids.push_back(ahb_post(0, ADDR_STATUS + 2, 1, 0));
+    ids.push_back(ahb_post(0, ADDR_LOOKUP_COUNT, 1, 0));
+    ids.push_back(ahb_post(0, ADDR_INSERT_LEVEL + 3, 0, 0));
+    ids.push_back(ahb_post(1, 4 * word + 1, 1, 32'hffff_ffff));
+    ids.push_back(ahb_post(1, 4 * word + 2, 2, 32'hffff_ffff));
+    ids.push_back(ahb_post(0, 4 * word + 3, 1, 0));
+    ids.push_back(ahb_post(0, 4 * word + 1, 2, 0));
+    ids.push_back(ahb_post(1, 4 * word, 3, 32'hffff_ffff));
+    ids.push_back(ahb_post(0, 4 * word, 4, 0));
+    ids.push_back(ahb_post(0, 4 * word, 2, 0));
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+    end
+
+    // Read the core registers with lookups running, then idle
+    note("core registers under traffic");
+    fork
+      traffic(300, 1, 8, 20);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          ahb_read(ADDR_LOOKUP_COUNT + 4 * (i % 3) - 4, data, error);
+        end
+      end
+    join
+    check_idle_registers();
+
+    // Write slots while inserts read them
+    note("table writes meeting inserts");
+    for (int trial = 0; trial < 12; trial++) begin
+      flow_rec flow;
+      bit [31:0] value;
+      slot = flow_slots[rng.below(flow_slots.size())];
+      value = 32'(rng.next());
+      flow = make_flow(-1, -1, slot);
+      fork
+        begin
+          wait_fabric(trial % 6);
+          ahb_write(2 * slot, value << (16 * (slot % 2)), error, 1);
+        end
+        begin
+          wait_cycles(trial % 5);
+          send(flow, trial % PIPES, 0);
+          send(flow, (trial + 1) % PIPES, 0);
+        end
+      join
+      wait_idle(2000);
+      model.bump("table_writes_meeting_inserts");
+
+      // Look up again, and start a new flow on the slot
+      send(flow, 0, 0);
+      send(make_flow(-1, -1, slot), 1, 0);
+      wait_idle(2000);
+    end
+
+    // Access during core resets, some losing core-ready on the way
+    note("accesses across core resets");
+    for (int trial = 0; trial < 6; trial++) begin
+      int id;
+      word = spare_words[trial % spare_words.size()];
+      fork
+        begin
+          id = ahb_post(1, 4 * word, 2, 32'(rng.next()));
+          ahb_wait(id);
+          id = ahb_post(0, ADDR_INSTALL_COUNT, 2, 0);
+          ahb_wait(id);
+        end
+        begin
+          wait_cycles(trial * 2);
+          core_reset(4);
+        end
+      join
+      ahb_read(ADDR_STATUS, data, error);
+      ahb_read(4 * word, data, error);
+      ahb_write(4 * word, 32'(rng.next()), error);
+      ahb_read(ADDR_LOOKUP_COUNT, data, error);
+      access_when_ready(0, 4 * word, 0, id);
+      ahb_read(4 * word, data, error);
+    end
+    model.require("ahb_error_protocol", 21);
+    model.require("ahb_error_core_not_ready", 6);
+    model.require("ahb_error_lost_core_ready", 1);
+    model.require("table_writes_meeting_inserts", 12);
+    model.require("ahb_reads", 40);
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit error;
+    int id;
+    warm(128);
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("core reset round %0d", round));
+      fork
+        traffic(600, 1, 8, 0);
+        begin
+          for (int i = 0; i < 80; i++) begin
+            int word;
+            word = spare_words[i % spare_words.size()];
+            case (i % 4)
+              0: ahb_write(4 * word, 32'(rng.next()), error);
+              1: ahb_read(4 * word, data, error);
+              2: ahb_read(ADDR_STATUS, data, error);
+              default: ahb_read(ADDR_LOOKUP_COUNT, data, error);
+            endcase
+          end
+        end
+        begin
+          wait_cycles(200 + 100 * round + int'(rng.below(50)));
+          core_reset(6 + round);
+        end
+      join
+
+      // Wait for the first cycle after the reset, with lookups waiting and an AHB access
+      access_when_ready(0, 4 * spare_words[0], 0, id);
+      wait_idle(20000);
+      check_idle_registers();
+    end
+
+    // Look up flows from before the reset, which miss and read the kept table
+    note("flows from before the reset");
+    for (int i = 0; i < 32; i++) begin
+      send(model.flows[pool[i]], i % PIPES, 0);
+    end
+    wait_idle(5000);
+    model.require("core_resets", 3);
+    model.require("first_ready_cycle_lookups", 2);
+    model.require("ahb_error_core_not_ready", 4);
+    model.require("status_not_ready_reads", 1);
+    model.require("ahb_first_cycle_after_ready", 2);
+    model.require("dropped_by_reset", 1);
+    check_idle_registers();
+  endtask
+
+  task automatic test_fabric_reset();
+    bit [31:0] data;
+    bit error;
+    int ids [$];
+    int id;
+    fork
+      traffic(1500, 1, 8, 10);
+      begin
+        for (int round = 0; round < 4; round++) begin
+          note($sformatf("fabric reset round %0d", round));
+          ids.delete();
+          foreach (spare_words[i]) begin
+            ids.push_back(ahb_post(1, 4 * spare_words[i], 2, 32'(rng.next())));
+          end
+          ahb_serial++;
+          id = ahb_serial;
+          after_reset_item = '0;
+          after_reset_item.id = id;
+          after_reset_item.sel = 1;
+          after_reset_item.trans = TRANS_NONSEQ;
+          after_reset_item.addr = (round % 2 == 0) ? 16'(ADDR_STATUS) : 16'(4 * spare_words[1]);
+          after_reset_item.write = (round % 2 == 1);
+          after_reset_item.data = 32'(rng.next());
+          after_reset_item.size = 3'd2;
+          after_reset_armed = 1;
+          fork
+            begin
+              wait_fabric(3 + 2 * round + int'(rng.below(8)));
+              fabric_reset(4 + round);
+            end
+          join_none
+          wait_fabric(2);
+          foreach (ids[i]) begin
+            ahb_wait(ids[i]);
+          end
+          wait (rst_fabric_n === 1'b1);
+          wait_fabric(3);
+
+          // Read back after the access in the first cycle after the reset
+          ids.delete();
+          ids.push_back(id);
+          ids.push_back(ahb_post(1, 4 * spare_words[0], 2, 32'(rng.next())));
+          foreach (spare_words[i]) begin
+            ids.push_back(ahb_post(0, 4 * spare_words[i], 2, 0));
+          end
+          foreach (ids[i]) begin
+            ahb_wait(ids[i]);
+          end
+          if (round % 2 == 0 && (ahb_read_data[id][0] !== 1'b1 || ahb_error[id])) begin
+            model.error("STATUS did not show the core ready in the first cycle after the fabric reset");
+          end
+          if (round % 2 == 1 && ahb_error[id]) begin
+            model.error("table write in the first cycle after the fabric reset got ERROR");
+          end
+          wait_fabric(20);
+        end
+      end
+    join
+    model.require("fabric_resets", 5);
+    model.require("ahb_in_fabric_reset", 1);
+    model.require("ahb_cut_by_fabric_reset", 1);
+    model.require("ahb_first_cycle_after_fabric_reset", 4);
+    model.require("hits", 2000);
+    check_idle_registers();
+  endtask
+
+  task automatic test_backpressure();
+    warm(128);
+
+    // Hold pipe 1, and every pipe must stop in time
+    note("holding pipe 1 response ready");
+    rsp_hold[1] = 1;
+    traffic(2000, 1, 12, 0, cycle + 1500);
+    if (req_ready !== 4'h0) begin
+      model.error($sformatf("pipe request ready %b after 1500 cycles with pipe 1 held", req_ready));
+    end
+    rsp_hold[1] = 0;
+    wait_idle(5000);
+
+    // Give every pipe ready at random
+    note("random response ready");
+    rsp_ready_percent = 30;
+    traffic(600, 1, 8, 0);
+    rsp_ready_percent = 100;
+    wait_idle(5000);
+    model.require("all_pipes_blocked_cycles", 100);
+    model.require("response_wait_cycles", 1000);
+    check_idle_registers();
+  endtask
+
+  task automatic test_same_flow_pipes();
+    for (int trial = 0; trial < 40; trial++) begin
+      flow_rec flow;
+      int first;
+      int second;
+      flow = make_flow(-1, -1, -1);
+      first = trial % PIPES;
+      second = (trial + 1 + trial / PIPES) % PIPES;
+      if (second == first) begin
+        second = (first + 2) % PIPES;
+      end
+      for (int i = 0; i < 6; i++) begin
+        send(flow, (i % 2 == 0) ? first : second, (trial % 3 == 0) ? 0 : cycle + 2 + i / 2);
+      end
+      if (trial % 4 == 3) begin
+        for (int p = 0; p < PIPES; p++) begin
+          send(flow, p, 0);
+        end
+      end
+      wait_cycles(trial % 7);
+    end
+    wait_idle(5000);
+
+    // Send a few flows on all four pipes at full rate
+    note("a few flows on all pipes");
+    begin
+      int group [$];
+      group = pool;
+      for (int i = 0; i < 400; i++) begin
+        send(model.flows[group[i % 5]], i % PIPES, 0);
+      end
+    end
+    wait_idle(5000);
+    model.require("joins", 60);
+    model.require("hits", 400);
+    check_idle_registers();
+  endtask
+
+  task automatic test_random();
+    bit [31:0] data;
+    bit error;
+    warm(128);
+    for (int phase = 0; phase < 10; phase++) begin
+      int kind;
+      kind = int'(rng.below(5));
+      note($sformatf("random phase %0d, kind %0d", phase, kind));
+      rsp_ready_percent = rng.chance(1, 3) ? rng.between(30, 90) : 100;
+      case (kind)
+        0: traffic(300, 1, 8, 0);
+        1: traffic(200, 1, 3, 30);
+        2: begin
+          for (int p = 0; p < PIPES; p++) begin
+            rsp_hold[p] = rng.chance(1, 4);
+          end
+          traffic(300, 1, 8, 0, cycle + rng.between(100, 600));
+          for (int p = 0; p < PIPES; p++) begin
+            rsp_hold[p] = 0;
+          end
+        end
+        3: begin
+          // Rewrite slots that live flows use
+          fork
+            traffic(200, 1, 8, 0);
+            for (int i = 0; i < 6; i++) begin
+              int slot;
+              slot = flow_slots[rng.below(flow_slots.size())];
+              ahb_write(2 * slot, 32'(rng.next()), error, 1);
+              ahb_read(2 * slot - 2 * (slot % 2), data, error);
+            end
+          join
+        end
+        default: begin
+          fork
+            traffic(300, 1, 8, 10);
+            begin
+              wait_cycles(rng.between(50, 400));
+              if (rng.chance(1, 2)) begin
+                core_reset(rng.between(4, 8));
+              end else begin
+                fabric_reset(rng.between(4, 6));
+              end
+            end
+            begin
+              for (int i = 0; i < 10; i++) begin
+                ahb_read(ADDR_STATUS + 4 * int'(rng.below(2)) - 4, data, error);
+              end
+            end
+          join
+        end
+      endcase
+    end
+    rsp_ready_percent = 100;
+    wait_idle(20000);
+    model.require("misses", 200);
+    model.require("joins", 20);
+    model.require("hits", 1000);
+    check_idle_registers();
+  endtask
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = '0;
+    rsp_ready = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      req_key[p] = '0;
+      req_desc[p] = '0;
+      presented[p] = 0;
+      rsp_hold[p] = 0;
+      last_rsp_valid[p] = 0;
+      pipe_ready_seen[p] = 0;
+    end
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hwdata = '0;
+    select_q = 1'b0;
+    address_active = 0;
+    data_active = 0;
+    follow_item = '0;
+    armed = 0;
+    after_reset_armed = 0;
+    ahb_serial = 0;
+    request_serial = 0;
+    accepted_total = 0;
+    lookups_since_reset = 0;
+    rsp_ready_percent = 100;
+    core_window = 0;
+    core_last_high = 1;
+    core_judged = 0;
+    core_edge0 = NEVER;
+    core_edge_r = NEVER;
+    fabric_edge0 = NEVER;
+    fabric_edge_r = NEVER;
+    fabric_last_high = 1;
+    fabric_judged = 0;
+    expect_idle_registers = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "latency";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    trace = $test$plusargs("trace");
+    rng = new(64'(seed) * 64'd104729 + 64'(test_name.len()));
+    model = new("cluster", 1);
+    hasher = new();
+    for (int i = 0; i < HASH_BITS; i++) begin
+      hasher.set_mask(i, HASH_MASK[i]);
+    end
+    if (!hasher.build_inverse()) begin
+      $display("BENCH FAIL: hash masks are not independent");
+      $finish;
+    end
+    $display("cluster_tb: test %s, seed %0d, core clock %.3f ns, fabric clock %.3f ns", test_name, seed, period_ns,
+             FABRIC_PERIOD_NS);
+
+    // Release the power-up resets, fabric first
+    fork
+      begin
+        repeat (6) @(posedge clk_fabric);
+        rst_fabric_n <= 1'b1;
+      end
+      begin
+        repeat (10) @(posedge clk_core);
+        rst_core_n <= 1'b1;
+      end
+    join
+    wait_core_ready(400);
+    while (core_window) begin
+      @(posedge clk_core);
+    end
+    $display("[%0t] core ready at edge %0d", $realtime, cycle);
+    program_table(test_name == "throughput" || test_name == "heavy" ? 256 : 64, 4);
+
+    case (test_name)
+      "latency":         test_latency();
+      "throughput":      test_throughput();
+      "heavy":           test_heavy();
+      "cold":            test_cold();
+      "ahb_table":       test_ahb_table();
+      "core_reset":      test_core_reset();
+      "fabric_reset":    test_fabric_reset();
+      "backpressure":    test_backpressure();
+      "same_flow_pipes": test_same_flow_pipes();
+      "random":          test_random();
+      default:           model.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(20000);
+    model.check_idle();
+    model.print_counters();
+    $display("cluster_tb: %s done at core edge %0d", test_name, cycle);
+    if (model.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", model.error_count);
+    end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #40us;
+    $display("BENCH FAIL: watchdog expired in test %s at core edge %0d", test_name, cycle);
+    $finish;
+  end
+
+endmodule
