@@ -1,0 +1,130 @@
+# Borax-FC implementation
+
+LEVEL ?= borax_shard
+PARTITIONS := borax_shard
+TOP_LEVEL := borax_cluster
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/$(LEVEL)
+DESIGN_JSON ?= designs/$(LEVEL).json
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# Inputs of each stage
+LEVEL_SETTINGS := flow/lib/asap7.tcl flow/$(LEVEL)/setup.tcl
+CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
+FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl scripts/utilization.tcl $(wildcard flow/$(LEVEL)/hooks.tcl $(PNR_HOOKS)/*.tcl)
+STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
+STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
+SYNTH_INPUTS := $(BUILD)/design.tcl $(RTL_FILES) tools/synth.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS)
+PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
+
+.PHONY: all synth floorplan global_place place clock views early equiv utilization check-floorplan \
+	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE
+
+# Partitions first, since the top reads their views
+all:
+	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory place views LEVEL=$$level || exit 1; done
+	@$(MAKE) --no-print-directory place LEVEL=$(TOP_LEVEL)
+
+synth: $(BUILD)/synth/done
+floorplan: $(BUILD)/floorplan/done
+global_place: $(BUILD)/global_place/done
+place: $(BUILD)/place/done
+clock: $(BUILD)/clock/done
+
+# Hash a stage's inputs into its stamp
+# The stamp is rewritten only when the content or the tools change, so a
+# file's date alone never redoes a stage.
+define stage_hash
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(1) changed"; fi
+endef
+
+# Design file list for the tools
+$(BUILD)/design.tcl: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		print("set top %s" % d["top"]); \
+		print("set rtl_files {%s}" % " ".join(d["files"])); \
+		print("set include_dirs {%s}" % " ".join(d.get("inc", [])))' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: $(BUILD)/design.tcl FORCE
+	$(call stage_hash,synth,$(SYNTH_INPUTS))
+
+$(BUILD)/synth/done: $(BUILD)/synth/inputs.sha
+	@echo "make: synthesis of $(LEVEL)"
+	$(SYNTH) flow/$(LEVEL) $(BUILD)/design.tcl $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }
+	@tail -n 8 $(BUILD)/synth/synth.log
+	@cat $(BUILD)/synth/vt_share.rpt
+	@touch $@
+
+# Layout stages
+# $(call layout_stage,STAGE,PREVIOUS)
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/done FORCE
+	$$(call stage_hash,$(1),$(BUILD)/$(2)/$(if $(filter synth,$(2)),$(TOP).v,$(TOP).odb) flow/lib/run_$(1).tcl $(STAGE_FILES_$(1)) $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS))
+
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
+	@echo "make: $(1) of $(LEVEL)"
+	$(PNR_ENV) $(PNR) $(PNR_LOG) $(BUILD)/$(1)/run.log flow/lib/run_$(1).tcl > /dev/null 2>&1 || { tail -n 40 $(BUILD)/$(1)/run.log; exit 1; }
+	@grep -E '^(flow|scan|floorplan):' $(BUILD)/$(1)/run.log || true
+	@touch $$@
+endef
+$(eval $(call layout_stage,floorplan,synth))
+$(eval $(call layout_stage,global_place,floorplan))
+$(eval $(call layout_stage,place,global_place))
+$(eval $(call layout_stage,clock,place))
+
+# Views for the level above, from the latest stage that this flow reaches
+VIEW_SOURCE := clock
+views: $(BUILD)/views/done
+$(BUILD)/views/inputs.sha: $(BUILD)/$(VIEW_SOURCE)/done FORCE
+	$(call stage_hash,views,$(BUILD)/$(VIEW_SOURCE)/$(TOP).odb flow/lib/run_views.tcl $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS))
+
+$(BUILD)/views/done: $(BUILD)/views/inputs.sha
+	@for corner in SS TT FF; do \
+		echo "make: $$corner view of $(LEVEL)"; \
+		$(PNR_ENV) VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) $(PNR_LOG) $(@D)/run_$$corner.log flow/lib/run_views.tcl > /dev/null 2>&1 \
+			|| { tail -n 30 $(@D)/run_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# Checks on a placed level
+CHECK_STAGE ?= place
+early: $(BUILD)/place/done
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+equiv: $(BUILD)/place/done
+	SYNTH_STAGES=$(BUILD)/synth/stages $(EQUIV) $(LEVEL) $(BUILD)/design.tcl $(BUILD)/place/$(TOP).v $(BUILD)/equiv
+
+utilization: $(BUILD)/$(CHECK_STAGE)/done
+	$(PNR_ENV) UTILIZATION_STAGE=$(CHECK_STAGE) $(if $(UTILIZATION_SETTINGS),UTILIZATION_SETTINGS=$(UTILIZATION_SETTINGS)) \
+		$(PNR) scripts/utilization.tcl
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE)/done
+	$(PNR_ENV) CHECK_STAGE=$(CHECK_STAGE) $(if $(CHECK_TARGETS),CHECK_TARGETS=$(CHECK_TARGETS)) \
+		$(PNR) scripts/check_floorplan.tcl
+
+# Continuous integration
+ci:
+	scripts/ci.sh
+
+ci-place: place
+ci-equiv: equiv
+ci-floorplan: check-floorplan
+
+# A level that CI does not place is judged on its synthesized netlist
+ci-early:
+	@if [ -n "$(filter $(LEVEL),$(PARTITIONS))" ]; then $(MAKE) --no-print-directory early LEVEL=$(LEVEL); \
+	else $(MAKE) --no-print-directory synth LEVEL=$(LEVEL) && \
+		signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD)/synth/$(TOP).v --out $(BUILD)/signoff/early; fi
+
+clean-level:
+	rm -rf $(BUILD)

@@ -1,0 +1,102 @@
+# Borax cluster settings
+
+source flow/lib/asap7.tcl
+
+# Constraints, main mode first
+set sdc_files {constraints/borax_cluster_func.sdc constraints/borax_cluster_shift.sdc}
+set scan_enable_port scan_en
+
+# Partition views
+if {![info exists shard_views]} {
+    set shard_views build/borax_shard/views
+}
+set hard_macros {borax_shard}
+
+# Synthesis
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_lefs [concat [lmap master $macro_masters {macro_lef $master}] [file join $shard_views borax_shard.lef]]
+set macro_libs_slow [concat [lmap master $macro_masters {macro_lib $master}] [file join $shard_views borax_shard_SS.lib]]
+set macro_libs_fast [concat [lmap master $macro_masters {macro_lib $master}] [file join $shard_views borax_shard_FF.lib]]
+set synth_libs [corner_libs SS]
+set synth_macro_libs [lmap master $macro_masters {macro_lib $master}]
+set synth_parameters {}
+set synth_effort medium
+
+# Outline. The partitions stand in two rows across a horizontal channel,
+# the south row shifted east by the region width, so the west region lies
+# beside the south-west copy and the east region beside the north-east
+# copy. The region width is set for 52% over the placeable area. Width and
+# height are whole sites and rows, with the channel at most 12 um.
+set shard_width 126.63
+set shard_height 126.63
+set region_width 67.0
+set keepout_size 50.0
+set vertical_channel 6.0
+set island_width 24.0
+set die_width 326.268
+set die_height 265.14
+set north_shards {u_shard0 u_shard1}
+set south_shards {u_shard2 u_shard3}
+set tap_distance 25
+set macro_halo 0.0
+set sram_halo 1.0
+set power_nets VDD
+set ground_nets VSS
+
+# Keep-out at the north-east corner, and the channel less its repeater
+# islands at the mouths of the vertical channels
+set keep_out_boxes [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
+set south_top $shard_height
+set north_bottom [expr {$die_height - $shard_height}]
+set island_centres [list \
+    [expr {$shard_width + $vertical_channel / 2.0}] \
+    [expr {$die_width - $shard_width - $vertical_channel / 2.0}]]
+set channel_boxes {}
+set channel_from 0.0
+foreach centre $island_centres {
+    lappend channel_boxes $channel_from $south_top [expr {$centre - $island_width / 2.0}] $north_bottom
+    set channel_from [expr {$centre + $island_width / 2.0}]
+}
+lappend channel_boxes $channel_from $south_top $die_width $north_bottom
+
+# Region bounds, by instance name
+set west_cells {u_ingress* u_request_crossbar*}
+set east_cells {u_response* u_egress* u_insert* u_table* u_ahb* u_status*}
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set west_pins {pipe*_req_*}
+set east_pins {pipe*_rsp_*}
+set south_pins {clk_core rst_core_n scan_in* scan_out*}
+set channel_pins {ahb_* clk_fabric rst_fabric_n scan_en}
+
+# Signal routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid and bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origin {25.0 25.0}
+
+# Scan: 36 core chains, then the fabric chain
+set scan_chain_clocks {clk_core 36 clk_fabric 1}
+set scan_sync_first {*first_stage*}
+set scan_chain_limit 300
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Clock trees
+set macro_clock_pins {clk wclk rclk}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+
+# Placement
+set target_utilization 0.52
+set place_density 0.60
+set setup_margin 0.0
+set hold_margin 10

@@ -1,0 +1,298 @@
+# Scan insertion on the database
+
+# Net of a port, made if the port has none
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Pin of a scan flop by its role
+proc scan_pin {inst role} {
+    return [$inst findITerm [dict get $::scan_flop_pins $role]]
+}
+
+# Swap every plain flop for its scan twin
+# The instance keeps its name and nets, so the netlist still pairs with the
+# RTL register by register. Scan enable goes to the port, and scan input is
+# left open until the chains are stitched after global placement.
+proc scan_swap {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [port_net $::scan_enable_port]
+    set count 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $::scan_twins $plain]} {
+            continue
+        }
+        set twin [$db findMaster [dict get $::scan_twins $plain]]
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$iterm isSpecial]} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        [scan_pin $inst enable] connect $enable_net
+        incr count
+    }
+    puts "scan: $count flops swapped for scan flops"
+    return $count
+}
+
+# Scan flops of the design
+proc scan_flops {} {
+    set scan_masters [dict values $::scan_twins]
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Driver of a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock port that reaches a flop through buffers and clock gates
+proc clock_root {inst} {
+    set net [[scan_pin $inst clock] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set next NULL
+        foreach pin $::clock_through_pins {
+            set iterm [[$driver getInst] findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    fail "no clock port reaches [$inst getName]"
+}
+
+# Flop that a synchronizer's first stage feeds, through buffers or inverters
+proc sync_successor {inst flops} {
+    set frontier [list [[scan_pin $inst output] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set reader [$iterm getInst]
+                if {$reader in $flops} {
+                    return $reader
+                }
+                if {[regexp $::repeater_pattern [[$reader getMaster] getName]]} {
+                    foreach out [$reader getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    fail "synchronizer stage [$inst getName] feeds no flop"
+}
+
+# Chain units: a synchronizer's first stage travels with its second stage,
+# so that its output feeds that stage alone and no chain ends on it.
+proc scan_units {flops} {
+    set paired {}
+    set units {}
+    foreach inst $flops {
+        set name [$inst getName]
+        foreach pattern $::scan_sync_first {
+            if {[string match $pattern $name]} {
+                set next [sync_successor $inst $flops]
+                lappend units [list $inst $next]
+                lappend paired $inst $next
+                break
+            }
+        }
+    }
+    foreach inst $flops {
+        if {$inst ni $paired} {
+            lappend units [list $inst]
+        }
+    }
+    return $units
+}
+
+# Centre of a unit's first flop in database units
+proc unit_location {unit} {
+    set box [[lindex $unit 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order units in a serpentine of horizontal bands
+proc serpentine {units bands} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set height [expr {max(1, ([$core yMax] - [$core yMin]) / $bands)}]
+    set keyed {}
+    foreach unit $units {
+        lassign [unit_location $unit] x y
+        set band [expr {min($bands - 1, ($y - [$core yMin]) / $height)}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $unit]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Drive a scan output port from a net through a buffer of its own
+proc drive_scan_output {port net index} {
+    set block [ord::get_db_block]
+    set port_net [port_net $port]
+    set old [net_driver $port_net]
+    if {$old ne "NULL"} {
+        set old_inst [$old getInst]
+        $old disconnect
+        remove_dangling $old_inst
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer] scan_out_buffer_$index]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $port_net
+        }
+    }
+}
+
+# Remove an instance whose outputs drive nothing, and what fed only it
+proc remove_dangling {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            remove_dangling [$driver getInst]
+        }
+    }
+}
+
+# Output net of a flop, made if nothing reads the flop yet
+proc flop_output_net {inst} {
+    set iterm [scan_pin $inst output]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch the chains by location
+# Each clock gets its chains from the index given in scan_chain_clocks, and
+# its flops are cut into chains of nearly equal length along a serpentine,
+# so each chain stays in one region of the block.
+proc scan_stitch {} {
+    set by_clock {}
+    foreach inst [scan_flops] {
+        dict lappend by_clock [clock_root $inst] $inst
+    }
+    set report {}
+    set first 0
+    foreach {clock chains} $::scan_chain_clocks {
+        if {![dict exists $by_clock $clock]} {
+            fail "no scan flop on clock $clock"
+        }
+        set members [dict get $by_clock $clock]
+        set total [llength $members]
+        set units [serpentine [scan_units $members] $chains]
+        set chain 0
+        set length 0
+        set placed 0
+        set previous [port_net "$::scan_in_port\[$first\]"]
+        foreach unit $units {
+            set boundary [expr {round(double($chain + 1) * $total / $chains)}]
+            if {$length > 0 && $chain < $chains - 1 && $placed >= $boundary} {
+                set index [expr {$first + $chain}]
+                drive_scan_output "$::scan_out_port\[$index\]" $previous $index
+                lappend report [list $index $clock $length]
+                incr chain
+                set length 0
+                set previous [port_net "$::scan_in_port\[[expr {$first + $chain}]\]"]
+            }
+            foreach inst $unit {
+                [scan_pin $inst input] connect $previous
+                set previous [flop_output_net $inst]
+                incr length
+                incr placed
+            }
+        }
+        set index [expr {$first + $chain}]
+        drive_scan_output "$::scan_out_port\[$index\]" $previous $index
+        lappend report [list $index $clock $length]
+        if {$chain + 1 != $chains} {
+            fail "clock $clock filled [expr {$chain + 1}] chains, not $chains"
+        }
+        set first [expr {$first + $chains}]
+        dict unset by_clock $clock
+    }
+    if {[dict size $by_clock]} {
+        fail "scan flops on clocks without chains: [dict keys $by_clock]"
+    }
+    foreach entry $report {
+        lassign $entry index clock length
+        puts [format "scan: chain %2d on %s, %d flops" $index $clock $length]
+        if {$length > $::scan_chain_limit} {
+            fail "chain $index has $length flops, over the limit of $::scan_chain_limit"
+        }
+    }
+    return $report
+}
