@@ -1,7 +1,7 @@
 // Connection cache shard
 
 `ifndef BORAX_TRACKER_ENTRIES
-`define BORAX_TRACKER_ENTRIES 16
+`define BORAX_TRACKER_ENTRIES 24
 `endif
 
 module borax_shard
