@@ -38,7 +38,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Scan
-set scan_chain_clocks {clk_core 16}
+set scan_chain_clocks {clk_core 18}
 set scan_chain_limit 300
 set scan_in_port scan_in
 set scan_out_port scan_out

@@ -30,7 +30,7 @@ set target_instance_orientations {}
 set target_macro_near_edge {fakeregfile_64x64 {bottom 15.0}}
 
 # Scan chains
-set target_chains 16
+set target_chains 18
 set target_chain_limit 300
 set target_sync_first {*first_stage*}
 

@@ -31,8 +31,8 @@ package borax_pkg;
   localparam int PARK_BITS      = 6;
 
   // scan chains, set from the first synthesis (at most 300 flops a chain)
-  localparam int SHARD_SCAN_CHAINS   = 16;
-  localparam int CORE_SCAN_CHAINS    = 36;
+  localparam int SHARD_SCAN_CHAINS   = 18;
+  localparam int CORE_SCAN_CHAINS    = 40;
   localparam int FABRIC_SCAN_CHAINS  = 1;
   localparam int CLUSTER_SCAN_CHAINS = CORE_SCAN_CHAINS + FABRIC_SCAN_CHAINS + SHARDS * SHARD_SCAN_CHAINS;
 
