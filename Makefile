@@ -22,7 +22,7 @@ STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
 SYNTH_INPUTS := $(BUILD)/design.tcl $(RTL_FILES) tools/synth.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS)
 PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
-.PHONY: all synth floorplan global_place place clock views early equiv utilization check-floorplan \
+.PHONY: model all synth floorplan global_place place clock views early equiv utilization check-floorplan \
 	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE
 
 # Partitions first, since the top reads their views
@@ -111,6 +111,10 @@ utilization: $(BUILD)/$(CHECK_STAGE)/done
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/done
 	$(PNR_ENV) CHECK_STAGE=$(CHECK_STAGE) $(if $(CHECK_TARGETS),CHECK_TARGETS=$(CHECK_TARGETS)) \
 		$(PNR) scripts/check_floorplan.tcl
+
+# Protocol models, run outside CI
+model:
+	models/run_models.sh
 
 # Continuous integration
 ci:
