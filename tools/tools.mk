@@ -21,3 +21,4 @@ EQUIV = tools/equiv.sh
 
 # Versions, which go into every stage's hash
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(PNR_TOOL) -version 2>/dev/null | head -1; $(EQUIV_TOOL) --version 2>/dev/null | head -1)
+include tools/sim.mk
