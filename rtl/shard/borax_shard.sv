@@ -117,6 +117,10 @@ module borax_shard
   // Declarations
 
   logic                          rst_n;
+  logic                          response_head_valid;
+  logic                          lkup_req_ready_q;
+  logic                          install_ready_q;
+  logic                          newflow_valid_q;
 
   // reset sweep
   logic                          sweeping;
@@ -761,12 +765,21 @@ module borax_shard
     .second_valid (s4_respond),
     .second_data  ({s4.desc, s4.pipe, s4_backend}),
     .pop          (response_pop),
-    .head_valid   (lkup_rsp_valid),
+    .head_valid   (response_head_valid),
     .head_data    (response_head),
     .used         (response_used)
   );
 
   assign {lkup_rsp_desc, lkup_rsp_pipe, lkup_rsp_backend} = response_head;
+
+  // Gate the handshake outputs with the reset level
+  // The synchronized reset reaches the flops one edge after it falls, so
+  // the ports are cleared a cycle early and no transfer is taken while the
+  // logic behind them is in reset.
+  assign lkup_rsp_valid = response_head_valid && rst_n;
+  assign lkup_req_ready = lkup_req_ready_q && rst_n;
+  assign install_ready  = install_ready_q && rst_n;
+  assign newflow_valid  = newflow_valid_q && rst_n;
   assign response_pop = lkup_rsp_valid && lkup_rsp_ready[lkup_rsp_pipe];
 
   // Admission
@@ -806,10 +819,10 @@ module borax_shard
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      lkup_req_ready <= 1'b0;
+      lkup_req_ready_q <= 1'b0;
     end else begin
-      lkup_req_ready <= !sweeping && !skid_valid_next && !drain_blocked &&
-                        response_credit && tracker_credit && park_credit;
+      lkup_req_ready_q <= !sweeping && !skid_valid_next && !drain_blocked &&
+                          response_credit && tracker_credit && park_credit;
     end
   end
 
@@ -820,9 +833,9 @@ module borax_shard
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      newflow_valid <= 1'b0;
+      newflow_valid_q <= 1'b0;
     end else if (newflow_load) begin
-      newflow_valid <= |tracker_pending;
+      newflow_valid_q <= |tracker_pending;
     end
   end
 
@@ -841,13 +854,13 @@ module borax_shard
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      install_ready    <= 1'b0;
+      install_ready_q  <= 1'b0;
       install_a_valid  <= 1'b0;
       install_b_valid  <= 1'b0;
       install_s1_valid <= 1'b0;
       install_s2_valid <= 1'b0;
     end else begin
-      install_ready    <= !sweeping && !install_a_valid_next;
+      install_ready_q  <= !sweeping && !install_a_valid_next;
       install_a_valid  <= install_a_valid_next;
       install_b_valid  <= (install_b_valid && !install_read) || install_move;
       install_s1_valid <= install_read;
