@@ -27,9 +27,8 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                lappend sram_clock_pins [list $iterm [$net getName]]
+            if {[$iterm getNet] ne "NULL"} {
+                lappend sram_clock_pins $iterm
                 $iterm disconnect
             }
         }
@@ -83,8 +82,7 @@ proc core_tree_leaves {port} {
     return $leaves
 }
 set leaves [core_tree_leaves clk_core]
-foreach pin $sram_clock_pins {
-    lassign $pin iterm old_net
+foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance Inf
@@ -103,5 +101,3 @@ foreach pin $sram_clock_pins {
     $iterm connect $best
     puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
-estimate_parasitics -placement
-report_clock_skew

@@ -9,12 +9,12 @@ proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
 
-# Check the partition against the planned outline
+# Check the partition against the outline's settings
 set shard_master [[ord::get_db] findMaster borax_shard]
 set lef_width [microns [$shard_master getWidth]]
 set lef_height [microns [$shard_master getHeight]]
 if {abs($lef_width - $shard_width) > 0.001 || abs($lef_height - $shard_height) > 0.001} {
-    error "floorplan: borax_shard is $lef_width x $lef_height um, the outline is planned for $shard_width x $shard_height"
+    error "floorplan: borax_shard is $lef_width x $lef_height um, the settings are for $shard_width x $shard_height"
 }
 puts "floorplan: outline $die_width x $die_height um"
 

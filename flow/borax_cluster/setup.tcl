@@ -25,16 +25,26 @@ set synth_effort medium
 # Outline. The partitions stand in two rows across a horizontal channel,
 # the south row shifted east by the region width, so the west region lies
 # beside the south-west copy and the east region beside the north-east
-# copy. The region width is set for 52% over the placeable area. Width and
-# height are whole sites and rows, with the channel at most 12 um.
+# copy. The region width is set for 52% over the placeable area. The
+# partition's size comes from its abstract, and the outline is whole sites
+# and rows, with the channel at most 12 um.
 set shard_width 126.63
 set shard_height 126.63
-set region_width 67.0
+set shard_lef [file join $shard_views borax_shard.lef]
+if {[file exists $shard_lef]} {
+    set stream [open $shard_lef]
+    regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $stream] -> shard_width shard_height
+    close $stream
+}
+set site_width 0.054
+set row_height 0.27
+set region_width 64.0
 set keepout_size 50.0
 set vertical_channel 6.0
+set channel_limit 12.0
 set island_width 24.0
-set die_width 326.268
-set die_height 265.14
+set die_width [format %.3f [expr {ceil((2 * $shard_width + $vertical_channel + $region_width) / $site_width) * $site_width}]]
+set die_height [format %.3f [expr {floor((2 * $shard_height + $channel_limit) / $row_height) * $row_height}]]
 set north_shards {u_shard0 u_shard1}
 set south_shards {u_shard2 u_shard3}
 set tap_distance 25
@@ -58,10 +68,11 @@ foreach centre $island_centres {
     set channel_from [expr {$centre + $island_width / 2.0}]
 }
 lappend channel_boxes $channel_from $south_top $die_width $north_bottom
+set channel_boxes [lmap value $channel_boxes {format %.3f $value}]
 
 # Region bounds, by instance name
-set west_cells {u_ingress* u_request_crossbar*}
-set east_cells {u_response* u_egress* u_insert* u_table* u_ahb* u_status*}
+set west_cells {u_ingress* u_request_crossbar* ingress_reset_n* request_reset_n*}
+set east_cells {u_response* u_egress* u_insert* u_table* u_ahb* u_status* egress_reset_n* shard_east_reset_n*}
 
 # Pins
 set pin_layers_horizontal {M4 M6}
@@ -82,8 +93,14 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set bump_origin {25.0 25.0}
 
-# Scan: 36 core chains, then the fabric chain
-set scan_chain_clocks {clk_core 36 clk_fabric 1}
+# Scan: the core chains, then the fabric chain, with the counts of the RTL
+# package, since its ports carry them
+set stream [open rtl/common/borax_pkg.sv]
+set package [read $stream]
+close $stream
+regexp {CORE_SCAN_CHAINS\s*=\s*(\d+)} $package -> core_scan_chains
+regexp {FABRIC_SCAN_CHAINS\s*=\s*(\d+)} $package -> fabric_scan_chains
+set scan_chain_clocks [list clk_core $core_scan_chains clk_fabric $fabric_scan_chains]
 set scan_sync_first {*first_stage*}
 set scan_chain_limit 300
 set scan_in_port scan_in

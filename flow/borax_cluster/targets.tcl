@@ -33,7 +33,7 @@ set target_instance_orientations {
 }
 
 # Scan chains: the core chains and the fabric chain
-set target_chains 37
+set target_chains [expr {$core_scan_chains + $fabric_scan_chains}]
 set target_chain_limit 300
 set target_sync_first {*first_stage*}
 
