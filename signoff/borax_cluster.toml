@@ -1,4 +1,5 @@
-include = "signoff/borax_cluster.limits.toml"
+# The bump sources are generated with the top's floorplan
+include = ["signoff/borax_cluster.limits.toml", "flow/borax_cluster/bumps.toml"]
 design = "designs/borax_cluster.json"
 
 [files]
@@ -23,6 +24,50 @@ model = ["sim/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# The fabric reset is deasserted synchronously to the bus clock, with the AHB budget
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, the core reset and scan have no functional budget: the reset is
+# bounded by a maximum delay and scan is timed in shift
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, taken through the two-flop reset synchronizer"
 
 [[mode]]
 name = "func"
