@@ -60,13 +60,13 @@ Before any design work, the architecture was reviewed by readers who had only th
    * - DR-10
      - About 9,700 flops, 4,600 multiplexers and up to 9,800 XOR cells for four dense hashes come to about 25,000 top cells, not 16,000.
      - serious
-     - Hash masks of 16 to 24 key bits, a cell table by unit in the specification, and the planned size corrected from the first synthesis.
+     - Hash masks of 16 to 24 key bits, a cell table by unit in the specification, and the estimated size corrected from the first synthesis.
      - first synthesis, cell count by unit
    * - DR-11
      - One tracker entry is about 170 cells, so 8 to 24 entries move the shard by only about 2,700 cells, while its estimate itemizes to well under 22,000.
      - serious
-     - ``TRACKER_ENTRIES`` is set from the first synthesis to come nearest 22,000 among the sizes that meet throughput (see R3-7), and the planned size is corrected if it stays off.
-     - first synthesis of the shard at 16 and 24 entries
+     - ``TRACKER_ENTRIES`` is set from the first synthesis to come nearest 22,000 among the sizes that meet throughput (see R3-7), and the estimated size is corrected if it stays off.
+     - first synthesis of the shard at 8, 16 and 24 entries
    * - DR-12
      - A request sampled at edge *c* is answered at edge *c* + 6, so the shard uses all 6 edges of its limit, not 5.
      - minor
@@ -137,3 +137,37 @@ Before any design work, the architecture was reviewed by readers who had only th
      - minor
      - With *E* entries the shard keeps full rate while at most *E* − 7 entries are in use. ``TRACKER_ENTRIES`` is set from the throughput run as well as from size, and never below 16.
      - ``cluster_tb +test=throughput`` at the chosen size
+
+Status after the first synthesis and placement
+----------------------------------------------
+
+The findings whose check is a measurement have now been measured once. The others are checked by the benches and the protocol models as listed above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - id
+     - measured
+     - status
+   * - DR-8, R2-3
+     - The first global route of the top overflows 7,374 times, mostly in the horizontal channel between x 200 and 280 um.
+     - open, being worked on
+   * - DR-9
+     - The top's first placement fills 51.85% of a placeable area of 16,337.6 um\ :sup:`2`.
+     - within the top's band of 50 to 56% at placement
+   * - DR-10
+     - The top's first synthesis, with the shards as black boxes, gives 34,590 cells and 11,293 flops.
+     - size corrected in the Borax-FC specification, Size
+   * - DR-11, R3-7
+     - The shard synthesizes to 10,401, 12,448 and 14,728 cells at 8, 16 and 24 entries. At 24 entries its final netlist holds 22,109 cells, and ``cluster_tb +test=throughput`` measured 3.156 lookups per cycle.
+     - ``TRACKER_ENTRIES`` set to 24
+   * - DR-12
+     - Sign-off's bench run measured a hit latency of 6 edges at the shard and 11 through the cluster.
+     - within the limits of 6 and 12
+   * - R2-1, R3-1
+     - The pipeline model found the case of R3-1 in its rules as first written. With the ready flop counted in the drain credit, every configuration passes.
+     - fixed in the models and the RTL
+   * - R2-4
+     - The pipeline model runs at 2, 4 and 8 tracker entries, and every run of the shipped rules passes.
+     - done

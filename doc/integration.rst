@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of about 308 x 264 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port and the scan ports on its south edge, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 330.858 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port and the scan ports on its south edge, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -97,25 +97,29 @@ Pins and floorplan
      - pins
      - ports
    * - west
-     - y 0 to 126
+     - y 0 to 130.41
      - 680
      - ``pipe0_req`` to ``pipe3_req``
    * - east
-     - y 126 to 214, below the keep-out
+     - y 142.29 to 222.70, below the keep-out
      - 328
      - ``pipe0_rsp`` to ``pipe3_rsp``
-   * - south
-     - x 0 to 50
-     - about 304
-     - AHB (97), clocks, resets, ``scan_en``, ``scan_in`` and ``scan_out`` (202)
+   * - south, west part
+     - x 0 to 64.04
+     - 228
+     - ``clk_core``, ``rst_core_n``, ``scan_in`` and ``scan_out`` (226)
+   * - south, channel foot
+     - x 194.45 to 200.45
+     - 100
+     - AHB (97), ``clk_fabric``, ``rst_fabric_n``, ``scan_en``
    * - north
      -
      - none
      -
 
-The north-west shard occupies the west edge above y 138, and the south row of shards occupies the south edge east of x 50, so the top's pins sit only on its own regions' edges. The south edge holds 304 pins in 50 um, which fits at a pin pitch of 0.144 um on M5 or on two layers. Place the pipe parser against the west edge and the queue manager against the east edge, between y 126 and y 214.
+The north-west shard occupies the west edge above y 142.29, and the south row of shards occupies the south edge east of x 64.04 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The south pins use M3 and M5, and the pipe pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, between y 142.29 and y 222.70.
 
-A 50 x 50 um keep-out at the north-east corner (x 258 to 308, y 214 to 264) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
+A 50 x 50 um keep-out at the north-east corner (x 280.86 to 330.86, y 222.70 to 272.70) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
 
 Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards route signals on M1 to M6 and use M7 straps as power pins.
 
@@ -123,7 +127,7 @@ Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards 
 Power
 -----
 
-The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. About 30 bumps fall on a 308 x 264 um outline, and the exact number depends on where the chip's array lands on it. Each bump is given to sign-off as source points on the M9 straps under its pad, so the IR figures hold only for bumps at those places. Tell the block owner if the array moves.
+The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline, with the array starting at (25, 25) um, 15 VDD and 14 VSS bumps fall on the block, and the exact number depends on where the chip's array lands on it. Each bump is given to sign-off as source points on the M9 straps under its pad, so the IR figures hold only for bumps at those places. Tell the block owner if the array moves.
 
 The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow.
 
@@ -144,23 +148,23 @@ Borax-FC has full scan with clock gating at both levels. The chains are stitched
      - clock
      - ``scan_in`` and ``scan_out`` bits
    * - top, core
-     - 36
+     - 40
      - ``clk_core``
-     - 0 to 35
+     - 0 to 39
    * - top, fabric
      - 1
      - ``clk_fabric``
-     - 36
+     - 40
    * - shard *s*, chain *c*
-     - 4 x 16
+     - 4 x 18
      - ``clk_core``
-     - 37 + 16\ *s* + *c*
+     - 41 + 18\ *s* + *c*
    * - total at the top
-     - 101
+     - 113
      -
      -
 
-No chain holds more than 300 flops, and no chain mixes clocks, so there are no lockup latches. The counts are set again after the first synthesis. Run shift at 200 MHz on both clocks with ``scan_en`` high. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
+No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's core chains at most 280 and its fabric chain 94. No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
 
 
 Hand-off views

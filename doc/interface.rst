@@ -156,17 +156,17 @@ Cluster ports
      - both
      - scan shift enable, held low in function mode
    * - ``scan_in``
-     - 101
+     - 113
      - in
      - see text
      - scan chain inputs
    * - ``scan_out``
-     - 101
+     - 113
      - out
      - see text
      - scan chain outputs, tied low until the chains are stitched
 
-Scan chain *k* of the top is on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 35 are the top's core chains (``clk_core``), chain 36 is its fabric chain (``clk_fabric``), and chain 37 + 16 *s* + *c* is chain *c* of shard *s*. The counts are ``CORE_SCAN_CHAINS``, ``FABRIC_SCAN_CHAINS`` and ``SHARD_SCAN_CHAINS`` in ``borax_pkg`` and can change after the first synthesis.
+Scan chain *k* of the top is on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 39 are the top's core chains (``clk_core``), chain 40 is its fabric chain (``clk_fabric``), and chain 41 + 18 *s* + *c* is chain *c* of shard *s*. The counts are ``CORE_SCAN_CHAINS`` (40), ``FABRIC_SCAN_CHAINS`` (1) and ``SHARD_SCAN_CHAINS`` (18) in ``borax_pkg``, set from the first synthesis so that no chain holds more than 300 flops.
 
 
 Lookups at the cluster
@@ -230,7 +230,7 @@ When two pipes send lookups of one flow, the owner shard serves them in the orde
 Cluster latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hit latency is the number of edges from the handshake that accepts a lookup at the west edge to the handshake that delivers its response at the east edge, measured without contention (one lookup in flight, a hit, the response ready high). It is 11 edges by design and must be at most 12.
+Hit latency is the number of edges from the handshake that accepts a lookup at the west edge to the handshake that delivers its response at the east edge, measured without contention (one lookup in flight, a hit, the response ready high). It is 11 edges by design, as sign-off's bench run measured, and must be at most 12.
 
 With all four pipes offering a lookup each cycle, uniform hashes, 1 lookup in 16 from a new flow, all ``pipeP_rsp_ready`` high, and the cache warmed with the other flows, the cluster must accept at least 3.0 lookups per cycle at the west edge, summed over the four pipes and averaged over the measured window. ``cluster_tb +test=throughput`` prints this figure as ``FIGURE sustained_lookups_per_cycle``.
 
@@ -332,7 +332,7 @@ A table or core-register access also gets ERROR if ``core_ready`` falls while it
 Shard ports
 -----------
 
-All shard ports are synchronous to ``clk_core``. The top drives each shard's inputs from its own flops and samples each shard output into flops. ``TRACKER_ENTRIES`` is a parameter of ``borax_shard`` (16 to 24), and tags run from 0 to ``TRACKER_ENTRIES`` − 1.
+All shard ports are synchronous to ``clk_core``. The top drives each shard's inputs from its own flops and samples each shard output into flops. ``TRACKER_ENTRIES`` is a parameter of ``borax_shard`` that may be 16 to 24. It is 24 in the cluster, and tags run from 0 to ``TRACKER_ENTRIES`` − 1 (0 to 23).
 
 .. list-table:: ``borax_shard`` ports
    :header-rows: 1
@@ -431,11 +431,11 @@ All shard ports are synchronous to ``clk_core``. The top drives each shard's inp
      - in
      - scan shift enable, held low in function mode
    * - ``scan_in``
-     - 16
+     - 18
      - in
      - scan chain inputs
    * - ``scan_out``
-     - 16
+     - 18
      - out
      - scan chain outputs, tied low until the chains are stitched
 
@@ -446,7 +446,7 @@ At the shard a flow is identified by {``lkup_req_set``, ``lkup_req_sig``}. Every
 
 Responses of one flow leave the shard in the order in which the shard accepted the lookups, across the miss, the install and the drain. Responses of different flows can leave in any order. The response port is one queue in order, so a response at its head waits for its own pipe's ready bit and holds back the responses behind it.
 
-``lkup_req_ready`` is high only when the shard has room for the lookups it may yet admit. Free tracker entries, free park slots and free response-queue slots must each exceed the lookups already between the port and the decision stage, plus one. It can also go low for up to two cycles per install, because the install takes two cycles of the way SRAMs, and it is low while a drain waits for a response-queue slot. It never depends on ``lkup_req_valid``.
+``lkup_req_ready`` is high only when the shard has room for the lookups it may yet admit. Free tracker entries, free park slots and free response-queue slots must each exceed the lookups already between the port and the decision stage plus the present value of ``lkup_req_ready``. It can also go low for up to two cycles per install, because the install takes two cycles of the way SRAMs, and it is low while a drain waits for a response-queue slot. It never depends on ``lkup_req_valid``.
 
 New flows and installs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ Shard latency and throughput
 
 Hit latency at the shard is the number of edges from the ``lkup_req`` handshake to the ``lkup_rsp`` handshake, measured without contention with the destination pipe's ready bit high. A lookup accepted at edge *c* is answered at edge *c* + 6, and 6 is the limit. ``shard_tb +test=latency`` and ``cluster_tb +test=latency`` print the figure as ``FIGURE hit_latency_cycles``.
 
-The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles. The rate also holds while earlier flows hold tracker entries, as long as at most ``TRACKER_ENTRIES`` − 7 entries are in use.
+The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles. The rate also holds while earlier flows hold tracker entries, as long as at most ``TRACKER_ENTRIES`` − 7 entries are in use (17 at 24 entries).
 
 
 State read by assertions
@@ -490,7 +490,7 @@ The testbench can read the way SRAMs and the selection table through the wrapper
      - ``rf_64x64``
      - insert queue
 
-Each 64-bit way entry is laid out as follows. The reset sweep writes zero to all 256 words of the four SRAMs.
+Each 64-bit way entry is laid out as follows. The reset sweep clears the valid bit of every way in all 256 words of the four SRAMs, and the other bits of an invalid way are unspecified.
 
 .. list-table:: Way entry
    :header-rows: 1

@@ -30,7 +30,7 @@ Levels, clocks and modes
    * - corners
      - SS 0.63 V 100 C (setup and hold), TT 0.70 V (power and IR), FF (hold)
    * - scan
-     - ``scan_en``, ``scan_in`` and ``scan_out`` at both levels, 16 chains in the shard, 101 at the top
+     - ``scan_en``, ``scan_in`` and ``scan_out`` at both levels, 18 chains in the shard and 113 at the top
 
 Setup is checked at SS with 5% OCV and an uncertainty of 27 ps on ``clk_core`` and 75 ps on ``clk_fabric``. Hold is checked at SS and FF with 8 ps.
 
@@ -41,7 +41,7 @@ Data flow
 A lookup goes through the top and one shard as follows.
 
 #. **Ingress.** Each pipe's request is registered at the west edge. The flow hash maps the 104-bit key to 48 bits in one stage. Hash bit *i* is the parity of the key bits selected by ``HASH_MASK[i]``. The 48 masks of 16 to 24 key bits are linearly independent, so uniform keys give uniform hashes. Bits 47:46 pick the owner shard, 45:38 the set and 37:0 the signature, and the signature's low 11 bits are the flow's selection-table slot.
-#. **Request crossbar.** Each pipe writes the lookup into one of four queues, one per shard, so a busy shard does not block lookups to the others. There are 16 queues of 3 entries. Each shard has a round-robin arbiter over its four queues and a registered output that drives the partition's request port. The queue depth is set from the throughput run of the reference model, which must show at least 3.15 lookups per cycle.
+#. **Request crossbar.** Each pipe writes the lookup into one of four queues, one per shard, so a busy shard does not block lookups to the others. There are 16 queues of 3 entries (see `Throughput`_). Each shard has a round-robin arbiter over its four queues and a registered output that drives the partition's request port.
 #. **Shard.** The shard looks the flow up, answers a hit, or parks a miss until the flow is installed (see `Shard microarchitecture`_).
 #. **Response crossbar.** Each shard's response goes into one of four queues by destination pipe, of 2 entries each. The top drives ``lkup_rsp_ready[3:0]`` from flops, bit *p* high only while queue *p* has room for a response already in flight. Each pipe has a round-robin arbiter over the four shards and a registered output at the east edge.
 #. **Insert engine.** A shard reports each new flow on its ``newflow`` port as {tag, slot}. The engine queues it, reads the backend from the selection table at that slot, and sends ``install`` {tag, backend} to the owner shard (see `Insert engine`_).
@@ -66,7 +66,7 @@ Core reset alone
 
 A core reset clears the four shards, the two crossbars, the insert engine and the core registers. In each shard the trackers, park buffers and response queue are emptied, and lookups, newflows and installs in flight are dropped. The selection table SRAMs keep their contents, because they have no reset and the table is only ever written by AHB.
 
-When the reset ends, each shard sweeps its 256 sets to invalid, one set per cycle, by writing zero to the set's word in all four way SRAMs. ``lkup_req_ready`` and ``install_ready`` stay low until the sweep is done. The top's core-ready flag rises when its own logic is out of reset and all four shards have raised ``install_ready`` since the reset, and ``pipeP_req_ready`` stays low until then. Ready rises between 256 and 300 edges after the pin is sampled high.
+When the reset ends, each shard sweeps its 256 sets to invalid, one set per cycle, by clearing the valid bits of the set's word in all four way SRAMs. ``lkup_req_ready`` and ``install_ready`` stay low until the sweep is done. The top's core-ready flag rises when its own logic is out of reset and all four shards have raised ``install_ready`` since the reset, and ``pipeP_req_ready`` stays low until then. Ready rises between 256 and 300 edges after the pin is sampled high.
 
 The fabric domain goes on running. It sees core-ready fall through its synchronizer and answers table and core-register accesses with ERROR until core-ready is back. ``ID`` and ``STATUS`` stay available. The core side of the AHB crossing takes no request until the sweep is done and it has seen the request low once (see `Core side`_).
 
@@ -144,7 +144,7 @@ A hit does not change the set. An install fills the lowest-numbered invalid way,
 Tracker
 ~~~~~~~
 
-The pending-flow tracker has ``TRACKER_ENTRIES`` entries (16 to 24, see `Size`_), and the tag of an entry is its index. Each entry holds the set, the signature, its state, the head and tail of its list of parked packets, the backend once installed, a newflow-pending flag and a count of cycles since its install write.
+The pending-flow tracker has ``TRACKER_ENTRIES`` entries, 24 in this design (see `Size`_), and the tag of an entry is its index. Each entry holds the set, the signature, its state, the head and tail of its list of parked packets, the backend once installed and a newflow-pending flag.
 
 .. list-table::
    :header-rows: 1
@@ -158,62 +158,79 @@ The pending-flow tracker has ``TRACKER_ENTRIES`` entries (16 to 24, see `Size`_)
      - a miss in S4 allocates it and parks its packet (to waiting)
    * - waiting
      - the flow is not yet installed. Its packets park on its list, and a picker sends one newflow while the newflow-pending flag is set.
-     - the flow's install has written the set (to draining, with the backend)
+     - the flow's install writes the set (to draining, with the backend)
    * - draining
      - the list is sent to the response queue, oldest first, one packet per cycle. Later packets of the flow still join the list.
-     - the last parked descriptor has entered the response queue and no join to the entry is in S4 (to retiring)
+     - the last parked descriptor is popped and no join to the entry is in S4 (to retiring)
    * - retiring
      - the list is empty. A lookup that matches the entry joins it and returns it to draining.
-     - at least four cycles have passed since the install write and no join to it is in S4 (to free)
+     - the last descriptor is in the response queue, no join to the entry is in S4, and at least four cycles have passed since the install write (to free)
 
 A newflow leaves from the picker over entries with newflow-pending set, never from the pipeline, so ``newflow_ready`` never holds up a lookup.
 
 Park buffer
 ~~~~~~~~~~~
 
-The park buffer is an ``rf_64x64`` with both clocks on ``clk_core``. It holds one descriptor per slot. The next pointer and the pipe number of each slot, and the free list of 64 slots, are in flops. A drain reads the head slot of its entry's list, registers the data in the next cycle, and writes it into the response queue with the entry's backend.
+The park buffer is an ``rf_64x64`` with both clocks on ``clk_core``. It holds one descriptor per slot. The next pointer and the pipe number of each slot, and the set of free slots, are in flops. The next slot to hand out is kept ready in a register, chosen from the free slots as they stand at the start of the cycle, and a lookup that parks in S4 takes it. A slot that the drain frees in the same cycle becomes free at the next edge, so S4 never takes a slot whose descriptor is still being read.
+
+A drain reads the head slot of its entry's list in one cycle and writes the descriptor into the response queue with the entry's backend in the next. The queue slot is reserved in the cycle of the read (see `Admission`_).
 
 Ordering rule
 ~~~~~~~~~~~~~
 
-A flow's packets leave the shard in the order in which the shard accepted them, across the miss, the install and the drain. This holds because each packet of a flow that has a tracker entry joins that entry's list, even if the SRAM already hits, and because the entry is freed only after its last parked packet has entered the response queue. A packet accepted after the free hits in the SRAM and enters the response queue behind every drained packet.
+A flow's packets leave the shard in the order in which the shard accepted them, across the miss, the install and the drain. Three rules keep this order.
 
-Forwarding from S3 and S4 makes an allocation, a join or a free visible to the very next lookup. Two back-to-back packets of one new flow therefore allocate one entry.
+- A lookup that matches a waiting, draining or retiring entry joins that entry's list, even when the SRAM hits. A join to a retiring entry returns it to draining.
+- An entry is freed only after its last parked packet has entered the response queue (see `Drain and join`_ and `Retiring window`_). A packet accepted after the free hits in the SRAM and enters the response queue behind every drained packet.
+- The tracker compare uses the tracker as it stands at the start of its cycle, and the changes that S4 makes in that cycle are forwarded to every lookup between the compare and S4. An allocation gives its entry as the match to each of those lookups of the same flow. A free clears the match of each of those lookups that points at the freed entry, and that lookup then goes by its own SRAM result.
+
+Forwarding makes an allocation or a free visible to the very next lookup. Two back-to-back packets of one new flow therefore allocate one entry.
 
 Admission
 ~~~~~~~~~
 
-Lookups are admitted on credit, so that no lookup ever finds the tracker, the park buffer or the response queue full. ``lkup_req_ready`` comes from a flop. Its next value is high only when free tracker entries, free park slots and free response-queue slots each exceed the number of lookups in S0 to S4 plus one. Each of those lookups may yet need one of each. The plus one stands for the lookup that the present value of the flop may admit before the new value takes effect.
+Lookups are admitted on credit, so that no lookup ever finds the tracker, the park buffer or the response queue full. ``lkup_req_ready`` comes from a flop, and its next value is high only when all of the following hold:
+
+- free tracker entries, free park slots and free response-queue slots (less a drain issued in the same cycle) each exceed the lookups in the skid register and S0 to S4 plus the present value of the flop,
+- the skid register stays empty,
+- no drain was left waiting in the cycle, that is, no list was draining without a pop,
+- the reset sweep is done.
+
+Each lookup in flight may yet need one of each. The present value of the flop stands for the lookup that it may admit at this edge, and the strict inequality leaves one more for the lookup that the new value may admit.
 
 The response queue has 8 entries so that the shard can take a lookup in every cycle indefinitely when all lookups hit and the response port is ready. At that rate five lookups are in S0 to S4 and one response is in the head register, which leaves 7 free slots against 5 + 1. With 6 entries there would be 5 free slots against 6, and the shard would take only about 0.67 lookups per cycle.
 
-The same count holds for the tracker. With *E* entries the shard keeps one lookup per cycle only while at least 7 entries are free, that is, while at most *E* − 7 are in use by flows that wait, drain or retire. ``TRACKER_ENTRIES`` is therefore set from the cluster throughput run as well as from size, and never below 16, where up to 9 flows can be in the tracker without slowing hits. The tracker should bound only how many flows wait, and at 8 entries two waiting flows would already throttle every hit.
+The same count holds for the tracker. With *E* entries the shard keeps one lookup per cycle only while at least 7 entries are free, that is, while at most *E* − 7 are in use by flows that wait, drain or retire. At 24 entries, 17 flows can be in the tracker before admission throttles hits. At 8 entries two waiting flows would already throttle every hit, so ``TRACKER_ENTRIES`` is never below 16.
 
-A drain shares the response queue with hits. A drain enters the queue only when the free slots exceed the lookups in S0 to S4 plus the present value of the ready flop (1 or 0). The next value of the flop is computed from the free slots less the drain that enters in the same cycle, if any. Free slots then always cover the lookups in flight plus the ready flop, so a drain can never take a slot that an admitted lookup or the ready flop has claimed. Without the subtraction, a drain and the ready flop could both claim the last free slot while the response port is stalled, and 9 responses would meet 8 entries. At full rate with all hits no drain runs, and the rate is unchanged. While a drain is waiting for a slot, ``lkup_req_ready`` is held low, so a stream of hits cannot starve it.
+A drain shares the response queue with hits. The queue takes two writes in a cycle, a drained descriptor and a response from S4, with the drained one first. A drain is issued only when the free slots exceed the lookups in the skid register and S0 to S4 plus the present value of the ready flop, and its slot is counted as used from the cycle of its park-buffer read. The next value of the flop is computed from the free slots less that drain. Free slots then always cover the lookups in flight plus the ready flop, so a drain can never take a slot that an admitted lookup or the ready flop has claimed. Without the subtraction, a drain and the ready flop could both claim the last free slot while the response port is stalled, and 9 responses would meet 8 entries. At full rate with all hits no drain runs, and the rate is unchanged. While a drain waits for a slot, ``lkup_req_ready`` is held low, so a stream of hits cannot starve it.
 
-An install owns the way SRAMs for two cycles, one to read the set and one to write it, and takes priority over lookups at the port. Because ``lkup_req_ready`` is registered, one lookup can still arrive when an install takes the port. It waits in a one-entry skid register in front of S0, and ``lkup_req_ready`` stays low while the skid is in use. This is the only place where a lookup waits, and it waits before S0, so the pipeline behind it never stalls. Installs therefore always reach the SRAMs, and ``install_ready`` depends on nothing downstream of the shard.
+The way SRAM port serves the reset sweep first, then an install write, then an install read, and then the lookup in S0. Because ``lkup_req_ready`` is registered, one lookup can still arrive while an install holds the port. It waits in a one-entry skid register in front of S0, and ``lkup_req_ready`` stays low while the skid is in use. This is the only place where a lookup waits, and it waits before S0, so the pipeline behind it never stalls. Installs therefore always reach the SRAMs, and ``install_ready`` depends on nothing downstream of the shard.
 
 Installs
 ~~~~~~~~
 
-An install is registered when it is accepted and takes the SRAM port in the next free cycle. It reads the set in its S1, picks the victim in S3 and writes all four words in S4, replacing each 128-bit word whole. The entry of the tag then moves to draining with the backend.
+An install is registered when it is accepted and waits for the SRAM port. It reads the set in the cycle *r* in which it wins the port and writes all four words in cycle *r* + 2, with the victim picked from the registered read word. Each 128-bit word is replaced whole. The entry of the tag moves to draining with the backend in the cycle of the write.
 
-Two installs to one set must not overlap, because the SRAMs have no write mask and the second install would rewrite all four words from a copy read before the first install wrote them. An install therefore waits at S0 while an earlier install to the same set is between its read and its write, and ``install_ready`` stays low meanwhile. Installs to other sets are not held.
+Two installs to one set must not overlap, because the SRAMs have no write mask and the second install would rewrite all four words from a copy read before the first install wrote them. An install therefore does not read while an earlier install to the same set is between its read and its write. Installs to other sets are not held.
 
 Retiring window
 ~~~~~~~~~~~~~~~
 
-A lookup that read the set in the cycle before an install write reaches S4 up to four cycles after the write. If the flow's tracker entry were freed earlier, that lookup would find neither a hit nor an entry and would allocate the flow again, so the flow could be installed twice with two backends. The retiring state closes this window. The entry is freed only when at least four cycles (S1 to S4) have passed since its install write, and a lookup that matches it in the meantime joins it like a draining one.
+A lookup that read the set in the cycle before an install write decides in S4 three cycles after the write. If the flow's tracker entry were freed earlier, that lookup would find neither a hit nor an entry and would allocate the flow again, so the flow could be installed twice with two backends. The retiring state closes this window.
+
+Call *w* the cycle of the install write. The entry may be freed in cycle *f* only when its list is empty after that cycle's drain and join, no join to it is in S4 in that cycle (a lookup held in S4 would count), and *f* − *w* is at least 4. A lookup that matches the entry in the meantime joins it like a draining one. The wait needs no counter, because the drain's pick, its park-buffer read and its queue write each take a cycle after the write. The protocol models pass with a wait of 2 and fail with 1, so 4 leaves two cycles of margin.
 
 Drain and join
 ~~~~~~~~~~~~~~
 
-A join in S4 can meet the drain's pop of the last parked packet in one cycle. The join is appended to the list before the free is decided. The entry is freed only when its last descriptor has entered the response queue and no join to it is in S4 in that cycle, so the joined packet is always sent and its park slot returns to the free list. When the shard is idle, all 64 park slots are free.
+A join in S4 can meet the drain's pop of the last parked packet in one cycle. The pop is applied first, and the join appends to the list as the pop left it, so the joined packet becomes both head and tail and the entry stays draining. The entry is freed only when its last descriptor has entered the response queue and no join to it is in S4, so the joined packet is always sent and its park slot is freed again. When the shard is idle, all 64 park slots are free.
+
+The drain serves the draining entries round robin. Any order keeps each flow's own order, but the arbiter must be fair so that one long list cannot hold the others back.
 
 Reset sweep
 ~~~~~~~~~~~
 
-After a core reset the sweep writes zero to word *set* of all four way SRAMs for sets 0 to 255, one set per cycle. Lookups and installs are held off meanwhile (see `Resets`_).
+After a core reset the sweep writes word *set* of all four way SRAMs for sets 0 to 255, one set per cycle, with both valid bits cleared. The other bits of the word are unspecified, because nothing reads them in an invalid way, and clearing only the valid bits keeps the sweep off 512 data pins. Lookups and installs are held off meanwhile (see `Resets`_).
 
 
 Insert engine
@@ -286,13 +303,13 @@ The budget counts edges from one handshake to the next, without contention.
      - 11
      - 12
 
-The spare edge at the top is kept for a channel register if flat timing needs one. The shard has no edge to spare, so its response queue must bypass when empty and no stage may be added inside it.
+Sign-off's bench run measured 6 edges at the shard (``shard_tb +test=latency``) and 11 edges through the cluster (``cluster_tb +test=latency``). The spare edge at the top is kept for a channel register if flat timing needs one. The shard has no edge to spare, so its response queue must bypass when empty and no stage may be added inside it.
 
 
 Throughput
 ----------
 
-Each shard takes one lookup per cycle when no install arrives and all lookups hit. An install costs two lookup cycles. The cluster must sustain at least 3 lookups per cycle with uniform hashes, 1 lookup in 16 from a new flow and the response ready high. The queueing estimate for random destinations, installs at two slots and 1 in 16 new flows gives 3.05 lookups per cycle with 2-entry request queues, 3.2 with 3 and 3.28 with 4. The design starts at 3 entries and sets the depth from the reference model.
+Each shard takes one lookup per cycle when no install arrives and all lookups hit. An install costs two lookup cycles. The cluster must sustain at least 3 lookups per cycle with uniform hashes, 1 lookup in 16 from a new flow and the response ready high. The queueing estimate for random destinations, installs at two slots and 1 in 16 new flows gives 3.05 lookups per cycle with 2-entry request queues, 3.2 with 3 and 3.28 with 4, so the request queues have 3 entries. Sign-off's bench run of ``cluster_tb +test=throughput`` measured 3.156 lookups per cycle at 24 tracker entries.
 
 
 Memories
@@ -328,7 +345,7 @@ Memories
      - ``sram_256x64``
      - selection table
 
-Read data appears after the edge that samples the read and is unknown after a cycle without a read, so it is always registered in the cycle after the read. A write replaces the whole word. A read of the word being written in the same cycle returns the old word, and the design never relies on it. The SRAM Liberty is typical only, so sign-off derates it by 10%, and every SRAM timing and power figure is an estimate. Every SRAM input needs about 50 ps of hold, so room is left for hold buffers at the pin edge.
+Read data appears after the edge that samples the read and is unknown after a cycle without a read, so it is always registered in the cycle after the read. A write replaces the whole word. A read of the word being written in the same cycle returns the old word, and the design never relies on it. The SRAM Liberty is typical only, so sign-off derates it by 10%, and every SRAM timing and power figure is an estimate. Every SRAM input needs about 50 ps of hold, so room is left for hold buffers at the pin edge. In the shard's final netlist about 3,600 cells are such hold buffers.
 
 
 Clocking
@@ -347,32 +364,24 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition starts at about 126 x 126 um (15,876 um\ :sup:`2`). Its content is estimated as follows.
+The partition's core is sized from its synthesized cells and SRAMs for 54% utilization, and its outline is then frozen. The first placement of the shard (SRAM views typical only, wires estimated) gave the following.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 50
 
-   * - content
-     - count
-     - area (um\ :sup:`2`)
-   * - scan flops at 0.365 um\ :sup:`2`
-     - about 3,500
-     - 1,278
-   * - other cells at 0.075 um\ :sup:`2`
-     - about 18,500
-     - 1,388
-   * - fakeram_256x128, 16.72 x 84.0 um
-     - 4
-     - 5,618
-   * - fakeregfile_64x64, 8.36 x 28.0 um
-     - 1
-     - 234
-   * - total
-     -
-     - 8,518
-
-This gives 8,518 / 15,876 = 54% utilization, the target at RTL freeze. The partition's size is corrected from the first synthesis and placement if its cell count moves.
+   * - item
+     - first placement of the shard
+   * - core
+     - 125.28 x 125.28 um
+   * - utilization at placement
+     - 54.8%
+   * - WNS at SS, after placement
+     - +47.7 ps
+   * - WNS at SS, after the clock tree
+     - +13 ps setup, +10 ps hold
+   * - abstract read by the top
+     - 130.41 x 130.41 um, after the partition flow's row rounding
 
 The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic, the tracker and the park buffer sit between the gaps and the port edge.
 
@@ -381,41 +390,43 @@ All partition ports sit on the edge that faces the horizontal channel, the looku
 Top
 ~~~
 
+The top's outline follows from the 130.41 um partition abstract, two channels and a region width of 64.04 um, rounded to whole sites and rows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 26 37 37
 
    * - region
      - position (um)
      - contents
    * - outline
-     - 308 x 264
+     - 330.858 x 272.70
      -
    * - north row
-     - y 138 to 264, from the west edge
-     - ``u_shard0`` (x 0 to 126), ``u_shard1`` (x 132 to 258)
+     - y 142.29 to 272.70, from the west edge
+     - ``u_shard0`` (x 0 to 130.41), ``u_shard1`` (x 136.41 to 266.82)
    * - south row
-     - y 0 to 126, ending at the east edge
-     - ``u_shard2`` (x 50 to 176), ``u_shard3`` (x 182 to 308)
+     - y 0 to 130.41, ending at the east edge
+     - ``u_shard2`` (x 64.04 to 194.45), ``u_shard3`` (x 200.45 to 330.86)
    * - west region
-     - x 0 to 50, y 0 to 126
-     - ingress, hashes, request queues and crossbar, AHB slave, registers
+     - x 0 to 64.04, y 0 to 130.41
+     - ingress, hashes, request queues and crossbar
    * - east region
-     - x 258 to 308, y 138 to 214
-     - response queues and crossbar, egress, insert engine, selection table
+     - x 266.82 to 330.86, y 142.29 to 222.70, and x 266.82 to 280.86 beside the keep-out
+     - response queues and crossbar, egress, insert engine, selection table, AHB slave, registers
    * - keep-out
-     - x 258 to 308, y 214 to 264
+     - x 280.86 to 330.86, y 222.70 to 272.70
      - process monitor and thermal sensor
    * - horizontal channel
-     - y 126 to 138, 12 um
-     - routing only, with repeater islands at the vertical-channel mouths
+     - y 130.41 to 142.29, 11.88 um
+     - routing only, with repeater islands of 24 um at the vertical-channel mouths
    * - vertical channels
-     - x 126 to 132 (north), x 176 to 182 (south), 6 um
+     - x 130.41 to 136.41 (north), x 194.45 to 200.45 (south), 6 um
      - placeable
 
-The two rows are offset by the 50 um width of the keep-out. The keep-out takes no cells, no signal routing, and no core bumps or M8 and M9 straps, because the bumps above it feed the monitor's own supply. The horizontal channel has no rows and no straps and carries a hard placement blockage except for the repeater islands.
+The two rows are offset by the region width. The keep-out takes no cells, no signal routing, and no core bumps or M8 and M9 straps, because the bumps above it feed the monitor's own supply. The horizontal channel has no rows and no straps and carries a hard placement blockage except for the repeater islands. The AHB slave sits in the east region with the selection table, so that the table's read, merge and write and the clock-domain crossing stay in one region.
 
-Utilization at the top is the top's own cell and SRAM area over its placeable area. The placeable area is the outline less the four partitions, the keep-out and the horizontal channel.
+Utilization at the top is the top's own cell and SRAM area over its placeable area. The placeable area is the outline less the four partitions, the keep-out and the horizontal channel outside its islands.
 
 .. list-table::
    :header-rows: 1
@@ -423,52 +434,48 @@ Utilization at the top is the top's own cell and SRAM area over its placeable ar
 
    * - area
      - um\ :sup:`2`
-   * - west region, 50 x 126
-     - 6,300
-   * - east region below the keep-out, 50 x 76
-     - 3,800
-   * - vertical channels, 2 x 6 x 126
-     - 1,512
+   * - west region, 64.04 x 130.41
+     - 8,351.2
+   * - east region, 64.04 x 80.41 and 14.04 x 50
+     - 5,851.2
+   * - vertical channels, 2 x 6 x 130.41
+     - 1,564.9
+   * - repeater islands, 2 x 24 x 11.88
+     - 570.2
    * - placeable area
-     - 11,612
-   * - top flops, about 9,700 at 0.365 um\ :sup:`2`
-     - 3,541
-   * - top SRAMs, 2 x 702 + 234
-     - 1,639
-   * - other top cells
-     - about 1,000
-   * - top content
-     - about 6,200
+     - 16,337.6
 
-The estimate puts the top at 53%. The split of content between the two regions, the row offset and the partition aspect ratio are set at the first placement, to reach 52% with no region above about 75%. Taken over the whole outline less partitions and keep-out (15,300 um\ :sup:`2`), the same content would be only 40%, which no 2x2 arrangement can improve.
+The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. The first placement of the top (SRAM views typical only, wires estimated) reached 51.85%, with a WNS of +61.5 ps at SS. Over the whole outline less the partitions and the keep-out (19,698 um\ :sup:`2`), the same content would be only 43%, which no 2x2 arrangement can improve. When the partition or the top's cell count changes, the region width is changed with it, and each micron adds 260.8 um\ :sup:`2` of placeable area.
 
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
 
-Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. Across the 12 um channel the horizontal layers give the following tracks.
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. Across the 11.88 um channel the horizontal layers give the following tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - pitch (nm)
-     - tracks in 12 um
+     - tracks in 11.88 um
    * - M2
      - 36
-     - 333
+     - 330
    * - M4
      - 48
-     - 250
+     - 247
    * - M6
      - 64
-     - 187
+     - 185
    * - total
      -
-     - 770
+     - 762
 
-The channel's worst cut is at the west end of ``u_shard3``. It carries the request bus to ``u_shard3`` (114 wires with ready) and the response buses of the two west shards (2 x 87). Counting as well the newflow and install buses of all four shards (4 x 41) and the table path gives about 474 wires, or 62% of the tracks. That count is an upper estimate, because the newflow and install pins of the two east shards now lie east of the cut. The bus widths are listed under `Crossbars`_.
+The channel's worst cut is at the west end of ``u_shard3``. It carries the request bus to ``u_shard3`` (114 wires with ready) and the response buses of the two west shards (2 x 87). Counting as well the newflow and install buses of all four shards (4 x 41) and the table path gives about 474 wires, or 62% of the tracks. That count is an upper estimate, because the newflow and install pins of the two east shards lie east of the cut. The bus widths are listed under `Crossbars`_.
 
-The pin order matters as much as the count. With mirrored copies (R0, MY, MX, R180) the west-to-east order of the pins is reversed in two copies, so their buses double back along the channel and the worst cut rises to about 675 to 762 wires against 770 tracks. With every port on the lookup edge and the copies placed R0 and MX, every bus leaves its partition toward its own end of the channel, and the count stays at about 474. Congestion is judged at the first global route of the top.
+The pin order matters as much as the count. With mirrored copies (R0, MY, MX, R180) the west-to-east order of the pins is reversed in two copies, so their buses double back along the channel and the worst cut rises to about 675 to 762 wires, as many as the tracks. With every port on the lookup edge and the copies placed R0 and MX, every bus leaves its partition toward its own end of the channel, and the estimate stays at about 474.
+
+The first global route of the top overflows 7,374 times, mostly in the channel between x 200 and 280 um, that is, from the west end of ``u_shard3`` to the mouth of the east region. The estimate above therefore does not hold, and the channel's congestion (Borax-FC design review, DR-8) is open at the time of writing.
 
 Crossbars
 ~~~~~~~~~
@@ -531,89 +538,162 @@ SLVT cells must stay at or below 35% of the cells at each level. Synthesis maps 
 Size
 ----
 
-The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic. The planned estimate by unit puts the top higher, at about 20,000 to 25,000 cells. The tables below give that planned estimate. They will be replaced by the cell count by unit of the first synthesis, and where either level stays off its planned size with the chosen ``TRACKER_ENTRIES``, the planned size is corrected here. Nothing is added to reach a size and no function is cut to leave one.
+The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic. Both levels have been synthesized and placed once, and the sizes below are measured. Nothing is added to reach a size and no function is cut to leave one.
 
-.. list-table:: Top, planned estimate
+Tracker size
+~~~~~~~~~~~~
+
+``TRACKER_ENTRIES`` is 24. Synthesis of the shard at three sizes (the RTL's own synthesis estimate, outside the flow) gave 10,401 cells at 8 entries, 12,448 at 16 and 14,728 at 24, or about 260 to 285 cells an entry. Of the sizes allowed (16 to 24, see `Admission`_), 24 comes nearest the 22,000 placed cells, and it leaves 17 entries for waiting flows before admission throttles hits. Sign-off's bench run of ``cluster_tb +test=throughput`` at 24 entries measured 3.156 lookups per cycle.
+
+Shard cells
+~~~~~~~~~~~
+
+.. list-table:: Shard, first synthesis in the flow at 24 tracker entries
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 25 50 25
 
    * - unit
-     - flops
-     - other cells
-   * - ingress registers, 4 x 169
-     - 676
-     -
-   * - flow hashes, four
-     -
-     - 3,000 to 4,400 XOR cells
-   * - request queues, 16 x 3 x 112
-     - 5,376
-     - about 4,600 queue and crossbar multiplexers, both crossbars together
-   * - request crossbar registers, 4 x 113
-     - 452
-     -
-   * - response queues, 16 x 2 x 80
-     - 2,560
-     -
-   * - east-edge registers, 4 x 81
-     - 324
-     -
-   * - arbiters, insert engine, AHB slave, registers
-     - about 300
-     -
-   * - total
-     - about 9,700
-     - about 20,000 to 25,000 cells in all
-
-The masks in the Borax-FC interface, Flow key and hash, select 966 key bits in all, which is 918 two-input XOR cells for each hash before any sharing, or 3,672 for four.
-
-.. list-table:: Shard, planned estimate
-   :header-rows: 1
-   :widths: 55 20 25
-
-   * - unit
-     - flops
+     - contents
      - cells
-   * - request flop and S1 to S4 pipeline registers, 5 x 113
-     - 565
-     -
-   * - S2 SRAM output register
-     - 512
-     -
-   * - tracker, 16 entries of about 80 bits
-     - 1,280
-     - about 170 per entry with its compare, 2,720
-   * - park buffer next pointers, pipes and free list, 64 x 9
-     - 576
-     -
-   * - response queue, 8 x 82
-     - 656
-     -
+   * - top-level logic
+     - admission, drain, park free slots, install and port control
+     - 4,307
+   * - ``g_tracker``
+     - tracker entries
+     - 2,587
+   * - ``u_s2``
+     - S2 register and tracker compare
+     - 1,957
+   * - ``u_response_fifo``
+     - response queue
+     - 1,932
+   * - ``g_way_sram``
+     - SRAM wrappers, read-data registers and write data
+     - 1,318
+   * - ``u_s3``
+     - S3 register
+     - 720
+   * - ``g_park_slot``
+     - park next pointers and pipes
+     - 705
+   * - ``u_install_b``
+     - install register at the port
+     - 604
+   * - ``u_s0``, ``u_s1``, ``u_s4``
+     - stage registers
+     - 451, 387, 269
+   * - ``u_install_s1``, ``u_install_s2``
+     - install read and write stages
+     - 127, 127
+   * - ``u_skid``
+     - skid register
+     - 113
+   * - ``u_reset_sync``, ``u_park``
+     - reset synchronizer, park buffer wrapper
+     - 3, 2
    * - total
-     - about 3,500
-     - about 22,000 (3,500 scan flops and 18,500 other cells)
+     - 4,865 flops
+     - 15,613
 
-The planned estimate gives the shard as a total of 3,500 scan flops and 18,500 other cells. The flop rows above are split out from the widths in this specification. The tracker moves the size only by about 170 cells an entry, or about 1,400 cells between 16 and 24 entries, so ``TRACKER_ENTRIES`` alone cannot bring the shard to 22,000 cells if the count is far off. It is set within 16 to 24 from two runs. ``cluster_tb +test=throughput`` must meet its figure at the chosen size, and among the sizes that do, the first synthesis picks the one nearest 22,000 cells. The rest is corrected in this section.
+The rows add up to 15,609 cells against the total of 15,613 that synthesis reports. The flop count is above the 3,500 estimated before the RTL, mainly because the tracker has 24 entries rather than 16 and the estimate left out the install and skid registers.
 
-Scan chains follow the flop counts. The shard's 16 chains hold about 220 flops each and the top's 36 core chains about 265, under the limit of 300. The counts are set again after the first synthesis.
+After placement, the clock tree and hold repair, the shard's final netlist holds 22,109 standard cells (fill, decap and taps aside), of which about 3,600 are hold buffers at the SRAM inputs. The partition therefore meets its 22,000 cells as placed cells, while its synthesis count is 15,600.
+
+Top cells
+~~~~~~~~~
+
+.. list-table:: Top, first synthesis with the four shards as black boxes
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - unit
+     - contents
+     - cells
+   * - ``u_ingress0`` to ``3``
+     - west-edge register, skid, two copies of the hash for the owner bits, four request queues of 3 entries (5,156 each)
+     - 20,624
+   * - ``u_egress0`` to ``3``
+     - east-edge output stage (about 954 each)
+     - 3,815
+   * - ``u_request_crossbar0`` to ``3``
+     - arbiter and registered output to a shard (about 825 each)
+     - 3,300
+   * - ``u_response0`` to ``3``
+     - response queues of a pipe (about 753 each)
+     - 3,012
+   * - top-level glue
+     - reset copies and port gating
+     - 1,627
+   * - ``u_insert``
+     - insert engine
+     - 1,105
+   * - ``u_ahb_core``
+     - core side of the AHB crossing
+     - 548
+   * - ``u_status``
+     - core registers
+     - 257
+   * - ``u_ahb``
+     - AHB slave, fabric side
+     - 250
+   * - ``u_table``
+     - selection table wrappers
+     - 52
+   * - total
+     - 11,293 flops
+     - 34,590
+
+The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 cells. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
+
+Scan chains
+~~~~~~~~~~~
+
+The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - chains
+     - count
+     - flops a chain
+   * - shard
+     - 18
+     - 270 or 271
+   * - top, ``clk_core``
+     - 40
+     - at most 280
+   * - top, ``clk_fabric``
+     - 1
+     - 94
+   * - shards, through the top's ports
+     - 4 x 18
+     - 270 or 271
+   * - top ports (``CLUSTER_SCAN_CHAINS``)
+     - 113
+     -
 
 
 Protocol model
 --------------
 
-The ordering rule is a main job of the shard, so the ordering protocol is model-checked in Murphi before the RTL is written. The models are in ``models/`` and run with ``make model``, outside CI.
+The ordering rule is a main job of the shard, so its protocol was model-checked in Murphi, with the rumur model checker, before the RTL was written. The models are in ``models/`` and run with ``make model``, outside CI. The document Shard protocol models gives them in full, and this section summarizes them.
 
-The message model covers the tracker, the newflow and install messages and the park list, and treats a message that a state does not expect as an error. The pipeline model follows S0 to S5 cycle by cycle with all its tables, and has only the stalls and bypasses given in this specification. Both check ownership of each tracker entry and park slot, the backend of every response, the order of each flow's packets, and freedom from deadlock.
+A message model covers the tracker, the newflow and install messages and the park list. A pipeline model follows S0 to S5 cycle by cycle with every table that the pipeline reads and writes. Together they check the backend of every response, the order of each flow's packets, that a flow is installed once and that an install finds the set as it read it, that no packet or park slot is lost and no table overflows, and freedom from deadlock. The message model has two flows, two tracker entries and three park slots. The pipeline model runs with two flows in one set of two ways and an 8-entry response queue, at 2 entries and 3 park slots (small), 4 and 4 (medium), and 8 and 8 with and without back-pressure (wide), with flows, entries and slots as scalarsets. The wide runs leave out evictions and the liveness property to stay within the time limit.
 
-The pipeline model runs in two configurations. The small one has two flows in one set, two tracker entries and three park slots, for the full-tracker and full-buffer cases. The second has two flows, at least eight tracker entries and eight park slots, declared as scalarsets, so that lookups overlap around a live tracker entry. Between them they must cover the retiring window, a join in the cycle of the last drain pop, two installs to one set, and admission at a full tracker and a full park buffer.
+Every run of the rules as shipped passes. Each of the thirteen broken variants of the pipeline model gives its counterexample, as do the retiring wait of 1 and the four broken variants of the message model. One counterexample came from the rules as first written. The drain's queue credit counted only the lookups in S0 to S4, and rumur found a stalled response port with seven responses queued, where a drain took the last slot in the cycle in which the ready flop admitted a lookup. The drain credit now counts the ready flop as well (see `Admission`_). The rules that the models settled are stated in `Shard microarchitecture`_, and their counterexamples are the directed cases of ``shard_tb``.
 
-The findings of the models, the choices made in writing them and what each leaves out are listed in this section once the models have run. No results are recorded yet. Each counterexample becomes a test of ``shard_tb``.
+The models leave out descriptors, pipes and a stale backend of a flow's own, the response queue's contents (it is a count), more than one set of two ways, the newflow port and the insert engine, the park buffer's one-cycle read, reset and the sweep, fairness between draining lists, and throughput. The RTL also differs from the models in three points, which only ``shard_tb`` covers:
+
+- an install writes two cycles after its read, where the models take three,
+- the response queue takes a drained descriptor and an S4 response in one cycle, where the models let a drain pop only in a cycle without an S4 response,
+- the ready flop's credit adds its own present value to the lookups in flight, where the models add one. The two agree while the flop is high and the RTL is one slot less strict while it is low.
 
 
 Verification
 ------------
 
-A reference model in SystemVerilog predicts each response's backend and the order of each flow's packets. The shard has its own testbench, ``shard_tb``, driven by a model of the insert engine, and the cluster has ``cluster_tb``. Each prints ``BENCH PASS`` as its last line when it passes.
+A reference model in SystemVerilog predicts each response's backend and the order of each flow's packets. The shard has its own testbench, ``shard_tb``, driven by a model of the insert engine, and the cluster has ``cluster_tb``. Each prints ``BENCH PASS`` as its last line when it passes. These are the runs of the two benches.
 
 .. list-table::
    :header-rows: 1
@@ -660,4 +740,27 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=random +seed=1``
      - random traffic
 
-No run has been made against the RTL at the time of writing.
+The project's own checks cover what the benches and sign-off do not. Each prints a PASS or FAIL line for its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it does
+   * - ``make scan-shift``
+     - traces every chain of the level's final netlist, or else its placed one, checks its length against the scan report, and shifts a pattern through it at the shift period
+   * - ``make four-state``
+     - simulates reset in four states on the RTL and the netlist, and fails if a control output is still unknown after its domain's reset ends
+   * - ``make vt-share``
+     - SLVT share of the standard cells, at most 35% (see `Threshold-voltage mix`_)
+   * - ``make utilization``
+     - utilization over the placeable area, within the level's band at each stage
+   * - ``make check-floorplan``
+     - floorplan and scan targets: pin sides and order, SRAM rows and orientations, keep-outs, chain count and the 300-flop limit
+   * - ``scripts/run_tracker_sizes.sh``
+     - ``cluster_tb`` runs ``cold`` and ``throughput`` at 16, 24 and 8 tracker entries
+
+Mutants of the design against the benches, and the benches' coverage, are judged by the sign-off command (``make signoff``), not by these checks.
+
+Sign-off's bench run measured a hit latency of 6 edges at the shard and 11 through the cluster, and 3.156 lookups per cycle in the cluster throughput run at 24 entries. This section does not record the outcome of the other runs.
