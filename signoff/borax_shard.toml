@@ -43,6 +43,13 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken through the two-flop reset synchronizer"
 
+# Scan shift and slow capture keep the same reset synchronizer, with no bypass
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "asynchronous core reset pin, taken through the two-flop reset synchronizer in every mode"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/borax_shard_func.sdc"]
