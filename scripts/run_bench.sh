@@ -27,21 +27,25 @@ period_ns=$(read_json "d['clocks'][0]['period_ns']")
 mapfile -t design_files < <(read_json "'\n'.join(d['files'])")
 mapfile -t bench_files < <(read_json "'\n'.join(d['bench']['files'])")
 mapfile -t include_dirs < <(read_json "'\n'.join(d.get('inc', []) + d['bench'].get('inc', []))")
+mapfile -t defines < <(read_json "'\n'.join(d.get('defines', []) + d['bench'].get('defines', []))")
 if [[ $# -gt 0 ]]; then
   entries=("$@")
 else
   mapfile -t entries < <(read_json "'\n'.join(d['bench']['plusargs'])")
 fi
 
-build=build/tb/$name
+build=${BENCH_BUILD:-build/tb2}/$name
 mkdir -p "$build"
 
-# Build with the macro and cell models
+# Build with the macro and cell models, adding the defines of BENCH_DEFINES (NAME=VALUE, space separated)
 include_args=()
 for dir in "${include_dirs[@]}"; do
   [[ -n $dir ]] && include_args+=("+incdir+$dir")
 done
-echo "run_bench: building $bench_top"
+for define in "${defines[@]}" ${BENCH_DEFINES:-}; do
+  [[ -n $define ]] && include_args+=("+define+$define")
+done
+echo "run_bench: building $bench_top${BENCH_DEFINES:+ with $BENCH_DEFINES}"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module "$bench_top" -Mdir "$build/obj" -o "$bench_top" \

@@ -20,6 +20,13 @@ module cluster_tb;
   localparam longint    NEVER            = 64'sh3fff_ffff_ffff_ffff;
   localparam real       FAR_FUTURE       = 1.0e30;
 
+  // Take the tracker size from the same define as the shards, for the printout only
+`ifdef BORAX_TRACKER_ENTRIES
+  localparam int        TRACKER_ENTRIES  = `BORAX_TRACKER_ENTRIES;
+`else
+  localparam int        TRACKER_ENTRIES  = 16;
+`endif
+
   // AHB transfer types
   localparam bit [1:0] TRANS_IDLE   = 2'd0;
   localparam bit [1:0] TRANS_BUSY   = 2'd1;
@@ -166,6 +173,7 @@ module cluster_tb;
   int           pool [$];
   int           flow_slots [$];
   int           spare_words [$];
+  flow_rec      recent_flows [$];
 
   // pipe requests
   lookup_item_t pipe_queue [PIPES][$];
@@ -203,8 +211,10 @@ module cluster_tb;
   ahb_item_t    follow_item;
   ahb_item_t    armed_item;
   bit           armed;
-  ahb_item_t    after_reset_item;
-  bit           after_reset_armed;
+  ahb_item_t    after_reset_items [$];
+  longint       fabric_planned_r;
+  int           fabric_reset_request;
+  int           fabric_reset_left;
   bit           address_active;
   ahb_item_t    address_item;
   bit           data_active;
@@ -267,6 +277,23 @@ module cluster_tb;
 
   always @(posedge clk_fabric) begin
     fabric_cycle <= fabric_cycle + 1;
+  end
+
+  // Drive the fabric reset from a flop on clk_fabric, as the bus does.
+  // A task that drives it after its own wait can change it after the edge's
+  // updates, and the simulator's sampled copy for assertions then lags a cycle.
+  always @(posedge clk_fabric) begin
+    if (fabric_reset_request > 0) begin
+      rst_fabric_n <= 1'b0;
+      fabric_reset_left = fabric_reset_request;
+      fabric_planned_r = fabric_cycle + 1 + fabric_reset_request;
+      fabric_reset_request = 0;
+    end else if (fabric_reset_left > 0) begin
+      fabric_reset_left--;
+      if (fabric_reset_left == 0) begin
+        rst_fabric_n <= 1'b1;
+      end
+    end
   end
 
   // Stop once errors pile up
@@ -467,6 +494,9 @@ module cluster_tb;
       if ($isunknown({req_ready, rsp_valid})) begin
         model.error("pipe control output unknown after reset");
       end
+      if (scan_out !== '0) begin
+        model.error($sformatf("scan_out is %h in function mode, expected all low", scan_out));
+      end
     end
 
     // Take responses at the east edge
@@ -580,9 +610,16 @@ module cluster_tb;
     return KIND_REFUSED;
   endfunction
 
+  // An address phase sampled at edges 0 to R-1 of a fabric reset meets the slave in reset
   function automatic bit fabric_in_reset(longint edge_number);
-    return fabric_edge0 != NEVER && edge_number >= fabric_edge0 + 2
-           && (fabric_edge_r == NEVER || edge_number <= fabric_edge_r + 1);
+    return fabric_edge0 != NEVER && edge_number >= fabric_edge0
+           && (fabric_edge_r == NEVER || edge_number < fabric_edge_r);
+  endfunction
+
+  // Outputs sampled at edges 1 to R were driven by the slave in reset
+  function automatic bit fabric_reset_drives(longint edge_number);
+    return fabric_edge0 != NEVER && edge_number >= fabric_edge0 + 1
+           && (fabric_edge_r == NEVER || edge_number <= fabric_edge_r);
   endfunction
 
   function automatic bit [3:0] byte_lanes(ahb_item_t item);
@@ -615,10 +652,10 @@ module cluster_tb;
       fabric_edge_r = fabric_cycle;
     end
     fabric_last_high = (rst_fabric_n !== 1'b0);
-    if (fabric_edge0 != NEVER && fabric_cycle == fabric_edge0 + 2) begin
+    if (fabric_edge0 != NEVER && fabric_cycle == fabric_edge0 + 1) begin
       fabric_judged = 1;
     end
-    if (fabric_in_reset(fabric_cycle)) begin
+    if (fabric_reset_drives(fabric_cycle)) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
         model.error($sformatf("AHB hreadyout %b hresp %b at edge %0d of the fabric reset, expected a ready OKAY",
                               ahb_hreadyout, ahb_hresp, fabric_cycle - fabric_edge0));
@@ -665,9 +702,13 @@ module cluster_tb;
         ahb_queue.push_front(follow_item);
         follow_item.id = 0;
       end
-      if (after_reset_armed && fabric_edge_r != NEVER && fabric_cycle == fabric_edge_r + 1) begin
-        ahb_queue.push_front(after_reset_item);
-        after_reset_armed = 0;
+
+      // Present the planned accesses so that the first address phase is sampled at edge R
+      if (after_reset_items.size() > 0 && fabric_planned_r != NEVER && fabric_cycle == fabric_planned_r - 1) begin
+        for (int i = after_reset_items.size() - 1; i >= 0; i--) begin
+          ahb_queue.push_front(after_reset_items[i]);
+        end
+        after_reset_items.delete();
         model.bump("ahb_first_cycle_after_fabric_reset");
       end
       if (ahb_queue.size() > 0 && ahb_queue[0].at_edge <= fabric_cycle + 1) begin
@@ -745,17 +786,17 @@ module cluster_tb;
     bit ambiguous;
     error = (ahb_hresp === 1'b1);
     read_data = ahb_hrdata;
-    cut = !data_in_reset && fabric_in_reset(fabric_cycle);
+    cut = !data_in_reset && fabric_reset_drives(fabric_cycle);
     state = core_state(data_start, $realtime);
     word = int'(data_item.addr[11:2]);
     effect = 0;
     ambiguous = 0;
 
-    // Check the two-cycle ERROR
+    // Check the two-cycle ERROR, which a fabric reset may cut short
     if (error && !data_error_seen) begin
       model.error($sformatf("ERROR at %h without its first cycle", data_item.addr));
     end
-    if (!error && data_error_seen) begin
+    if (!error && data_error_seen && !cut) begin
       model.error($sformatf("first ERROR cycle at %h ended with OKAY", data_item.addr));
     end
 
@@ -928,6 +969,21 @@ module cluster_tb;
     endcase
   endfunction
 
+  // Number a single transfer without queueing it
+  function automatic ahb_item_t ahb_single(bit write, int addr, bit [31:0] data);
+    ahb_item_t item;
+    ahb_serial++;
+    item = '0;
+    item.id = ahb_serial;
+    item.sel = 1;
+    item.trans = TRANS_NONSEQ;
+    item.write = write;
+    item.addr = 16'(addr);
+    item.size = 3'd2;
+    item.data = data;
+    return item;
+  endfunction
+
   // Queue a transfer and return its number
   function automatic int ahb_post(bit write, int addr, int size, bit [31:0] data, bit sel = 1,
                                   bit [1:0] trans = TRANS_NONSEQ, longint at_edge = 0, bit [2:0] burst = 3'd0,
@@ -1069,10 +1125,10 @@ module cluster_tb;
   endtask
 
   task automatic fabric_reset(int low_edges);
-    @(posedge clk_fabric);
-    rst_fabric_n <= 1'b0;
-    repeat (low_edges) @(posedge clk_fabric);
-    rst_fabric_n <= 1'b1;
+    fabric_reset_request = low_edges;
+    do begin
+      @(posedge clk_fabric);
+    end while (fabric_reset_request != 0 || fabric_reset_left != 0);
   endtask
 
   task automatic warm(int flows);
@@ -1155,9 +1211,94 @@ module cluster_tb;
         end
       end
     join
+    wait_idle(20000);
+
+    // Join recent new flows while every shard sends new flows, so that installs queue and parks fill
+    note("joins while the insert engine is saturated");
+    traffic_recent(500);
+    wait_idle(20000);
+
+    // Fill one set of each shard past its eight ways and count the installs
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      flow_rec group [$];
+      int set;
+      set = int'(rng.below(256)) & ~8;
+      note($sformatf("shard %0d set %0d filled past eight ways", shard, set));
+      for (int i = 0; i < 12; i++) begin
+        group.push_back(make_flow(shard, set, -1));
+      end
+      expect_installs(group, 0, 8, 8);
+      expect_installs(group, 0, 8, 0);
+      expect_installs(group, 8, 12, 4);
+      expect_installs(group, 4, 12, 0);
+      expect_installs(group, 0, 4, 4);
+      expect_installs(group, 0, 4, 0);
+      expect_installs(group, 8, 12, 0);
+
+      // Fill the set eight apart as well, so that a wrong set bit in one way SRAM shows as a miss
+      group.delete();
+      for (int i = 0; i < 8; i++) begin
+        group.push_back(make_flow(shard, set + 8, -1));
+      end
+      expect_installs(group, 0, 8, 8);
+      expect_installs(group, 0, 8, 0);
+    end
     model.require("misses", 1500);
     model.require("insert_level_max", 1);
+    model.require("install_count_checks", 36);
     check_idle_registers();
+  endtask
+
+  // Look flows up one at a time in order, and the install count must rise by the given number
+  task automatic expect_installs(flow_rec group [$], int first, int last, int installs);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit error;
+    wait_idle(5000);
+    wait_cycles(20);
+    ahb_read(ADDR_INSTALL_COUNT, count_before, error);
+    for (int i = first; i < last; i++) begin
+      send(group[i], i % PIPES, 0);
+      wait_idle(2000);
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+    ahb_read(ADDR_INSTALL_COUNT, count_after, error);
+    if (count_after - count_before != 32'(installs)) begin
+      model.error($sformatf("flows %0d to %0d of set %0d in shard %0d made %0d installs, expected %0d", first,
+                            last - 1, group[0].set, group[0].shard, count_after - count_before, installs));
+    end
+    model.bump("install_count_checks");
+  endtask
+
+  // Offer half new flows and half lookups of the last 24 new flows on every pipe
+  task automatic traffic_recent(int lookups_per_pipe);
+    recent_flows.delete();
+    fork
+      traffic_recent_pipe(0, lookups_per_pipe);
+      traffic_recent_pipe(1, lookups_per_pipe);
+      traffic_recent_pipe(2, lookups_per_pipe);
+      traffic_recent_pipe(3, lookups_per_pipe);
+    join
+  endtask
+
+  task automatic traffic_recent_pipe(int pipe, int lookups);
+    for (int i = 0; i < lookups; i++) begin
+      flow_rec flow;
+      while (pipe_queue[pipe].size() >= 3) begin
+        @(posedge clk_core);
+      end
+      if (recent_flows.size() == 0 || rng.chance(1, 2)) begin
+        flow = make_flow(-1, -1, -1);
+        recent_flows.push_back(flow);
+        if (recent_flows.size() > 24) begin
+          void'(recent_flows.pop_front());
+        end
+      end else begin
+        flow = recent_flows[rng.below(recent_flows.size())];
+      end
+      send(flow, pipe, 0);
+    end
   endtask
 
   task automatic test_ahb_table();
@@ -1221,8 +1362,12 @@ module cluster_tb;
     ids.push_back(ahb_post(1, 4 * word + 2, 2, 32'hffff_ffff));
     ids.push_back(ahb_post(0, 4 * word + 3, 1, 0));
     ids.push_back(ahb_post(0, 4 * word + 1, 2, 0));
-    ids.push_back(ahb_post(1, 4 * word, 3, 32'hffff_ffff));
-    ids.push_back(ahb_post(0, 4 * word, 4, 0));
+    for (int size = 3; size < 8; size++) begin
+      ids.push_back(ahb_post(1, 4 * word, size, 32'hffff_ffff));
+      ids.push_back(ahb_post(0, 4 * spare_words[1], size, 0));
+    end
+    ids.push_back(ahb_post(0, ADDR_ID, 5, 0));
+    ids.push_back(ahb_post(0, ADDR_LOOKUP_COUNT, 3, 0));
     ids.push_back(ahb_post(0, 4 * word, 2, 0));
     foreach (ids[i]) begin
       ahb_wait(ids[i]);
@@ -1292,7 +1437,7 @@ module cluster_tb;
       access_when_ready(0, 4 * word, 0, id);
       ahb_read(4 * word, data, error);
     end
-    model.require("ahb_error_protocol", 21);
+    model.require("ahb_error_protocol", 31);
     model.require("ahb_error_core_not_ready", 6);
     model.require("ahb_error_lost_core_ready", 1);
     model.require("table_writes_meeting_inserts", 12);
@@ -1332,13 +1477,31 @@ module cluster_tb;
       check_idle_registers();
     end
 
+    // Reset with new flows waiting in every shard, then look each of them up again
+    note("core reset with new flows waiting");
+    begin
+      flow_rec burst [$];
+      for (int i = 0; i < 64; i++) begin
+        burst.push_back(make_flow(i % SHARDS, -1, -1));
+        send(burst[i], i % PIPES, 0);
+      end
+      wait_cycles(14);
+      core_reset(4);
+      wait_idle(20000);
+      foreach (burst[i]) begin
+        send(burst[i], (i + 1) % PIPES, 0);
+        send(burst[i], (i + 2) % PIPES, 0);
+      end
+      wait_idle(5000);
+    end
+
     // Look up flows from before the reset, which miss and read the kept table
     note("flows from before the reset");
     for (int i = 0; i < 32; i++) begin
       send(model.flows[pool[i]], i % PIPES, 0);
     end
     wait_idle(5000);
-    model.require("core_resets", 3);
+    model.require("core_resets", 4);
     model.require("first_ready_cycle_lookups", 2);
     model.require("ahb_error_core_not_ready", 4);
     model.require("status_not_ready_reads", 1);
@@ -1351,64 +1514,131 @@ module cluster_tb;
     bit [31:0] data;
     bit error;
     int ids [$];
-    int id;
+    int after [$];
+    int word [4];
     fork
       traffic(1500, 1, 8, 10);
       begin
-        for (int round = 0; round < 4; round++) begin
+        for (int round = 0; round < 8; round++) begin
           note($sformatf("fabric reset round %0d", round));
-          ids.delete();
-          foreach (spare_words[i]) begin
-            ids.push_back(ahb_post(1, 4 * spare_words[i], 2, 32'(rng.next())));
+          foreach (word[i]) begin
+            word[i] = spare_words[(i + round) % spare_words.size()];
           end
-          ahb_serial++;
-          id = ahb_serial;
-          after_reset_item = '0;
-          after_reset_item.id = id;
-          after_reset_item.sel = 1;
-          after_reset_item.trans = TRANS_NONSEQ;
-          after_reset_item.addr = (round % 2 == 0) ? 16'(ADDR_STATUS) : 16'(4 * spare_words[1]);
-          after_reset_item.write = (round % 2 == 1);
-          after_reset_item.data = 32'(rng.next());
-          after_reset_item.size = 3'd2;
-          after_reset_armed = 1;
+
+          // Keep table writes and reads crossing when the reset falls
+          ids.delete();
+          for (int i = 0; i < 3; i++) begin
+            ids.push_back(ahb_post(1, 4 * word[i], 2, 32'(rng.next())));
+            ids.push_back(ahb_post(0, 4 * word[(i + 1) % 4], 2, 0));
+          end
+
+          // Plan back-to-back accesses from edge R, each to its own word
+          after_reset_items.delete();
+          case (round % 4)
+            0: begin
+              after_reset_items.push_back(ahb_single(0, ADDR_STATUS, 0));
+              after_reset_items.push_back(ahb_single(0, 4 * word[1], 0));
+              after_reset_items.push_back(ahb_single(0, 4 * word[2], 0));
+              after_reset_items.push_back(ahb_single(0, 4 * word[3], 0));
+            end
+            1: begin
+              after_reset_items.push_back(ahb_single(1, 4 * word[1], 32'(rng.next())));
+              after_reset_items.push_back(ahb_single(0, 4 * word[1], 0));
+              after_reset_items.push_back(ahb_single(0, 4 * word[3], 0));
+            end
+            2: begin
+              after_reset_items.push_back(ahb_single(0, 4 * word[2], 0));
+              after_reset_items.push_back(ahb_single(0, 4 * word[3], 0));
+              after_reset_items.push_back(ahb_single(0, 16'h2000, 0));
+              after_reset_items.push_back(ahb_single(0, 4 * word[0], 0));
+            end
+            default: begin
+              after_reset_items.push_back(ahb_single(0, ADDR_LOOKUP_COUNT, 0));
+              after_reset_items.push_back(ahb_single(1, 4 * word[3], 32'(rng.next())));
+              after_reset_items.push_back(ahb_single(0, 4 * word[3], 0));
+              after_reset_items.push_back(ahb_single(0, ADDR_ID, 0));
+            end
+          endcase
+          after.delete();
+          foreach (after_reset_items[i]) begin
+            after.push_back(after_reset_items[i].id);
+          end
+
           fork
             begin
-              wait_fabric(3 + 2 * round + int'(rng.below(8)));
-              fabric_reset(4 + round);
+              wait_fabric(1 + int'(rng.below(10)));
+              fabric_reset(4 + round % 4);
             end
           join_none
-          wait_fabric(2);
+          wait_fabric(1);
           foreach (ids[i]) begin
             ahb_wait(ids[i]);
           end
-          wait (rst_fabric_n === 1'b1);
-          wait_fabric(3);
+          foreach (after[i]) begin
+            ahb_wait(after[i]);
+          end
 
-          // Read back after the access in the first cycle after the reset
+          // Judge the first accesses after the reset
+          if (round % 4 == 0 && (ahb_read_data[after[0]][0] !== 1'b1 || ahb_error[after[0]])) begin
+            model.error("STATUS did not show the core ready in the first cycle after the fabric reset");
+          end
+          if (round % 4 == 1 && ahb_error[after[0]]) begin
+            model.error("table write in the first cycle after the fabric reset got ERROR");
+          end
+          if (round % 4 == 2 && !ahb_error[after[2]]) begin
+            model.error("unmapped read right after the fabric reset got OKAY");
+          end
+          foreach (after[i]) begin
+            if (i > 0 && ahb_error[after[i]] && !(round % 4 == 2 && i == 2)) begin
+              model.error($sformatf("access %0d after the fabric reset got ERROR", i));
+            end
+          end
+          model.bump("ahb_back_to_back_after_fabric_reset", after.size() - 1);
+
+          // Read every spare word back
           ids.delete();
-          ids.push_back(id);
-          ids.push_back(ahb_post(1, 4 * spare_words[0], 2, 32'(rng.next())));
           foreach (spare_words[i]) begin
             ids.push_back(ahb_post(0, 4 * spare_words[i], 2, 0));
           end
           foreach (ids[i]) begin
             ahb_wait(ids[i]);
           end
-          if (round % 2 == 0 && (ahb_read_data[id][0] !== 1'b1 || ahb_error[id])) begin
-            model.error("STATUS did not show the core ready in the first cycle after the fabric reset");
-          end
-          if (round % 2 == 1 && ahb_error[id]) begin
-            model.error("table write in the first cycle after the fabric reset got ERROR");
-          end
-          wait_fabric(20);
+          wait_fabric(int'(rng.below(12)));
         end
       end
     join
-    model.require("fabric_resets", 5);
-    model.require("ahb_in_fabric_reset", 1);
-    model.require("ahb_cut_by_fabric_reset", 1);
-    model.require("ahb_first_cycle_after_fabric_reset", 4);
+
+    // Cut a table write in its first request cycles with a 4-edge reset, then read other words from edge R
+    for (int delay = 0; delay < 6; delay++) begin
+      int write_id;
+      note($sformatf("fabric reset %0d edges into a table write", delay));
+      write_id = ahb_post(1, 4 * spare_words[0], 2, 32'(rng.next()));
+      while (!(data_active && data_item.id == write_id)) begin
+        @(posedge clk_fabric);
+      end
+      after_reset_items.delete();
+      after_reset_items.push_back(ahb_single(0, 4 * spare_words[1 + delay % 3], 0));
+      after_reset_items.push_back(ahb_single(0, 4 * spare_words[1 + (delay + 1) % 3], 0));
+      after.delete();
+      foreach (after_reset_items[i]) begin
+        after.push_back(after_reset_items[i].id);
+      end
+      wait_fabric(delay);
+      fabric_reset(4);
+      foreach (after[i]) begin
+        ahb_wait(after[i]);
+        if (ahb_error[after[i]]) begin
+          model.error($sformatf("read %0d after a cut table write got ERROR", i));
+        end
+      end
+      ahb_read(4 * spare_words[0], data, error);
+      model.bump("ahb_back_to_back_after_fabric_reset", after.size() - 1);
+    end
+    model.require("fabric_resets", 15);
+    model.require("ahb_in_fabric_reset", 4);
+    model.require("ahb_cut_by_fabric_reset", 2);
+    model.require("ahb_first_cycle_after_fabric_reset", 8);
+    model.require("ahb_back_to_back_after_fabric_reset", 20);
     model.require("hits", 2000);
     check_idle_registers();
   endtask
@@ -1564,7 +1794,9 @@ module cluster_tb;
     data_active = 0;
     follow_item = '0;
     armed = 0;
-    after_reset_armed = 0;
+    fabric_planned_r = NEVER;
+    fabric_reset_request = 0;
+    fabric_reset_left = 0;
     ahb_serial = 0;
     request_serial = 0;
     accepted_total = 0;
@@ -1598,15 +1830,12 @@ module cluster_tb;
       $display("BENCH FAIL: hash masks are not independent");
       $finish;
     end
-    $display("cluster_tb: test %s, seed %0d, core clock %.3f ns, fabric clock %.3f ns", test_name, seed, period_ns,
-             FABRIC_PERIOD_NS);
+    $display("cluster_tb: test %s, seed %0d, core clock %.3f ns, fabric clock %.3f ns, %0d tracker entries",
+             test_name, seed, period_ns, FABRIC_PERIOD_NS, TRACKER_ENTRIES);
 
     // Release the power-up resets, fabric first
     fork
-      begin
-        repeat (6) @(posedge clk_fabric);
-        rst_fabric_n <= 1'b1;
-      end
+      fabric_reset(6);
       begin
         repeat (10) @(posedge clk_core);
         rst_core_n <= 1'b1;

@@ -11,11 +11,17 @@ module shard_tb;
 
   localparam int TOP_QUEUE_DEPTH  = 2;
   localparam int INSERT_CREDITS   = 16;
-  localparam int MAX_TRACKER      = 24;
   localparam int SWEEP_MIN_EDGES  = 256;
   localparam int SWEEP_MAX_EDGES  = 300;
   localparam int INSTALL_WAIT_MAX = 8;
   localparam longint NEVER        = 64'sh3fff_ffff_ffff_ffff;
+
+  // Take the tracker size from the same define as the shard, since the bench sets no parameter
+`ifdef BORAX_TRACKER_ENTRIES
+  localparam int TRACKER_ENTRIES  = `BORAX_TRACKER_ENTRIES;
+`else
+  localparam int TRACKER_ENTRIES  = 16;
+`endif
 
   typedef struct packed {
     int     flow;
@@ -445,6 +451,9 @@ module shard_tb;
   endfunction
 
   function automatic void check_unknowns();
+    if (scan_out !== '0) begin
+      model.error($sformatf("scan_out is %h in function mode, expected all low", scan_out));
+    end
     if ($isunknown({lkup_req_ready, lkup_rsp_valid, newflow_valid, install_ready})) begin
       model.error("control output unknown after reset");
     end
@@ -715,8 +724,9 @@ module shard_tb;
     newflows = model.get("newflows");
     model.count["tracker_entries_seen"] = accepted;
     $display("[%0t] tracker took %0d new flows, %0d newflows sent", $realtime, accepted, newflows);
-    if (accepted < 8 || accepted > MAX_TRACKER) begin
-      model.error($sformatf("%0d new flows admitted with installs held, expected the tracker size (8 to 24)", accepted));
+    if (accepted > TRACKER_ENTRIES || accepted < TRACKER_ENTRIES - 6) begin
+      model.error($sformatf("%0d new flows admitted with installs held, expected %0d to %0d", accepted,
+                            TRACKER_ENTRIES - 6, TRACKER_ENTRIES));
     end
     if (newflows != ((accepted < INSERT_CREDITS) ? accepted : INSERT_CREDITS)) begin
       model.error($sformatf("%0d newflows for %0d waiting flows", newflows, accepted));
@@ -749,6 +759,47 @@ module shard_tb;
     wait_cycles(200);
     release_installs(cycle + 2);
     wait_idle(3000);
+    wait_cycles(30);
+
+    // Stream hits with E - 7 flows waiting, which must run at full rate, then with E - 6, which must not
+    for (int waiting = TRACKER_ENTRIES - 7; waiting <= TRACKER_ENTRIES - 6; waiting++) begin
+      flow_rec hot [$];
+      foreach (model.flows[i]) begin
+        if (model.flows[i].status == FLOW_INSTALLED) begin
+          hot.push_back(model.flows[i]);
+        end
+      end
+      note($sformatf("hits at full rate with %0d of %0d tracker entries waiting", waiting, TRACKER_ENTRIES));
+      engine_manual = 1;
+      for (int i = 0; i < waiting; i++) begin
+        send(make_flow(-1), i % PIPES, 0);
+      end
+      wait_cycles(60);
+      hits_only_phase = 1;
+      hits_only_stalls = 0;
+      for (int i = 0; i < 300; i++) begin
+        while (lookup_queue.size() >= 4) begin
+          @(posedge clk_core);
+        end
+        send(hot[rng.below(hot.size())], int'(rng.below(PIPES)), 0);
+      end
+      while (lookup_queue.size() > 0 || request_presented) begin
+        @(posedge clk_core);
+      end
+      hits_only_phase = 0;
+      $display("[%0t] %0d stall cycles in 300 hits with %0d entries waiting", $realtime, hits_only_stalls, waiting);
+      if (waiting == TRACKER_ENTRIES - 7 && hits_only_stalls != 0) begin
+        model.error($sformatf("%0d stall cycles in a hit stream with %0d of %0d tracker entries in use",
+                              hits_only_stalls, waiting, TRACKER_ENTRIES));
+      end
+      if (waiting == TRACKER_ENTRIES - 6 && hits_only_stalls == 0) begin
+        model.error($sformatf("hit stream ran at full rate with only 6 of %0d tracker entries free", TRACKER_ENTRIES));
+      end
+      model.count[$sformatf("hit_stalls_with_%0d_waiting", waiting)] = hits_only_stalls;
+      release_installs(cycle + 2);
+      wait_idle(3000);
+      wait_cycles(30);
+    end
     model.require("joins", 10);
     model.require("admission_stall_cycles", 150);
   endtask
@@ -853,6 +904,34 @@ module shard_tb;
       end
     join
     wait_idle(3000);
+
+    // Let a drain meet a response queue that hits have filled while every ready is low
+    note("drains meeting a stalled response queue");
+    for (int offset = 0; offset < 16; offset++) begin
+      flow_rec flow;
+      engine_manual = 1;
+      flow = make_flow(-1);
+      send(flow, 0, 0);
+      send(flow, 1, 0);
+      wait_status(flow, FLOW_PENDING, 200);
+      for (int p = 0; p < PIPES; p++) begin
+        top_hold[p] = 1;
+      end
+      void'(schedule_install(flow, cycle + offset));
+      for (int i = 0; i < 20; i++) begin
+        send(warm[rng.below(warm.size())], int'(rng.below(PIPES)), 0);
+      end
+      wait_cycles(30 + offset % 4);
+      for (int p = 0; p < PIPES; p++) begin
+        top_hold[p] = (p == offset % PIPES);
+      end
+      wait_cycles(4);
+      for (int p = 0; p < PIPES; p++) begin
+        top_hold[p] = 0;
+      end
+      engine_manual = 0;
+      wait_idle(1000);
+    end
 
     // Hold one pipe, which blocks the head of the response queue
     note("holding pipe 1");
@@ -1198,6 +1277,7 @@ module shard_tb;
     trace = $test$plusargs("trace");
     rng = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
     model = new("shard", 0);
+    model.tracker_entries = TRACKER_ENTRIES;
     for (int s = 0; s < TABLE_SLOTS; s++) begin
       slot_pool[s] = s;
     end
@@ -1209,7 +1289,8 @@ module shard_tb;
       slot_pool[s] = slot_pool[other];
       slot_pool[other] = swap;
     end
-    $display("shard_tb: test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
+    $display("shard_tb: test %s, seed %0d, clock %.3f ns, %0d tracker entries", test_name, seed, period_ns,
+             TRACKER_ENTRIES);
 
     // Apply the power-up reset
     repeat (6) @(posedge clk_core);

@@ -298,6 +298,7 @@ package borax_model_pkg;
     int           epoch;
     int           error_count;
     int           error_limit;
+    int           tracker_entries;
     string        name;
 
     // counters
@@ -313,6 +314,7 @@ package borax_model_pkg;
       epoch = 0;
       error_count = 0;
       error_limit = 20;
+      tracker_entries = 24;
       max_latency = 0;
       max_hit_latency = 0;
     endfunction
@@ -542,7 +544,7 @@ package borax_model_pkg;
       if (flow.status == FLOW_EVICTED) begin
         bump("reinstalls");
       end
-      if (tag < 0 || tag >= 24) begin
+      if (tag < 0 || tag >= tracker_entries) begin
         error($sformatf("%s: newflow tag %0d out of range", name, tag));
       end
       if (pending_by_tag.exists(tag)) begin
