@@ -193,7 +193,7 @@ Lookups are admitted on credit, so that no lookup ever finds the tracker, the pa
 
 - free tracker entries, free park slots and free response-queue slots (less a drain issued in the same cycle) each exceed the lookups in the skid register and S0 to S4 plus the present value of the flop,
 - the skid register stays empty,
-- no drain was left waiting in the cycle, that is, no list was draining without a pop,
+- the picked drain is not blocked for want of a response slot,
 - the reset sweep is done.
 
 Each lookup in flight may yet need one of each. The present value of the flop stands for the lookup that it may admit at this edge, and the strict inequality leaves one more for the lookup that the new value may admit.
@@ -218,7 +218,7 @@ Retiring window
 
 A lookup that read the set in the cycle before an install write decides in S4 three cycles after the write. If the flow's tracker entry were freed earlier, that lookup would find neither a hit nor an entry and would allocate the flow again, so the flow could be installed twice with two backends. The retiring state closes this window.
 
-Call *w* the cycle of the install write. The entry may be freed in cycle *f* only when its list is empty after that cycle's drain and join, no join to it is in S4 in that cycle (a lookup held in S4 would count), and *f* − *w* is at least 4. A lookup that matches the entry in the meantime joins it like a draining one. The wait needs no counter, because the drain's pick, its park-buffer read and its queue write each take a cycle after the write. The protocol models pass with a wait of 2 and fail with 1, so 4 leaves two cycles of margin.
+Call *w* the cycle of the install write. The entry may be freed in cycle *f* only when its list is empty after that cycle's drain and join, no join to it is in S4 in that cycle (a lookup held in S4 would count), and *f* − *w* is at least 4. A lookup that matches the entry in the meantime joins it like a draining one. The wait needs no counter, because the drain's pick, its park-buffer read and its queue write each take a cycle after the write. The protocol models, which follow the RTL's timing, pass with a wait of 3 and fail with 2, so the wait of 4 leaves one cycle of margin.
 
 Drain and join
 ~~~~~~~~~~~~~~

@@ -5,10 +5,11 @@ set -u
 
 models_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${MODEL_BUILD_DIR:-$models_dir/../build/models}
-threads=4
+threads=${MODEL_THREADS:-3}
 time_limit=300
 failures=0
 runs=0
+only=${1:-*}
 
 mkdir -p "$build_dir"
 
@@ -21,30 +22,31 @@ for tool in rumur gcc timeout stdbuf; do
 done
 echo "models: $(rumur --version 2>&1 | head -1), $threads threads, ${time_limit} s a model"
 
-# Print the counterexample as one line per cycle at the shard ports. An
-# install is listed in the cycle of its handshake, and the last column
-# notes the cycles that write the set or free a tracker entry.
+# Print the counterexample as one line per cycle at the shard ports. The
+# model's install register stands for the second install register of the
+# RTL, so an install is listed one cycle ahead of the step that fills it,
+# in the cycle of its handshake. The drain column gives the entry whose
+# park-buffer read is issued, and the last column notes the cycles that
+# write the set or free a tracker entry.
 write_stimulus() {
   awk '
     function flush() {
-      if (cycle == 0 && installs == "") return
-      printf "%5d  %-8s %-26s %-9s %-8s %s\n", cycle, lookup, (installs == "" ? "-" : substr(installs, 2)), ready, drain, (notes == "" ? "-" : substr(notes, 2))
+      if (cycle == 0) return
+      lookups[cycle] = lookup; readys[cycle] = ready; drains[cycle] = drain
+      notes_of[cycle] = (notes == "" ? "-" : substr(notes, 2))
+      last = cycle
     }
-    BEGIN {
-      printf "%5s  %-8s %-26s %-9s %-8s %s\n", "cycle", "lookup", "install", "rsp_ready", "drain", "in the model"
-      lookup = "-"; drain = "-"; ready = "-"
-    }
-    /^Rule "install", e: / { sub(/ fired\./, ""); split($0, part, "e: "); installs = installs " " part[2] }
-    /^Rule "foreign install"/ { installs = installs " other flow" }
+    /^Rule "install", e: / { sub(/ fired\./, ""); split($0, part, "e: "); installs[cycle - 1] = installs[cycle - 1] " " part[2] }
+    /^Rule "foreign install"/ { installs[cycle - 1] = installs[cycle - 1] " other flow" }
     /^Rule "cycle/ {
       flush()
       cycle++
-      installs = ""; notes = ""
+      notes = ""
       lookup = "-"; drain = "-"; ready = "0"
       if (match($0, /f: Flow_[0-9]+/)) lookup = substr($0, RSTART + 3, RLENGTH - 3)
-      if (match($0, /d: Entry_[0-9]+/)) drain = substr($0, RSTART + 3, RLENGTH - 3)
       if ($0 ~ /pop: true/) ready = "1"
     }
+    /^drain_write:Entry_/ { if (cycle > 0) { split($0, part, ":"); drain = part[2] } }
     /^ways\[/ { set = set $0 ";" }
     /^tracker\[Entry_[0-9]+\]\.state:/ {
       split($0, part, /[][]/)
@@ -56,8 +58,15 @@ write_stimulus() {
       if (set != "") previous_set = set
       set = ""
     }
-    /^End of the error trace/ { flush(); cycle = -1 }
-    END { if (cycle >= 0) flush() }
+    /^End of the error trace/ { flush(); done = 1 }
+    END {
+      if (!done) flush()
+      printf "%5s  %-8s %-26s %-9s %-8s %s\n", "cycle", "lookup", "install", "rsp_ready", "drain", "in the model"
+      for (c = 0; c <= last; c++) {
+        if (c == 0 && installs[0] == "") continue
+        printf "%5d  %-8s %-26s %-9s %-8s %s\n", c, (c in lookups ? lookups[c] : "-"), (installs[c] == "" ? "-" : substr(installs[c], 2)), (c in readys ? readys[c] : "0"), (c in drains ? drains[c] : "-"), (c in notes_of ? notes_of[c] : "-")
+      }
+    }
   ' "$1"
 }
 
@@ -68,6 +77,12 @@ run_model() {
   shift 4
   local model=$build_dir/$name.m
   local log=$build_dir/$name.log
+
+  # skip runs that the optional pattern leaves out
+  case $name in
+    $only) ;;
+    *) return ;;
+  esac
   runs=$((runs + 1))
 
   # set the constants of this run
@@ -156,12 +171,17 @@ run_model messages_free_before_join "$messages" "free while packets are parked o
 # pipeline model, shipped rules
 run_model pipeline_small "$pipeline" pass "$fast"
 run_model pipeline_medium "$pipeline" pass "$fast" ENTRY_COUNT=4 SLOT_COUNT=4
-run_model pipeline_medium_wait2 "$pipeline" pass "$fast" $medium RETIRE_WAIT=2
 run_model pipeline_wide "$pipeline" pass "$fast" $wide RESPONSE_BACKPRESSURE=false
-run_model pipeline_wide_backpressure "$pipeline" pass "$fast" $wide
+
+# Eight entries and slots with back-pressure run past the time limit.
+run_model pipeline_wide_backpressure "$pipeline" pass "$fast" $wide ENTRY_COUNT=7 SLOT_COUNT=7
+
+# pipeline model, changes that must still pass
+run_model pipeline_medium_wait3 "$pipeline" pass "$fast" $medium BROKEN=1 RETIRE_WAIT=3
+run_model pipeline_medium_no_drain_hold "$pipeline" pass "$fast" ENTRY_COUNT=4 SLOT_COUNT=4 BROKEN=14
 
 # pipeline model, one rule broken at a time
-run_model pipeline_wait1 "$pipeline" "flow installed while the set already holds it" "$trace" $medium RETIRE_WAIT=1
+run_model pipeline_wait2 "$pipeline" "flow installed while the set already holds it" "$trace" $medium BROKEN=1 RETIRE_WAIT=2
 run_model pipeline_early_free "$pipeline" "flow installed while the set already holds it" "$trace" $medium BROKEN=1
 run_model pipeline_overlap_installs "$pipeline" "install write undoes an entry written after its read" "$trace" $medium BROKEN=2
 run_model pipeline_pop_join_merge "$pipeline" "every park slot is free or on exactly one live list" "$trace" $medium BROKEN=3
@@ -177,8 +197,12 @@ run_model pipeline_join_keeps_retiring "$pipeline" "liveness property \"every pa
 
 # Starving a drain takes hits at full rate, which only the wide
 # configuration admits, so this one runs on the fast verifier.
-run_model pipeline_no_drain_hold "$pipeline" "drain starved while responses leave" "$fast" $wide RESPONSE_BACKPRESSURE=false BROKEN=7
+run_model pipeline_one_fifo_write "$pipeline" "drain starved while responses leave" "$fast" $wide RESPONSE_BACKPRESSURE=false BROKEN=7
 
+if [ "$runs" -eq 0 ]; then
+  echo "FAIL  no run matches $only"
+  exit 1
+fi
 if [ "$failures" -ne 0 ]; then
   echo "models: $failures of $runs runs FAILED"
   exit 1

@@ -6,7 +6,7 @@ const
   SLOT_COUNT: 3;
   WAY_COUNT: 2;
   FIFO_DEPTH: 8;
-  RETIRE_WAIT: 4;
+  RETIRE_WAIT: 0;
   DRAIN_BOUND: 8;
   INSTALL_BOUND: 8;
   CHECK_LIVENESS: true;
@@ -22,13 +22,14 @@ const
   FREE_IGNORES_JOIN: 4;
   NO_CREDIT: 5;
   DRAIN_ANY_SLOT: 6;
-  NO_DRAIN_HOLD: 7;
+  ONE_FIFO_WRITE: 7;
   STALL_AT_S4: 8;
   HIT_FIRST: 9;
   SET_ONLY_MATCH: 10;
   NO_ALLOCATION_FORWARD: 11;
   DRAIN_IGNORES_ADMISSION: 12;
   JOIN_KEEPS_RETIRING: 13;
+  NO_DRAIN_HOLD: 14;
 
 type
   Flow: scalarset(FLOW_COUNT);
@@ -36,14 +37,14 @@ type
   Slot: scalarset(SLOT_COUNT);
   StageIndex: 0..4;
   WayIndex: 0..WAY_COUNT - 1;
-  OpIndex: 1..4;
+  OpIndex: 1..2;
   Rank: 0..SLOT_COUNT - 1;
   FifoLevel: 0..FIFO_DEPTH;
   Wait: 0..RETIRE_WAIT;
   EntryState: enum { waiting, draining, retiring };
   Decision: enum { no_decision, respond, join, allocate, stall };
 
-  -- lookup in S0 to S4, undefined when the stage is empty
+  -- lookup in the skid or S0 to S4, undefined when the place is empty
   Lookup: record
     flow: Flow;
     hit: boolean;
@@ -65,6 +66,7 @@ type
     copy: WaySet;
   end;
 
+  -- wait is used only by the write-age free of the EARLY_FREE variant
   TrackerEntry: record
     state: EntryState;
     flow: Flow;
@@ -92,6 +94,8 @@ var
   free_head: Slot;
   free_tail: Slot;
   fifo_level: FifoLevel;
+  drain_pick: Entry;
+  drain_write: Entry;
   drain_wait: 0..DRAIN_BOUND;
   install_wait: 0..INSTALL_BOUND;
 
@@ -114,6 +118,22 @@ end;
 function live(e: Entry): boolean;
 begin
   return !isundefined(tracker[e].state);
+end;
+
+function is_draining(e: Entry): boolean;
+begin
+  if !live(e) then
+    return false;
+  end;
+  return tracker[e].state = draining;
+end;
+
+function is_retiring(e: Entry): boolean;
+begin
+  if !live(e) then
+    return false;
+  end;
+  return tracker[e].state = retiring;
 end;
 
 function lookups_in_flight(): 0..6;
@@ -176,11 +196,22 @@ begin
   return SLOT_COUNT - free_slots();
 end;
 
-function drain_pending(): boolean;
+-- A drain issued last cycle still holds its FIFO slot while the park
+-- buffer is read.
+function response_free(): 0..FIFO_DEPTH;
 begin
-  return exists e: Entry do
-    live(e) & !isundefined(tracker[e].head) & tracker[e].state != waiting
+  if isundefined(drain_write) then
+    return FIFO_DEPTH - fifo_level;
   end;
+  if fifo_level = FIFO_DEPTH then
+    error "drain read with the response FIFO full";
+  end;
+  return FIFO_DEPTH - fifo_level - 1;
+end;
+
+function ready_count(): 0..1;
+begin
+  return ready ? 1 : 0;
 end;
 
 procedure find_match(f: Flow; var m: Entry);
@@ -216,44 +247,53 @@ begin
   return result;
 end;
 
--- FIFO room for a drain, common to every entry
-function drain_credit(): boolean;
+-- FIFO room for the picked drain, counting the lookup that the ready
+-- flop may admit in this cycle
+function drain_room(): boolean;
 var reserved: 0..7;
 begin
-  if decision_of() = respond then
-    return false;
-  end;
-
-  -- A lookup admitted by the ready flop in this cycle holds a slot too.
   if BROKEN = DRAIN_ANY_SLOT then
     reserved := 0;
-  elsif ready & BROKEN != DRAIN_IGNORES_ADMISSION then
-    reserved := lookups_in_flight() + 1;
-  else
+  elsif BROKEN = DRAIN_IGNORES_ADMISSION then
     reserved := lookups_in_flight();
+  else
+    reserved := lookups_in_flight() + ready_count();
   end;
-  return FIFO_DEPTH - fifo_level > reserved;
+  return response_free() > reserved;
 end;
 
-function drainable(e: Entry): boolean;
+function drain_blocked(): boolean;
 begin
-  if !live(e) then
+  return !isundefined(drain_pick) & !drain_room();
+end;
+
+function drain_issue(): boolean;
+begin
+  if isundefined(drain_pick) | !drain_room() then
     return false;
   end;
-  if tracker[e].state = waiting | isundefined(tracker[e].head) then
+  return !(BROKEN = ONE_FIFO_WRITE & decision_of() = respond);
+end;
+
+-- The round-robin arbiter picks another draining entry when there is
+-- one. Any such order is allowed here.
+function pick_allowed(d: Entry): boolean;
+begin
+  if drain_blocked() | !is_draining(d) then
     return false;
   end;
-  return !(BROKEN = JOIN_KEEPS_RETIRING & tracker[e].state = retiring);
+  if isundefined(drain_pick) then
+    return true;
+  end;
+  if d != drain_pick then
+    return true;
+  end;
+  return !exists e: Entry do e != d & is_draining(e) end;
 end;
 
-function drain_allowed(e: Entry): boolean;
+function any_pick_allowed(): boolean;
 begin
-  return drainable(e) & drain_credit();
-end;
-
-function any_drain_allowed(): boolean;
-begin
-  return (exists e: Entry do drainable(e) end) & drain_credit();
+  return exists d: Entry do pick_allowed(d) end;
 end;
 
 function ways_equal(a: WaySet; b: WaySet): boolean;
@@ -315,7 +355,7 @@ end;
 
 -- One clock cycle
 
-procedure clock(arrival: Flow; drain: Entry; pop: boolean);
+procedure clock(arrival: Flow; pick: Entry; pop: boolean);
 var
   decision: Decision;
   f: Flow;
@@ -325,18 +365,22 @@ var
   h: Slot;
   old_head: Slot;
   old_tail: Slot;
-  popped: boolean;
+  issue: boolean;
+  blocked: boolean;
+  emptied: boolean;
   pending: boolean;
+  writing: boolean;
+  install_read: boolean;
+  lookup_go: boolean;
   writes: 0..2;
   level: 0..FIFO_DEPTH + 2;
-  empty_after_pop: array[Entry] of boolean;
   freed: array[Entry] of boolean;
-  next_write: boolean;
-  port_to_install: boolean;
+  start_live: array[Entry] of boolean;
   start_inflight: 0..6;
   start_free_entries: 0..ENTRY_COUNT;
   start_free_slots: 0..SLOT_COUNT;
-  start_fifo_level: FifoLevel;
+  start_response_free: 0..FIFO_DEPTH;
+  start_ready: 0..1;
   credit: boolean;
   op: InstallOp;
   new_ways: WaySet;
@@ -344,7 +388,8 @@ begin
   start_inflight := lookups_in_flight();
   start_free_entries := free_entries();
   start_free_slots := free_slots();
-  start_fifo_level := fifo_level;
+  start_response_free := response_free();
+  start_ready := ready_count();
   undefine f;
   undefine m;
   undefine a;
@@ -354,14 +399,20 @@ begin
   undefine old_tail;
   undefine op;
   undefine new_ways;
-  pending := drain_pending();
   decision := decision_of();
-  popped := false;
+  issue := drain_issue();
+  blocked := drain_blocked();
+  pending := exists e: Entry do is_draining(e) end;
+  writing := !isundefined(install_pipe[2].foreign);
+  emptied := false;
   writes := 0;
+  for e: Entry do
+    start_live[e] := live(e);
+  end;
 
-  -- compare the tracker in S2
-  if !isundefined(pipe[2].flow) then
-    find_match(pipe[2].flow, pipe[2].match);
+  -- compare the tracker in S1
+  if !isundefined(pipe[1].flow) then
+    find_match(pipe[1].flow, pipe[1].match);
   end;
 
   -- check S4 against the tables
@@ -370,6 +421,25 @@ begin
   end;
   if (decision = allocate | decision = join) & free_slots() = 0 then
     error "lookup reaches S4 with the park buffer full";
+  end;
+
+  -- A hit enters the FIFO a cycle ahead of a packet drained in this
+  -- cycle, so that packet still counts as parked here.
+  if decision = respond then
+    f := pipe[4].flow;
+    if parked_of(f) != 0 then
+      error "hit leaves ahead of parked packets of its flow";
+    end;
+    writes := writes + 1;
+  end;
+
+  -- decide the frees from the state at the start of the cycle
+  for e: Entry do
+    freed[e] := false;
+    if BROKEN != EARLY_FREE & is_retiring(e) then
+      freed[e] := (BROKEN = FREE_IGNORES_JOIN | !joins_in_s4(decision, e))
+                  & (isundefined(drain_write) | drain_write != e);
+    end;
   end;
 
   -- take a park slot for S4
@@ -387,19 +457,15 @@ begin
     undefine park[n].next;
   end;
 
-  -- note which lists are empty before the join
-  for e: Entry do
-    if live(e) then
-      empty_after_pop[e] := isundefined(tracker[e].head);
+  -- issue the picked drain: pop its head and read the slot
+  if issue then
+    h := tracker[drain_pick].head;
+    old_head := tracker[drain_pick].head;
+    old_tail := tracker[drain_pick].tail;
+    if !is_draining(drain_pick) | isundefined(h) then
+      error "drain issued for an entry that is not draining";
     end;
-  end;
-
-  -- drain one parked packet
-  if !isundefined(drain) then
-    h := tracker[drain].head;
-    old_head := tracker[drain].head;
-    old_tail := tracker[drain].tail;
-    if park[h].flow != tracker[drain].flow then
+    if park[h].flow != tracker[drain_pick].flow then
       error "drained packet carries another flow's backend";
     end;
     if park[h].rank != 0 then
@@ -412,27 +478,16 @@ begin
         end;
       end;
     end;
-    if h = tracker[drain].tail then
-      undefine tracker[drain].head;
-      undefine tracker[drain].tail;
+    if h = tracker[drain_pick].tail then
+      undefine tracker[drain_pick].head;
+      undefine tracker[drain_pick].tail;
     else
-      tracker[drain].head := park[h].next;
+      tracker[drain_pick].head := park[h].next;
     end;
-    empty_after_pop[drain] := isundefined(tracker[drain].head);
     release_slot(h);
-    popped := true;
-    writes := writes + 1;
   end;
 
-  -- decide in S4
-  if decision = respond then
-    f := pipe[4].flow;
-    if parked_of(f) != 0 then
-      error "hit leaves ahead of parked packets of its flow";
-    end;
-    writes := writes + 1;
-  end;
-
+  -- park in S4
   if decision = join | decision = allocate then
     f := pipe[4].flow;
     park[n].flow := f;
@@ -441,7 +496,7 @@ begin
 
   if decision = allocate then
     for e: Entry do
-      if !live(e) & isundefined(a) then
+      if !start_live[e] & isundefined(a) then
         a := e;
       end;
     end;
@@ -459,8 +514,8 @@ begin
     if !live(m) then
       error "lookup joins a free tracker entry";
     end;
-    if BROKEN = POP_JOIN_MERGE & !isundefined(drain) then
-      if drain = m then
+    if BROKEN = POP_JOIN_MERGE & issue then
+      if drain_pick = m then
         if isundefined(old_head) then
           tracker[m].head := n;
         else
@@ -469,7 +524,7 @@ begin
         tracker[m].tail := n;
       end;
     end;
-    if !(BROKEN = POP_JOIN_MERGE & !isundefined(drain)) | drain != m then
+    if !(BROKEN = POP_JOIN_MERGE & issue) | drain_pick != m then
       if isundefined(tracker[m].head) then
         tracker[m].head := n;
       else
@@ -482,21 +537,23 @@ begin
     end;
   end;
 
-  -- retire and free entries
-  for e: Entry do
-    freed[e] := false;
-    if live(e) then
-      if tracker[e].state != waiting then
-        if (BROKEN = EARLY_FREE | tracker[e].wait = 0)
-           & (BROKEN = FREE_IGNORES_JOIN & empty_after_pop[e]
-              | isundefined(tracker[e].head) & !joins_in_s4(decision, e)) then
-          freed[e] := true;
-          undefine tracker[e];
-        else
-          if isundefined(tracker[e].head) then
-            tracker[e].state := retiring;
-          end;
-          if tracker[e].wait > 0 then
+  -- retire the entry whose last packet was popped
+  if issue then
+    if isundefined(tracker[drain_pick].head) then
+      tracker[drain_pick].state := retiring;
+      emptied := true;
+    end;
+  end;
+
+  -- The broken free waits on a write-age counter instead of the retiring
+  -- state, and may fall in the cycle of the last pop.
+  if BROKEN = EARLY_FREE then
+    for e: Entry do
+      if start_live[e] then
+        if tracker[e].state != waiting then
+          if tracker[e].wait = 0 & isundefined(tracker[e].head) & !joins_in_s4(decision, e) then
+            freed[e] := true;
+          elsif tracker[e].wait > 0 then
             tracker[e].wait := tracker[e].wait - 1;
           end;
         end;
@@ -504,9 +561,25 @@ begin
     end;
   end;
 
+  -- The broken join leaves the entry retiring, and the free then waits
+  -- for its list so that the packet is stuck rather than lost.
+  if BROKEN = JOIN_KEEPS_RETIRING then
+    for e: Entry do
+      if freed[e] & !isundefined(tracker[e].head) then
+        freed[e] := false;
+      end;
+    end;
+  end;
+
+  for e: Entry do
+    if freed[e] then
+      undefine tracker[e];
+    end;
+  end;
+
   -- write an install
-  if !isundefined(install_pipe[4].foreign) then
-    op := install_pipe[4];
+  if writing then
+    op := install_pipe[2];
     if !ways_equal(ways, op.copy) then
       error "install write undoes an entry written after its read";
     end;
@@ -525,10 +598,12 @@ begin
     if !op.foreign then
       new_ways[0].flow := tracker[op.entry].flow;
       tracker[op.entry].state := draining;
-      if RETIRE_WAIT > 0 then
-        tracker[op.entry].wait := RETIRE_WAIT - 1;
-      else
-        tracker[op.entry].wait := 0;
+      if BROKEN = EARLY_FREE then
+        if RETIRE_WAIT > 0 then
+          tracker[op.entry].wait := RETIRE_WAIT - 1;
+        else
+          tracker[op.entry].wait := 0;
+        end;
       end;
     end;
     for i: WayIndex do
@@ -539,23 +614,29 @@ begin
     ways := new_ways;
   end;
 
-  -- forward the allocation and the frees to S2 and S3
+  -- forward the frees and the allocation to S1, S2 and S3
   for k: StageIndex do
-    if (k = 2 | k = 3) & !isundefined(pipe[k].flow) then
+    if (k >= 1 & k <= 3) & !isundefined(pipe[k].flow) then
       if !isundefined(pipe[k].match) then
         if freed[pipe[k].match] then
           undefine pipe[k].match;
         end;
       end;
-      if decision = allocate & BROKEN != NO_ALLOCATION_FORWARD & isundefined(pipe[k].match) then
+      if decision = allocate & BROKEN != NO_ALLOCATION_FORWARD then
         if pipe[k].flow = f | BROKEN = SET_ONLY_MATCH then
+          if !isundefined(pipe[k].match) then
+            error "lookup matches two tracker entries";
+          end;
           pipe[k].match := a;
         end;
       end;
     end;
   end;
 
-  -- update the response FIFO
+  -- write the FIFO, the drained packet ahead of the S4 response
+  if !isundefined(drain_write) then
+    writes := writes + 1;
+  end;
   level := fifo_level + writes;
   if pop then
     level := level - 1;
@@ -565,8 +646,25 @@ begin
   end;
   fifo_level := level;
 
-  -- count cycles in which a waiting drain sees the FIFO move without it
-  if popped | !pending | !CHECK_PROGRESS then
+  if issue then
+    drain_write := drain_pick;
+  else
+    undefine drain_write;
+  end;
+
+  -- load the pick unless the drain waits for FIFO room
+  if !blocked then
+    if isundefined(pick) then
+      undefine drain_pick;
+    elsif emptied & pick = drain_pick then
+      undefine drain_pick;
+    else
+      drain_pick := pick;
+    end;
+  end;
+
+  -- count cycles in which a draining entry sees the FIFO move without it
+  if issue | !pending | !CHECK_PROGRESS then
     drain_wait := 0;
   elsif pop then
     if drain_wait = DRAIN_BOUND then
@@ -575,23 +673,22 @@ begin
     drain_wait := drain_wait + 1;
   end;
 
+  -- give the SRAM port to the write, then an install read, then S0
+  install_read := false;
+  if !writing & !isundefined(install_port.foreign) & decision != stall then
+    if BROKEN = OVERLAP_INSTALLS | isundefined(install_pipe[1].foreign) then
+      install_read := true;
+    end;
+  end;
+  lookup_go := !isundefined(pipe[0].flow) & !writing & !install_read & decision != stall;
+
   -- advance the install path
-  next_write := !isundefined(install_pipe[3].foreign);
-  install_pipe[4] := install_pipe[3];
-  install_pipe[3] := install_pipe[2];
   install_pipe[2] := install_pipe[1];
   undefine install_pipe[1];
-
-  -- give the SRAM port to the write, then an install read, then S0
-  port_to_install := false;
-  if !next_write & !isundefined(install_port.foreign) & decision != stall then
-    if BROKEN = OVERLAP_INSTALLS
-       | isundefined(install_pipe[2].foreign) & isundefined(install_pipe[3].foreign) then
-      port_to_install := true;
-      install_pipe[1] := install_port;
-      install_pipe[1].copy := ways;
-      undefine install_port;
-    end;
+  if install_read then
+    install_pipe[1] := install_port;
+    install_pipe[1].copy := ways;
+    undefine install_port;
   end;
 
   -- advance the lookups unless S4 stalls
@@ -600,7 +697,7 @@ begin
     pipe[3] := pipe[2];
     pipe[2] := pipe[1];
     undefine pipe[1];
-    if !isundefined(pipe[0].flow) & !next_write & !port_to_install then
+    if lookup_go then
       pipe[1] := pipe[0];
       pipe[1].hit := in_set(pipe[1].flow);
       undefine pipe[0];
@@ -622,7 +719,7 @@ begin
     end;
   end;
 
-  -- count cycles in which an install waits at S0
+  -- count cycles in which an install waits at the port
   if isundefined(install_port.foreign) | !CHECK_PROGRESS then
     install_wait := 0;
   else
@@ -632,17 +729,17 @@ begin
     install_wait := install_wait + 1;
   end;
 
-  -- set ready for the next cycle from the counts at its start
-  credit := FIFO_DEPTH - start_fifo_level - (popped ? 1 : 0) > start_inflight + 1;
+  -- set ready from the counts at the start of the cycle and its own value
+  credit := start_response_free - (issue ? 1 : 0) > start_inflight + start_ready;
   if BROKEN != STALL_AT_S4 then
-    credit := credit & start_free_entries > start_inflight + 1
-                     & start_free_slots > start_inflight + 1;
+    credit := credit & start_free_entries > start_inflight + start_ready
+                     & start_free_slots > start_inflight + start_ready;
   end;
   if BROKEN = NO_CREDIT then
     credit := true;
   end;
   ready := credit
-         & (BROKEN = NO_DRAIN_HOLD | popped | !pending)
+         & (BROKEN = NO_DRAIN_HOLD | !blocked)
          & isundefined(skid.flow);
 end;
 
@@ -659,6 +756,8 @@ begin
   undefine park;
   undefine free_head;
   undefine free_tail;
+  undefine drain_pick;
+  undefine drain_write;
   for s: Slot do
     release_slot(s);
   end;
@@ -694,42 +793,42 @@ end;
 ruleset pop: boolean do
 
   rule "cycle"
-    pop_allowed(pop) & !any_drain_allowed()
+    pop_allowed(pop) & !any_pick_allowed()
   ==>
-  var arrival: Flow; drain: Entry;
+  var arrival: Flow; pick: Entry;
   begin
     undefine arrival;
-    undefine drain;
-    clock(arrival, drain, pop);
+    undefine pick;
+    clock(arrival, pick, pop);
   end;
 
   ruleset f: Flow do
     rule "cycle with lookup"
-      pop_allowed(pop) & !any_drain_allowed() & lookup_port_open()
+      pop_allowed(pop) & !any_pick_allowed() & lookup_port_open()
     ==>
-    var drain: Entry;
+    var pick: Entry;
     begin
-      undefine drain;
-      clock(f, drain, pop);
+      undefine pick;
+      clock(f, pick, pop);
     end;
   end;
 
-  ruleset d: Entry do
-    rule "cycle with drain"
-      pop_allowed(pop) & drain_allowed(d)
+  ruleset p: Entry do
+    rule "cycle with pick"
+      pop_allowed(pop) & pick_allowed(p)
     ==>
     var arrival: Flow;
     begin
       undefine arrival;
-      clock(arrival, d, pop);
+      clock(arrival, p, pop);
     end;
 
     ruleset f: Flow do
-      rule "cycle with lookup and drain"
-        pop_allowed(pop) & drain_allowed(d) & lookup_port_open()
+      rule "cycle with lookup and pick"
+        pop_allowed(pop) & pick_allowed(p) & lookup_port_open()
       ==>
       begin
-        clock(f, d, pop);
+        clock(f, p, pop);
       end;
     end;
   end;
