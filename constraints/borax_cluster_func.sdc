@@ -56,15 +56,19 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# resets
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
+# The bus reset is deasserted on a bus clock edge, and the fabric flops take
+# it directly as a synchronous reset, so it has the AHB budget.
+set_input_delay {*}$fabric_outside -max 1250 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
 
-# Each reset is sampled by a two-flop synchronizer in every domain that
-# reads it, so its paths get one core period as a bound instead of a
-# single-cycle check, and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# core reset
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+
+# The core reset is asynchronous at the pin and is sampled only by two-flop
+# synchronizers, in the core domain and in the AHB slave. Its paths get one
+# core period as a bound instead of a single-cycle check, and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # The AHB handshake crosses by two-flop synchronizers on request and
 # acknowledge, and its address, data and response flops are held stable
@@ -98,6 +102,15 @@ set_output_delay {*}$fabric_outside 0 $fabric_scan_out
 set_max_delay 3000 -from [get_ports scan_in*]
 set_max_delay 3000 -to [get_ports scan_out*]
 
-# scan_en is held low by case analysis above, and its delay serves only a
-# flow that frees it
+# scan enable
+# It is held low by case analysis above, so its delays serve only the layout
+# flow, which frees it so that the shift paths get hold repair.
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside 0 -add_delay [get_ports scan_en]
+if {[info exists ::env(FLOW_LEVEL)]} {
+  # The enable switches in shift alone, so in the layout flow its paths are
+  # bounded by the 3,000 ps that shift leaves inside the cluster instead of
+  # the core period, which its tree to every scan flop can't meet. Sign-off
+  # holds it at 0 in this mode, where the bound would match no path.
+  set_max_delay 3000 -from [get_ports scan_en]
+}

@@ -74,15 +74,18 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
-# resets
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
+# bus reset, synchronous to the bus clock
+set_input_delay {*}$fabric_outside -max 2000 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
 
-# Each reset is sampled by a two-flop synchronizer in every domain that
-# reads it, so its paths get one core period as a bound instead of a
-# single-cycle check, and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# core reset
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+
+# The core reset is asynchronous at the pin and is sampled only by two-flop
+# synchronizers, in the core domain and in the AHB slave. Its paths get one
+# core period as a bound instead of a single-cycle check, and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # The AHB handshake crosses by two-flop synchronizers on request and
 # acknowledge, and its address, data and response flops are held stable

@@ -107,9 +107,9 @@ foreach {x0 y0 x1 y1} [lmap value [concat $channel_boxes $keep_out_boxes] {dbu $
     cut_rows_in $x0 $y0 $x1 $y1
 }
 set edge 0.6
-foreach centre $island_centres {
-    set x0 [dbu [expr {$centre - $island_width / 2.0}]]
-    set x1 [dbu [expr {$centre + $island_width / 2.0}]]
+foreach {island_x0 island_x1} $island_spans {
+    set x0 [dbu $island_x0]
+    set x1 [dbu $island_x1]
     cut_rows_in $x0 [dbu $south_top] $x1 [dbu [expr {$south_top + $edge}]]
     cut_rows_in $x0 [dbu [expr {$north_bottom - $edge}]] $x1 [dbu $north_bottom]
 }

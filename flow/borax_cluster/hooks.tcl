@@ -1,10 +1,16 @@
 # Borax cluster flow steps
 
-# Add each cell that no region holds to the region it was placed in or
-# beside. Repair and tree buffers are made outside every group, and the
-# legalizer would otherwise carry a buffer placed among the region's cells
-# out to the channels, a partition's width away. Repeaters placed along a
-# run between the regions stay free and go to the islands and channels.
+# Add each cell that no region holds to the region it lies in or beside,
+# or to the nearest region when it lies over a partition or the keep-out,
+# and move each repeater that no name binds to the other region when it
+# now lies in or beside that one. The legalizer carries a free cell placed
+# among a region's cells out to the channels, a partition's width away.
+# Repair puts its buffers into the group of their driver, so a buffer that
+# timing repair moved to its loads in the other region would be carried
+# back across the channel. A grouped cell is never freed, because global
+# placement also leaves cells over the keep-out and the partitions.
+# Repeaters placed along a run between the regions stay free and go to the
+# islands and channels.
 proc join_regions {{reach 10.0}} {
     set block [ord::get_db_block]
     if {![llength [$block getRegions]]} {
@@ -18,14 +24,52 @@ proc join_regions {{reach 10.0}} {
             lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set joined 0
+    set blocked {}
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        if {[$inst isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach {x0 y0 x1 y1} $::keep_out_boxes {
+        lappend blocked [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    }
+    set bound_patterns [concat $::west_cells $::east_cells]
+    set joined 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
             continue
         }
+        set current [$inst getGroup]
+        if {$current ne "NULL"} {
+            if {![regexp $::repeater_pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            set bound 0
+            foreach pattern $bound_patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set bound 1
+                    break
+                }
+            }
+            if {$bound} {
+                continue
+            }
+        }
         lassign [$inst getLocation] x y
-        set best ""
-        set best_distance $reach
+        set limit $reach
+        if {$current eq "NULL"} {
+            foreach box $blocked {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    set limit Inf
+                    break
+                }
+            }
+        }
+        set best NULL
+        set best_distance $limit
         foreach box $boxes {
             lassign $box group x0 y0 x1 y1
             set dx [expr {max(0, max($x0 - $x, $x - $x1))}]
@@ -35,12 +79,18 @@ proc join_regions {{reach 10.0}} {
                 set best_distance [expr {$dx + $dy}]
             }
         }
-        if {$best ne ""} {
-            $best addInst $inst
+        if {$best eq "NULL" || $best eq $current} {
+            continue
+        }
+        if {$current ne "NULL"} {
+            $current removeInst $inst
+            incr moved
+        } else {
             incr joined
         }
+        $best addInst $inst
     }
-    puts "regions: $joined cells joined the region they lie in or beside"
+    puts "regions: $joined cells joined the region they lie in or beside, $moved repeaters moved to where they lie"
     return $joined
 }
 
@@ -91,7 +141,47 @@ proc join_by_nets {{fanout_limit 32}} {
     return $joined
 }
 
-# Bring repair buffers into their regions before each legalization
+# Move each tie cell onto the pin that it ties
+# Repair gives every tied pin a tie cell of its own, made where the shared
+# one stood. That can be a partition's width away, in an island, so the
+# insert queue's constant inputs would cross the channel.
+proc place_ties {} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $::tie_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set load NULL
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] ne $inst} {
+                    set load $other
+                    break
+                }
+            }
+        }
+        if {$load eq "NULL"} {
+            continue
+        }
+        lassign [$load getAvgXY] found x y
+        if {$found} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "regions: $moved tie cells moved onto the pins they tie"
+}
+
+# Bring tie cells and repair buffers into their regions before
+# timing-driven placement, and again before each legalization
+proc after_repair {} {
+    place_ties
+    join_regions
+}
+
 proc before_legalize {} {
     join_regions
 }

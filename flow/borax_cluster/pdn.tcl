@@ -69,21 +69,28 @@ foreach net_name {VDD VSS} {
 }
 source [file join $level_dir bumps.tcl]
 
-# Resistance of the top straps, which the kit's RC setup leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # Place the pins. Pipe requests enter beside the ingress region, and
 # responses leave below the keep-out. The AHB port, its clock and its reset
 # enter at the foot of the south vertical channel, which leads them to the
 # AHB slave in the east region, and so does scan_en, whose tree reaches
-# both regions from there. The core clock, its reset and the scan chains
-# enter along the west region's south edge.
+# both regions from there. The core clock, its reset and the scan chains of
+# the west region and of the west partitions enter along the west region's
+# south edge. The scan chains of the east region and of the east
+# partitions leave at the foot of the east edge instead, because from the
+# south edge they could reach the east only through the channel.
 set east_y1 [expr {$die_height - $keepout_size}]
 set west_x1 [expr {$die_width - 2 * $shard_width - $vertical_channel}]
 set channel_x1 [expr {$die_width - $shard_width}]
+set east_scan_y1 [expr {$north_bottom + $east_scan_height}]
+set south_ports {}
+foreach port [get_ports $south_pins] {
+    if {[get_full_name $port] ni $east_scan_ports} {
+        lappend south_ports $port
+    }
+}
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:0-$south_top
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$north_bottom-$east_y1
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:0-$west_x1
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$east_scan_y1-$east_y1
+set_io_pin_constraint -pin_names [get_ports $east_scan_ports] -region right:$north_bottom-$east_scan_y1
+set_io_pin_constraint -pin_names $south_ports -region bottom:0-$west_x1
 set_io_pin_constraint -pin_names [get_ports $channel_pins] -region bottom:[expr {$channel_x1 - $vertical_channel}]-$channel_x1
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

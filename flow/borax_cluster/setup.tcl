@@ -43,6 +43,7 @@ set keepout_size 50.0
 set vertical_channel 6.0
 set channel_limit 12.0
 set island_width 24.0
+set south_island_width 15.0
 set die_width [format %.3f [expr {ceil((2 * $shard_width + $vertical_channel + $region_width) / $site_width) * $site_width}]]
 set die_height [format %.3f [expr {floor((2 * $shard_height + $channel_limit) / $row_height) * $row_height}]]
 set north_shards {u_shard0 u_shard1}
@@ -54,18 +55,22 @@ set power_nets VDD
 set ground_nets VSS
 
 # Keep-out at the north-east corner, and the channel less its repeater
-# islands at the mouths of the vertical channels
+# islands at the mouths of the vertical channels. The south island ends at
+# the east side of its vertical channel, because its rows and strap vias
+# cut the tracks where the channel is the only way into the east region.
 set keep_out_boxes [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
 set south_top $shard_height
 set north_bottom [expr {$die_height - $shard_height}]
-set island_centres [list \
-    [expr {$shard_width + $vertical_channel / 2.0}] \
-    [expr {$die_width - $shard_width - $vertical_channel / 2.0}]]
+set north_mouth [expr {$shard_width + $vertical_channel / 2.0}]
+set south_mouth_east [expr {$die_width - $shard_width}]
+set island_spans [list \
+    [expr {$north_mouth - $island_width / 2.0}] [expr {$north_mouth + $island_width / 2.0}] \
+    [expr {$south_mouth_east - $south_island_width}] $south_mouth_east]
 set channel_boxes {}
 set channel_from 0.0
-foreach centre $island_centres {
-    lappend channel_boxes $channel_from $south_top [expr {$centre - $island_width / 2.0}] $north_bottom
-    set channel_from [expr {$centre + $island_width / 2.0}]
+foreach {island_x0 island_x1} $island_spans {
+    lappend channel_boxes $channel_from $south_top $island_x0 $north_bottom
+    set channel_from $island_x1
 }
 lappend channel_boxes $channel_from $south_top $die_width $north_bottom
 set channel_boxes [lmap value $channel_boxes {format %.3f $value}]
@@ -79,6 +84,7 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
 set west_pins {pipe*_req_*}
 set east_pins {pipe*_rsp_*}
+set east_scan_height 16.0
 set south_pins {clk_core rst_core_n scan_in* scan_out*}
 set channel_pins {ahb_* clk_fabric rst_fabric_n scan_en}
 
@@ -100,7 +106,37 @@ set package [read $stream]
 close $stream
 regexp {CORE_SCAN_CHAINS\s*=\s*(\d+)} $package -> core_scan_chains
 regexp {FABRIC_SCAN_CHAINS\s*=\s*(\d+)} $package -> fabric_scan_chains
+regexp {SHARD_SCAN_CHAINS\s*=\s*(\d+)} $package -> shard_scan_chains
 set scan_chain_clocks [list clk_core $core_scan_chains clk_fabric $fabric_scan_chains]
+
+# Chains of each clock by region, west first, so that no chain crosses the
+# channel. The split follows the flops of each region at the first
+# placement (7,696 west and 3,503 east on clk_core), for chains of at most
+# 285 flops.
+set scan_chain_regions [list \
+    clk_core [list west 27 east [expr {$core_scan_chains - 27}]] \
+    clk_fabric [list east $fabric_scan_chains]]
+
+# Scan ports of the east region's own chains and of the east partitions
+# (u_shard1, u_shard3), which leave on the east edge
+set east_scan_ports {}
+set index 0
+foreach {clock chains} $scan_chain_clocks {
+    foreach {region count} [dict get $scan_chain_regions $clock] {
+        for {set chain 0} {$chain < $count} {incr chain} {
+            if {$region eq "east"} {
+                lappend east_scan_ports "scan_in\[$index\]" "scan_out\[$index\]"
+            }
+            incr index
+        }
+    }
+}
+foreach shard {1 3} {
+    for {set chain 0} {$chain < $shard_scan_chains} {incr chain} {
+        set port_index [expr {$index + $shard * $shard_scan_chains + $chain}]
+        lappend east_scan_ports "scan_in\[$port_index\]" "scan_out\[$port_index\]"
+    }
+}
 set scan_sync_first {*first_stage*}
 set scan_chain_limit 300
 set scan_in_port scan_in

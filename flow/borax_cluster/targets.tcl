@@ -7,16 +7,19 @@ set utilization_band(place) {0.50 0.56}
 # Keep-out at the north-east corner
 set target_keep_outs $keep_out_boxes
 
-# Pipe requests west, responses east, the rest south
+# Pipe requests west, responses and the east scan chains east, the rest south
 set target_pin_sides {
     pipe*_req_* left
     pipe*_rsp_* right
     ahb_* bottom
     clk_* bottom
     rst_* bottom
-    scan_* bottom
 }
-set target_pin_order {scan_in* ahb_*}
+foreach port $east_scan_ports {
+    lappend target_pin_sides [string map {[ \\[ ] \\]} $port] right
+}
+lappend target_pin_sides scan_* bottom
+set target_pin_order {clk_core ahb_*}
 
 # Partitions with their ports toward the channel, and the SRAMs under the
 # keep-out with the table pair facing each other

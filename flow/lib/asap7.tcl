@@ -12,6 +12,11 @@ foreach flavour $flavours {
     lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${flavour}_1x_220121a.lef]
 }
 set wire_rc_tcl [file join $platform_dir setRC.tcl]
+
+# Resistance of M8 and M9 in ohm/um, from the extraction rules. The
+# platform's RC setup leaves them at zero, which stops power grid analysis.
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
 set tracks_tcl [file join $platform_dir openRoad make_tracks.tcl]
 set site asap7sc7p5t
 
@@ -45,6 +50,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
+set tie_pattern {^TIE(HI|LO)x}
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # Scan twins: a plain flop maps to the scan flop of the same drive and

@@ -4,6 +4,14 @@ source flow/lib/flow.tcl
 hook floorplan_begin
 
 read_platform
+
+# Give the top layers their resistance
+# The value is kept in the database's technology, so every later stage
+# that loads the database has it.
+foreach {layer resistance} $top_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+
 read_verilog [file join $build_dir synth $top.v]
 link_design $top
 read_constraints

@@ -9,6 +9,7 @@ file mkdir $report_dir
 # Repair slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design
+level_step after_repair
 save_stage place_repair
 
 # Place again for timing

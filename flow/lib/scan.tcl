@@ -103,28 +103,50 @@ proc clock_root {inst} {
     fail "no clock port reaches [$inst getName]"
 }
 
-# Flop that a synchronizer's first stage feeds, through buffers or inverters
-proc sync_successor {inst flops} {
+# Flop that a synchronizer's first stage feeds
+# The search runs through any logic, since a synchronous reset or an
+# inversion can stand between the stages. Of the flops at the least depth,
+# the nearest one not yet paired is taken.
+proc sync_successor {inst flops paired} {
+    lassign [unit_location [list $inst]] x y
+    set seen {}
     set frontier [list [[scan_pin $inst output] getNet]]
-    for {set depth 0} {$depth < 3} {incr depth} {
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
         set next {}
+        set best NULL
+        set best_distance {}
         foreach net $frontier {
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
+                set reader [$iterm getInst]
+                if {![$iterm isInputSignal] || $reader eq $inst || $reader in $seen} {
                     continue
                 }
-                set reader [$iterm getInst]
+                lappend seen $reader
                 if {$reader in $flops} {
-                    return $reader
+                    if {$reader in $paired} {
+                        continue
+                    }
+                    lassign [unit_location [list $reader]] reader_x reader_y
+                    set distance [expr {abs($reader_x - $x) + abs($reader_y - $y)}]
+                    if {$best eq "NULL" || $distance < $best_distance} {
+                        set best $reader
+                        set best_distance $distance
+                    }
+                    continue
                 }
-                if {[regexp $::repeater_pattern [[$reader getMaster] getName]]} {
-                    foreach out [$reader getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            lappend next [$out getNet]
-                        }
+                set master [$reader getMaster]
+                if {[$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                foreach out [$reader getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
                     }
                 }
             }
+        }
+        if {$best ne "NULL"} {
+            return $best
         }
         set frontier $next
     }
@@ -140,7 +162,7 @@ proc scan_units {flops} {
         set name [$inst getName]
         foreach pattern $::scan_sync_first {
             if {[string match $pattern $name]} {
-                set next [sync_successor $inst $flops]
+                set next [sync_successor $inst $flops $paired]
                 lappend units [list $inst $next]
                 lappend paired $inst $next
                 break
@@ -162,14 +184,18 @@ proc unit_location {unit} {
 }
 
 # Order units in a serpentine of horizontal bands
-proc serpentine {units bands} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set height [expr {max(1, ([$core yMax] - [$core yMin]) / $bands)}]
+# The bands divide the core, or a box given in database units.
+proc serpentine {units bands {box {}}} {
+    if {![llength $box]} {
+        set core [[ord::get_db_block] getCoreArea]
+        set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    }
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    set height [expr {max(1, ($box_y1 - $box_y0) / $bands)}]
     set keyed {}
     foreach unit $units {
         lassign [unit_location $unit] x y
-        set band [expr {min($bands - 1, ($y - [$core yMin]) / $height)}]
+        set band [expr {max(0, min($bands - 1, ($y - $box_y0) / $height))}]
         set along [expr {$band % 2 ? -$x : $x}]
         lappend keyed [list $band $along $unit]
     }
@@ -178,6 +204,73 @@ proc serpentine {units bands} {
         lappend ordered [lindex $item 2]
     }
     return $ordered
+}
+
+# Bounding box of a placement region in database units
+proc region_box {name} {
+    set region [[ord::get_db_block] findRegion $name]
+    if {$region eq "NULL"} {
+        fail "scan chains name region $name, which the floorplan does not have"
+    }
+    set box {}
+    foreach boundary [$region getBoundaries] {
+        set corners [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+        if {![llength $box]} {
+            set box $corners
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+            [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+    }
+    return $box
+}
+
+# Region of a unit: the group of its first flop, or else the nearest region
+proc unit_region {unit regions} {
+    set group [[lindex $unit 0] getGroup]
+    if {$group ne "NULL" && [$group getName] in $regions} {
+        return [$group getName]
+    }
+    lassign [unit_location $unit] x y
+    set best ""
+    set best_distance {}
+    foreach name $regions {
+        lassign [region_box $name] x0 y0 x1 y1
+        set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Parts of a clock's chains: each is an ordered list of units and its
+# chain count. A clock listed in scan_chain_regions gets one part for each
+# region, in the order given, so that no chain crosses between regions.
+proc scan_parts {clock members chains} {
+    set units [scan_units $members]
+    if {![info exists ::scan_chain_regions] || ![dict exists $::scan_chain_regions $clock]} {
+        return [list [list [serpentine $units $chains] $chains]]
+    }
+    set counts [dict get $::scan_chain_regions $clock]
+    set regions [dict keys $counts]
+    if {[tcl::mathop::+ {*}[dict values $counts]] != $chains} {
+        fail "scan_chain_regions gives clock $clock [tcl::mathop::+ {*}[dict values $counts]] chains, not $chains"
+    }
+    set by_region [dict create]
+    foreach unit $units {
+        dict lappend by_region [unit_region $unit $regions] $unit
+    }
+    set parts {}
+    dict for {region count} $counts {
+        if {![dict exists $by_region $region]} {
+            fail "no scan flop on clock $clock in region $region"
+        }
+        lappend parts [list [serpentine [dict get $by_region $region] $count [region_box $region]] $count]
+    }
+    return $parts
 }
 
 # Drive a scan output port from a net through a buffer of its own
@@ -239,7 +332,7 @@ proc flop_output_net {inst} {
 # Stitch the chains by location
 # Each clock gets its chains from the index given in scan_chain_clocks, and
 # its flops are cut into chains of nearly equal length along a serpentine,
-# so each chain stays in one region of the block.
+# so each chain stays in one part of the block.
 proc scan_stitch {} {
     set by_clock {}
     foreach inst [scan_flops] {
@@ -251,37 +344,41 @@ proc scan_stitch {} {
         if {![dict exists $by_clock $clock]} {
             fail "no scan flop on clock $clock"
         }
-        set members [dict get $by_clock $clock]
-        set total [llength $members]
-        set units [serpentine [scan_units $members] $chains]
-        set chain 0
-        set length 0
-        set placed 0
-        set previous [port_net "$::scan_in_port\[$first\]"]
-        foreach unit $units {
-            set boundary [expr {round(double($chain + 1) * $total / $chains)}]
-            if {$length > 0 && $chain < $chains - 1 && $placed >= $boundary} {
-                set index [expr {$first + $chain}]
-                drive_scan_output "$::scan_out_port\[$index\]" $previous $index
-                lappend report [list $index $clock $length]
-                incr chain
-                set length 0
-                set previous [port_net "$::scan_in_port\[[expr {$first + $chain}]\]"]
+        foreach part [scan_parts $clock [dict get $by_clock $clock] $chains] {
+            lassign $part units part_chains
+            set total 0
+            foreach unit $units {
+                incr total [llength $unit]
             }
-            foreach inst $unit {
-                [scan_pin $inst input] connect $previous
-                set previous [flop_output_net $inst]
-                incr length
-                incr placed
+            set chain 0
+            set length 0
+            set placed 0
+            set previous [port_net "$::scan_in_port\[$first\]"]
+            foreach unit $units {
+                set boundary [expr {round(double($chain + 1) * $total / $part_chains)}]
+                if {$length > 0 && $chain < $part_chains - 1 && $placed >= $boundary} {
+                    set index [expr {$first + $chain}]
+                    drive_scan_output "$::scan_out_port\[$index\]" $previous $index
+                    lappend report [list $index $clock $length]
+                    incr chain
+                    set length 0
+                    set previous [port_net "$::scan_in_port\[[expr {$first + $chain}]\]"]
+                }
+                foreach inst $unit {
+                    [scan_pin $inst input] connect $previous
+                    set previous [flop_output_net $inst]
+                    incr length
+                    incr placed
+                }
             }
+            set index [expr {$first + $chain}]
+            drive_scan_output "$::scan_out_port\[$index\]" $previous $index
+            lappend report [list $index $clock $length]
+            if {$chain + 1 != $part_chains} {
+                fail "clock $clock filled [expr {$chain + 1}] chains of a part, not $part_chains"
+            }
+            set first [expr {$first + $part_chains}]
         }
-        set index [expr {$first + $chain}]
-        drive_scan_output "$::scan_out_port\[$index\]" $previous $index
-        lappend report [list $index $clock $length]
-        if {$chain + 1 != $chains} {
-            fail "clock $clock filled [expr {$chain + 1}] chains, not $chains"
-        }
-        set first [expr {$first + $chains}]
         dict unset by_clock $clock
     }
     if {[dict size $by_clock]} {
