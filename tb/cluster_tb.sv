@@ -1218,6 +1218,22 @@ module cluster_tb;
     traffic_recent(500);
     wait_idle(20000);
 
+    // Fill the park buffers behind a slow insert queue. Pipe 0 sends new flows into one set of
+    // shard 0, whose installs wait for each other, and the other pipes join their own shard's
+    // recent new flows while those wait.
+    for (int round = 0; round < 3; round++) begin
+      int set;
+      set = int'(rng.below(256));
+      note($sformatf("park buffers filled behind installs to set %0d of shard 0", set));
+      fork
+        park_fill_pipe(0, 300, 1, 1, set);
+        park_fill_pipe(1, 400, 4 + round, 12 + 4 * round, -1);
+        park_fill_pipe(2, 400, 4 + round, 12 + 4 * round, -1);
+        park_fill_pipe(3, 400, 4 + round, 12 + 4 * round, -1);
+      join
+    end
+    wait_idle(20000);
+
     // Fill one set of each shard past its eight ways and count the installs
     for (int shard = 0; shard < SHARDS; shard++) begin
       flow_rec group [$];
@@ -1236,16 +1252,21 @@ module cluster_tb;
       expect_installs(group, 8, 12, 0);
 
       // Fill the set eight apart as well, so that a wrong set bit in one way SRAM shows as a miss
-      group.delete();
-      for (int i = 0; i < 8; i++) begin
-        group.push_back(make_flow(shard, set + 8, -1));
+      // there or in the first set, which still holds flows 0 to 3 and 8 to 11
+      begin
+        flow_rec other_group [$];
+        for (int i = 0; i < 8; i++) begin
+          other_group.push_back(make_flow(shard, set + 8, -1));
+        end
+        expect_installs(other_group, 0, 8, 8);
+        expect_installs(other_group, 0, 8, 0);
+        expect_installs(group, 0, 4, 0);
+        expect_installs(group, 8, 12, 0);
       end
-      expect_installs(group, 0, 8, 8);
-      expect_installs(group, 0, 8, 0);
     end
     model.require("misses", 1500);
     model.require("insert_level_max", 1);
-    model.require("install_count_checks", 36);
+    model.require("install_count_checks", 44);
     check_idle_registers();
   endtask
 
@@ -1296,6 +1317,27 @@ module cluster_tb;
         end
       end else begin
         flow = recent_flows[rng.below(recent_flows.size())];
+      end
+      send(flow, pipe, 0);
+    end
+  endtask
+
+  // Send one pipe's lookups to its own shard, a new flow in every new_every and the rest to recent new flows
+  task automatic park_fill_pipe(int pipe, int lookups, int new_every, int window, int set);
+    flow_rec recent [$];
+    for (int i = 0; i < lookups; i++) begin
+      flow_rec flow;
+      while (pipe_queue[pipe].size() >= 3) begin
+        @(posedge clk_core);
+      end
+      if (i % new_every == 0 || recent.size() == 0) begin
+        flow = make_flow(pipe, set, -1);
+        recent.push_back(flow);
+        if (recent.size() > window) begin
+          void'(recent.pop_front());
+        end
+      end else begin
+        flow = recent[rng.below(recent.size())];
       end
       send(flow, pipe, 0);
     end

@@ -127,6 +127,7 @@ module shard_tb;
   bit           engine_manual;
   bit           newflow_hold;
   int           newflow_ready_percent;
+  int           engine_credits;
 
   // top reset synchronizer
   logic         top_sync_first;
@@ -516,8 +517,8 @@ module shard_tb;
     end
     model.newflow(flow, tag, cycle);
     engine_outstanding++;
-    if (engine_outstanding > INSERT_CREDITS) begin
-      model.error($sformatf("%0d newflows outstanding against %0d credits", engine_outstanding, INSERT_CREDITS));
+    if (engine_outstanding > engine_credits) begin
+      model.error($sformatf("%0d newflows outstanding against %0d credits", engine_outstanding, engine_credits));
     end
     if (engine_outstanding > model.get("max_newflows_outstanding")) begin
       model.count["max_newflows_outstanding"] = engine_outstanding;
@@ -630,7 +631,7 @@ module shard_tb;
     end
 
     // Take newflows while credits remain
-    newflow_ready_flop <= !newflow_hold && engine_outstanding < INSERT_CREDITS
+    newflow_ready_flop <= !newflow_hold && engine_outstanding < engine_credits
                           && rng.chance(newflow_ready_percent, 100);
   endtask
 
@@ -648,7 +649,7 @@ module shard_tb;
 
     // Measure isolated hits
     note("measuring isolated hits");
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < warm.size(); i++) begin
       send(warm[i], i % PIPES, cycle + 2);
       wait_idle(200);
       wait_cycles(8);
@@ -846,6 +847,42 @@ module shard_tb;
     wait_cycles(200);
     release_installs(cycle + 2);
     wait_idle(3000);
+    top_drain_percent = 100;
+
+    // Free one slot of a full park buffer by installing a flow with one parked packet, while
+    // the last two lookups arrive at different times around the drain. Both must park.
+    note("one park slot freed in a full park buffer");
+    for (int trial = 0; trial < 8; trial++) begin
+      flow_rec single;
+      int lookups_before;
+      longint install_edge;
+      engine_manual = 1;
+      single = make_flow(-1);
+      send(single, trial % PIPES, 0);
+      wait_status(single, FLOW_PENDING, 300);
+      for (int i = 0; i < 4; i++) begin
+        flows[i] = make_flow(-1);
+      end
+      lookups_before = model.get("lookups");
+      for (int i = 0; i < PARK_SLOTS - 2; i++) begin
+        send(flows[i % 4], int'(rng.below(PIPES)), 0);
+      end
+      wait_cycles(150);
+      install_edge = cycle + 4;
+      void'(schedule_install(single, install_edge));
+      send(flows[trial % 4], trial % PIPES, install_edge + trial - 2);
+      send(flows[(trial + 1) % 4], (trial + 1) % PIPES, 0);
+      wait_cycles(60);
+      accepted = model.get("lookups") - lookups_before;
+      if (accepted != PARK_SLOTS) begin
+        model.error($sformatf("%0d lookups parked after one slot was freed, expected %0d", accepted, PARK_SLOTS));
+      end
+      if (single.outstanding != 0) begin
+        model.error($sformatf("the parked packet of flow %0d was not sent after its install", single.id));
+      end
+      release_installs(cycle + 2);
+      wait_idle(3000);
+    end
     model.require("drained", 128);
   endtask
 
@@ -985,6 +1022,64 @@ module shard_tb;
       wait_idle(300);
     end
 
+    // Hold other flows waiting so that the flow under test takes each tracker entry in turn.
+    // The engine takes every newflow here, so that the flow under test is not held back by credits.
+    note("the install window at every tracker entry");
+    engine_credits = TRACKER_ENTRIES;
+    for (int fill = 0; fill < TRACKER_ENTRIES - 2; fill += (fill < TRACKER_ENTRIES - 4) ? 2 : 1) begin
+      flow_rec fillers [$];
+      engine_manual = 1;
+      for (int i = 0; i < fill; i++) begin
+        fillers.push_back(make_flow(-1));
+        send(fillers[i], i % PIPES, 0);
+      end
+      foreach (fillers[i]) begin
+        wait_status(fillers[i], FLOW_PENDING, 300);
+      end
+
+      // Join a second waiting flow in the cycles before the join under test, so that the
+      // join takes another park slot than the one that the last drain freed
+      for (int trial = 0; trial < 24; trial++) begin
+        flow_rec flow;
+        flow_rec other;
+        longint install_edge;
+        int parked;
+        int offset;
+        int lead;
+        parked = 1 + trial % 3;
+        offset = 1 + (trial / 3) % 4;
+        lead = 1 + trial / 12;
+        flow = make_flow(-1);
+        other = make_flow(-1);
+        for (int i = 0; i < parked; i++) begin
+          send(flow, (trial + i) % PIPES, 0);
+        end
+        send(other, trial % PIPES, 0);
+        wait_status(flow, FLOW_PENDING, 300);
+        wait_status(other, FLOW_PENDING, 300);
+        model.bump($sformatf("window_trials_at_tag_%0d", flow.tag));
+        install_edge = cycle + 4;
+        void'(schedule_install(flow, install_edge));
+        send(other, (trial + 3) % PIPES, install_edge + offset + parked - 1 - lead);
+        send(flow, (trial + 1) % PIPES, install_edge + offset + parked - 1);
+        send(flow, (trial + 2) % PIPES, install_edge + offset + parked + 1);
+        wait_answered(flow, 300);
+        void'(schedule_install(other, cycle + 2));
+        wait_answered(other, 300);
+        wait_cycles(10);
+
+        // Look both flows up once more, and each must hit in the shard's latency
+        expect_hit_latency(flow, trial % PIPES);
+        expect_hit_latency(other, (trial + 1) % PIPES);
+      end
+      release_installs(cycle + 2);
+      wait_idle(1000);
+    end
+    engine_credits = INSERT_CREDITS;
+    for (int tag = 0; tag < TRACKER_ENTRIES; tag++) begin
+      model.require($sformatf("window_trials_at_tag_%0d", tag), 1);
+    end
+
     // Look every flow up again, and each must hit
     note("looking every flow up again");
     engine_manual = 0;
@@ -998,11 +1093,86 @@ module shard_tb;
     model.require("hits", 40);
   endtask
 
+  task automatic wait_answered(flow_rec flow, int limit);
+    for (int waited = 0; flow.outstanding != 0 || lookup_queue.size() != 0; waited++) begin
+      if (waited == limit) begin
+        model.error($sformatf("flow %0d at tag %0d still waits %0d cycles after its last lookup", flow.id, flow.tag,
+                              limit));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Look up an installed flow alone, long after its install, and it must hit in exactly 6 edges
+  task automatic expect_hit_latency(flow_rec flow, int pipe);
+    send(flow, pipe, 0);
+    wait_answered(flow, 100);
+    if (model.last_latency != 6) begin
+      model.error($sformatf("flow %0d at tag %0d answered in %0d edges long after its install, expected a hit in 6",
+                            flow.id, flow.tag, model.last_latency));
+    end
+    model.bump("isolated_hit_checks");
+  endtask
+
+  // Look up a flow that its set does not hold, alone, and it must give exactly one newflow
+  task automatic expect_miss(flow_rec flow, int pipe);
+    int newflows_before;
+    newflows_before = model.get("newflows");
+    send(flow, pipe, 0);
+    wait_idle(500);
+    wait_cycles(8);
+    if (model.get("newflows") != newflows_before + 1) begin
+      model.error($sformatf("flow %0d of set %0d gave %0d newflows, expected one for a flow not in the set",
+                            flow.id, flow.set, model.get("newflows") - newflows_before));
+    end
+  endtask
+
+  // Look up every flow that the set holds, back to back, and none may miss
+  task automatic expect_set_hits(flow_rec flow);
+    int members [$];
+    int newflows_before;
+    members = model.set_members[model.set_index(flow)];
+    newflows_before = model.get("newflows");
+    foreach (members[i]) begin
+      send(model.flows[members[i]], i % PIPES, 0);
+    end
+    wait_idle(500);
+    wait_cycles(8);
+    if (model.get("newflows") != newflows_before) begin
+      model.error($sformatf("%0d of the %0d flows held in set %0d missed", model.get("newflows") - newflows_before,
+                            members.size(), flow.set));
+    end
+    model.bump("set_content_checks");
+  endtask
+
   task automatic test_same_set();
     flow_rec group [$];
     int set;
     engine_delay_min = 1;
     engine_delay_max = 1;
+
+    // Install new flows into one set one at a time, and after each one the eight newest
+    // must hit and the flow that it evicted must miss
+    note("installs into one set one at a time");
+    set = int'(rng.below(256));
+    for (int step = 0; step < 24; step++) begin
+      flow_rec flow;
+      int members [$];
+      int oldest;
+      flow = make_flow(set);
+      if (model.set_members.exists(model.set_index(flow))) begin
+        members = model.set_members[model.set_index(flow)];
+      end
+      oldest = (members.size() == WAYS) ? members[0] : -1;
+      expect_miss(flow, step % PIPES);
+      expect_set_hits(flow);
+      if (oldest >= 0) begin
+        expect_miss(model.flows[oldest], (step + 1) % PIPES);
+        expect_set_hits(flow);
+      end
+    end
+    model.require("set_content_checks", 40);
 
     // Send eight new flows of one set back to back, installed back to back
     note("eight new flows in one set");
@@ -1253,6 +1423,7 @@ module shard_tb;
     engine_manual = 0;
     newflow_hold = 0;
     newflow_ready_percent = 100;
+    engine_credits = INSERT_CREDITS;
     top_drain_percent = 100;
     hits_only_phase = 0;
     reset_window = 0;

@@ -305,6 +305,7 @@ package borax_model_pkg;
     int           count [string];
     longint       max_latency;
     longint       max_hit_latency;
+    longint       last_latency;
 
     function new(string bench_name, bit cluster);
       name = bench_name;
@@ -465,6 +466,7 @@ package borax_model_pkg;
         flow.parked_left--;
       end
       latency = cycle - request.accept_cycle;
+      last_latency = latency;
       if (latency > max_latency) begin
         max_latency = latency;
       end
