@@ -19,11 +19,14 @@ CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl scripts/utilization.tcl $(wildcard flow/$(LEVEL)/hooks.tcl $(PNR_HOOKS)/*.tcl)
 STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
 STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
+STAGE_FILES_route := $(wildcard flow/$(LEVEL)/route.tcl)
+STAGE_FILES_eco := $(STAGE_FILES_route)
 SYNTH_INPUTS := $(BUILD)/design.tcl $(RTL_FILES) tools/synth.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS)
 PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: model all synth floorplan global_place place clock views early equiv utilization check-floorplan \
-	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE
+	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE \
+	route eco final gds picture handoff signoff
 
 # Partitions first, since the top reads their views
 all:
@@ -35,6 +38,9 @@ floorplan: $(BUILD)/floorplan/done
 global_place: $(BUILD)/global_place/done
 place: $(BUILD)/place/done
 clock: $(BUILD)/clock/done
+route: $(BUILD)/route/done
+eco: $(BUILD)/eco/done
+final: $(BUILD)/final/done
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the content or the tools change, so a
@@ -81,20 +87,73 @@ $(eval $(call layout_stage,floorplan,synth))
 $(eval $(call layout_stage,global_place,floorplan))
 $(eval $(call layout_stage,place,global_place))
 $(eval $(call layout_stage,clock,place))
+$(eval $(call layout_stage,route,clock))
+$(eval $(call layout_stage,eco,route))
+$(eval $(call layout_stage,final,eco))
 
 # Views for the level above, from the latest stage that this flow reaches
-VIEW_SOURCE := clock
+VIEW_SOURCE := final
+VIEW_CORNERS := SS TT FF
 views: $(BUILD)/views/done
 $(BUILD)/views/inputs.sha: $(BUILD)/$(VIEW_SOURCE)/done FORCE
 	$(call stage_hash,views,$(BUILD)/$(VIEW_SOURCE)/$(TOP).odb flow/lib/run_views.tcl $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS))
 
 $(BUILD)/views/done: $(BUILD)/views/inputs.sha
-	@for corner in SS TT FF; do \
+	@for corner in $(VIEW_CORNERS); do \
 		echo "make: $$corner view of $(LEVEL)"; \
 		$(PNR_ENV) VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(PNR) $(PNR_LOG) $(@D)/run_$$corner.log flow/lib/run_views.tcl > /dev/null 2>&1 \
 			|| { tail -n 30 $(@D)/run_$$corner.log; exit 1; }; \
 	done
 	@touch $@
+
+# Hand-off views of a routed level, for the level above
+HANDOFF_FILES := $(BUILD)/views/$(TOP).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef) \
+	$(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc $(BUILD)/final/$(TOP).gds
+handoff: $(BUILD)/handoff/done
+$(BUILD)/handoff/done: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FILES) $(@D)
+	@cd $(@D) && sha256sum $(notdir $(HANDOFF_FILES)) > manifest.sha
+	@touch $@
+	@echo "make: hand-off views of $(LEVEL) in $(@D)"
+
+# GDS of the routed level: the cell layouts and the partitions' GDS merged under the final DEF
+# The kit ships no layout of its SRAMs, so those stay empty cells, which
+# sign-off takes as black boxes with their LEF pins.
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("macros", [])))' $(DESIGN_JSON))
+GDS_PARTITIONS := $(filter $(PARTITIONS),$(MACROS))
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(filter-out $(PARTITIONS),$(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach level,$(GDS_PARTITIONS),$(abspath build/$(level)/views/$(level).lef))
+GDS_LIBRARIES := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	$(foreach level,$(GDS_PARTITIONS),build/$(level)/final/$(level).gds)
+GDS_BLACK_BOXES := fake(ram|regfile)_.*
+
+gds: $(BUILD)/final/$(TOP).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/done scripts/merge_gds.py $(foreach level,$(GDS_PARTITIONS),build/$(level)/final/$(level).gds)
+	@echo "make: GDS of $(LEVEL)"
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(TOP) --def $(BUILD)/final/$(TOP).def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
+		--allow-empty '$(GDS_BLACK_BOXES)' --out $@.new > $(BUILD)/final/gds.log 2>&1 || { cat $(BUILD)/final/gds.log; exit 1; }
+	@mv $@.new $@
+	@grep '^merge_gds' $(BUILD)/final/gds.log
+
+# Picture of a stage's layout, drawn by OpenROAD from the DEF
+PICTURE_STAGE ?= final
+PICTURE ?= runs/$(LEVEL)_$(PICTURE_STAGE).png
+picture: $(BUILD)/$(PICTURE_STAGE)/done
+	$(PNR_ENV) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(PICTURE_STAGE)/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(PICTURE_STAGE)/picture.log; exit 1; }
+	@echo "make: picture of $(LEVEL) in $(PICTURE)"
+
+# Full sign-off of the routed level
+signoff: $(BUILD)/final/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL)_full -j $(THREADS)
 
 # Checks on a placed level
 CHECK_STAGE ?= place
@@ -111,6 +170,18 @@ utilization: $(BUILD)/$(CHECK_STAGE)/done
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/done
 	$(PNR_ENV) CHECK_STAGE=$(CHECK_STAGE) $(if $(CHECK_TARGETS),CHECK_TARGETS=$(CHECK_TARGETS)) \
 		$(PNR) scripts/check_floorplan.tcl
+
+# Checks that sign-off does not make, on the final netlist or else the placed one
+.PHONY: scan-shift four-state vt-share
+scan-shift:
+	SIM=$(SIM) scripts/scan_shift.sh $(LEVEL)
+
+FOUR_STATE_VIEWS ?= both
+four-state:
+	SIM=$(SIM) scripts/four_state.sh $(LEVEL) $(FOUR_STATE_VIEWS)
+
+vt-share:
+	scripts/vt_share.py $(LEVEL)
 
 # Protocol models, run outside CI
 model:

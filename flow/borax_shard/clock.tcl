@@ -65,14 +65,26 @@ proc register_leaves {port} {
     return $leaves
 }
 
-# Hang each SRAM clock pin on the leaf whose flops lie nearest to it
+# Hang each SRAM clock pin on a sibling of the nearest leaf buffer
+# The sibling is fed from the leaf buffer's own input and placed at the pin,
+# so the SRAM is clocked with that leaf's flops. Hung on the leaf net itself,
+# the long wire to the pin slowed the clock edge at the leaf's flops past
+# the kit's 60 ps limit and made them late against the port budgets. The
+# sibling is the smallest clock buffer, since it drives one pin. A copy of
+# the leaf buffer drew enough current to raise the static drop beside it to
+# 0.57%, over the 0.5% limit.
 set leaves [register_leaves clk_core]
+set sibling_index 0
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance Inf
     foreach leaf $leaves {
         lassign $leaf net leaf_x leaf_y
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+            continue
+        }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
@@ -80,8 +92,28 @@ foreach iterm $sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        fail "no leaf of the register tree for [[$iterm getInst] getName]"
+        fail "no buffered leaf of the register tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, whose flops lie %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set leaf_buffer [[net_driver $best] getInst]
+    set feed NULL
+    foreach pin [$leaf_buffer getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set feed [$pin getNet]
+        }
+    }
+    set sibling [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] sram_clkbuf_$sibling_index]
+    set sibling_net [odb::dbNet_create $block sram_clknet_$sibling_index]
+    $sibling_net setSigType CLOCK
+    foreach pin [$sibling getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $feed
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $sibling_net
+        }
+    }
+    $iterm connect $sibling_net
+    $sibling setLocation $x $y
+    $sibling setPlacementStatus PLACED
+    incr sibling_index
+    puts [format "clock: %s/%s on a sibling of %s, whose flops lie %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }

@@ -1,0 +1,166 @@
+# Routing stage
+
+source flow/lib/flow.tcl
+
+# Time behind the tree, with port budgets that follow it
+set ::clock_tree_built 1
+load_stage clock
+set_propagated_clock [all_clocks]
+hook route_begin
+set report_dir [file join $build_dir route]
+file mkdir $report_dir
+source [file join $level_dir route.tcl]
+
+# Gate the scan outputs with scan enable
+# The RTL ties scan_out low, and the testbench holds the netlist to that in
+# function mode, so the buffer that ends each chain becomes an AND gate
+# with scan_en. Shift is unchanged, since scan_en is then high.
+if {[info exists scan_out_gate]} {
+    lassign $scan_out_gate gate_master chain_pin enable_pin output_pin
+    set block [ord::get_db_block]
+    set enable_net [port_net $scan_enable_port]
+    set gates 0
+    foreach bterm [$block getBTerms] {
+        if {![string match "$scan_out_port\\\[*" [$bterm getName]]} {
+            continue
+        }
+        set driver [net_driver [$bterm getNet]]
+        if {$driver eq "NULL" || ![string match scan_out_buffer_* [[$driver getInst] getName]]} {
+            fail "[$bterm getName] is not driven by a scan output buffer"
+        }
+        set buffer [$driver getInst]
+        set chain_net NULL
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} {
+                set chain_net [$pin getNet]
+            }
+        }
+        lassign [$buffer getLocation] x y
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] scan_out_gate_$gates]
+        odb::dbInst_destroy $buffer
+        [$gate findITerm $chain_pin] connect $chain_net
+        [$gate findITerm $enable_pin] connect $enable_net
+        [$gate findITerm $output_pin] connect [$bterm getNet]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr gates
+    }
+    puts "flow: $gates scan outputs gated with $scan_enable_port"
+
+    # Leave the setup of the path from scan_en to the scan outputs to the shift mode
+    # The functional constraints hold scan_en at 0, and the flow frees it only
+    # for hold repair, so that path exists in shift alone, under its 2 ns budgets.
+    set_false_path -setup -from [get_ports $scan_enable_port] -to [get_ports $scan_out_port*]
+}
+
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and the logic. The
+# clock port already drives the root buffer of the tree alone.
+buffer_ports -inputs -outputs
+level_step before_legalize
+detailed_placement
+check_placement -verbose
+
+# Route globally
+# The first route may overflow, since repair follows. The route after repair is held to none.
+global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_to global_route_timing.rpt {
+    puts "global route, before repair"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+}
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+level_step before_legalize
+detailed_placement
+check_placement -verbose
+file delete -force [file join $report_dir congestion_repaired.rpt]
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
+
+# Count the gcell edges over capacity, from the congestion report
+# The router writes the report only where it leaves congestion, so an old
+# report is deleted before each route.
+proc overflow_edges {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set in [open $file]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Route again from scratch where the incremental route left overflow
+set congestion_file [file join $report_dir congestion_repaired.rpt]
+if {![info exists overflow_edges_allowed]} {
+    set overflow_edges_allowed 0
+}
+if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
+    puts "flow: [overflow_edges $congestion_file] gcell edges over capacity, routing globally again"
+    file delete -force $congestion_file
+    global_route -congestion_report_file $congestion_file
+}
+if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
+    fail "global routing left [overflow_edges $congestion_file] gcell edges over capacity"
+}
+if {[overflow_edges $congestion_file]} {
+    puts "flow: global routing left [overflow_edges $congestion_file] gcell edges over capacity, at most $overflow_edges_allowed allowed"
+} else {
+    puts "flow: global routing left no overflow"
+}
+
+estimate_parasitics -global_routing
+report_to global_route_repaired.rpt {
+    puts "global route, after repair"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+}
+
+# Route in detail
+set violations_file [file join $report_dir drc.rpt]
+detailed_route -output_drc $violations_file -or_seed $route_seed -verbose 1
+set violations 0
+if {[file exists $violations_file]} {
+    set in [open $violations_file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr violations
+        }
+    }
+    close $in
+}
+puts "flow: $violations router violations left"
+
+# Check antennas on the detailed routes
+report_to antenna.rpt {check_antennas -verbose}
+
+# Count the fillers of every flavour as physical cells
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+            lappend filler_masters [$master getName]
+        }
+    }
+}
+
+# Fill the rows
+filler_placement $route_fill_masters
+check_placement -verbose
+check_macros
+check_supplies
+
+# Report and save
+report_to cells.rpt {report_cell_counts}
+set utilization_figures [utilization]
+report_to utilization.rpt {report_utilization $::utilization_figures}
+hook route_end
+save_stage route

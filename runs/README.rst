@@ -1,0 +1,94 @@
+Layout runs
+===========
+
+The partition ``borax_shard`` is taken from its synthesized netlist to a routed
+database, a GDS and its hand-off views by the flow in ``flow/lib``. This folder keeps
+one row for each run of that flow and of its sign-off, and a short record of each run
+that decided something.
+
+Running the layout
+------------------
+
+You build the routed partition and everything that the top reads from it with one
+call. Each target makes the ones it needs first.
+
+=============================  ==============================================================
+Target                         Result
+=============================  ==============================================================
+``route``                      ports buffered, scan outputs gated, global route, repair on
+                               global routes, detailed route and fill, in ``route``
+``eco``                        hold repair on extracted wires, routed and filled again, in
+                               ``eco``
+``final``                      final database, DEF and netlist, extracted SPEF, timing at
+                               three corners and power, in ``final``
+``gds``                        ``final/borax_shard.gds``, the kit's cell layouts merged
+                               under the final DEF
+``views``                      abstract LEF, and Liberty and SPEF for SS, TT and FF, each
+                               written in a session with one corner loaded
+``handoff``                    the views, the final netlist, SDC and GDS, copied into
+                               ``handoff`` with a ``manifest.sha``
+``picture``                    a PNG of a stage's DEF (``PICTURE_STAGE``, by default
+                               ``final``)
+``signoff``                    the full sign-off into ``build/signoff/LEVEL_full``
+=============================  ==============================================================
+
+Set ``LEVEL=borax_shard`` on every call. From the clock tree database, ``make handoff``
+takes about a minute and a half, and ``make signoff`` about 17 minutes.
+
+The way SRAMs and the park buffer have no layout in the kit. They stay empty cells in
+the GDS, and sign-off takes them as black boxes with their LEF pins.
+
+.. image:: borax_shard_final.png
+   :width: 480
+
+Runs
+----
+
+WNS, TNS and hold are in ps, at the slow corner for setup and the worst corner for
+hold. The flow's own figures come from estimated wires up to global routing and from
+extraction after it. Sign-off rows give sign-off's figures. Overflow is that of the
+last global route, DRC is the router's violations and sign-off's markers beyond those
+of stock blocks, and area is the standard-cell area in um2.
+
+====  ===========  ==================================  =====  ===  =====  ========  =====  =====
+Run   RTL          Stage reached                       WNS    TNS  Hold   Overflow  DRC    Area
+====  ===========  ==================================  =====  ===  =====  ========  =====  =====
+1     ``f3ae9f8``  final, first route                  +12.3  0    +2.6   0         0      3,511
+2     ``f3ae9f8``  sign-off ``borax_shard_full``       +12.9  0    +6.4   0         0, 0   3,511
+3     ``64e9514``  place                               +32.3  0    n/a    n/a       n/a    3,011
+4     ``64e9514``  clock                               +21.0  0    +10.0  n/a       n/a    3,242
+5     ``64e9514``  global route, repaired              +2.8   0    +11.7  0         n/a    3,321
+6     ``64e9514``  final, before the ECO               +14.3  0    +2.4   0         0      3,321
+7     ``64e9514``  sign-off ``borax_shard_full2``      +11.5  0    +3.5   0         0, 0   3,321
+8     ``64e9514``  sign-off power, ir, crossings       n/a    n/a  n/a    n/a       n/a    3,321
+9     ``64e9514``  ECO and final                       +14.3  0    +11.8  0         0      3,371
+10    ``64e9514``  sign-off ``borax_shard_full3``      +11.4  0    +11.9  0         0, 0   3,371
+11    ``64e9514``  sign-off ``borax_shard_full4``      +10.8  0    +12.3  0         0, 0   3,372
+12    ``64e9514``  clock                               +15.7  0    +10.0  n/a       n/a    3,257
+13    ``64e9514``  ECO and final                       +7.3   0    +12.1  0         0      3,390
+14    ``64e9514``  sign-off ``borax_shard_full6``      +5.4   0    +12.4  0         0, 0   3,390
+====  ===========  ==================================  =====  ===  =====  ========  =====  =====
+
+Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
+buffers. Runs 3 to 14 are on the RTL in which the handshake outputs are cleared one
+edge before the logic enters reset, with port buffers, gated scan outputs and the
+SRAM clock pins on buffers of their own. Run 8 used a copy of the sign-off
+configuration with the heavy bench run as power workload and a reset crossing entry
+for the shift mode. Run 9 added the hold ECO on extracted wires. Up to run 11 the
+buffers at the SRAM clock pins copied the leaf buffer's master. Runs 12 to 14 use
+BUFx4 there and a lighter M5 derate in global routing, and are the layout that the
+flow now builds. Run 14 checked the groups that the layout touches, and its figures
+are in ``signoff.csv``. Trials of the power grid over the park buffer are in
+``borax_shard_signoff.rst``.
+
+Records
+-------
+
+=====================================  ============================================
+Record                                 Subject
+=====================================  ============================================
+``borax_shard_place.rst``              placement that the route starts from
+``borax_shard_clock.rst``              SRAM clock pins on siblings of leaf buffers
+``borax_shard_route.rst``              congestion, port buffers, scan output gates
+``borax_shard_signoff.rst``            full sign-off, remaining failures
+=====================================  ============================================
