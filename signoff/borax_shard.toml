@@ -50,6 +50,10 @@ from = ["rst_core_n"]
 modes = ["shift"]
 reason = "asynchronous core reset pin, taken through the two-flop reset synchronizer in every mode"
 
+# Power and IR drop at the heaviest load
+[power]
+workload = "test=heavy"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/borax_shard_func.sdc"]

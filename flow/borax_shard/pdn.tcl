@@ -25,7 +25,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # SRAM supply pins
 # The macros' VDD and VSS run across them on M4, and the core's M5 straps
 # pass over them, so only the M4 to M5 vias are added.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Park buffer supply
+# Its 1.5 mW enters a 28 um tall macro, which two core M5 straps fed at
+# 1.7% of drop. Straps at a fifth of the core pitch over it share the
+# current among many more vias.
+define_pdn_grid -name park -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid park -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid park -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.513
+add_pdn_connect -grid park -layers {M4 M5}
+add_pdn_connect -grid park -layers {M5 M6}
+add_pdn_connect -grid park -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -9,6 +9,13 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.30
 
+# Allow a few edges over the derated capacity
+# The park buffer's own straps take M5 and M6 tracks beside it, and the
+# global router then exceeds the derating above on a few dozen edges there,
+# each with real tracks still free. The detailed router's markers, which
+# sign-off counts, decide whether they route.
+set overflow_edges_allowed 40
+
 # Gate for the scan outputs: master, chain input, enable input, output
 set scan_out_gate {AND2x2_ASAP7_75t_R A B Y}
 
@@ -27,3 +34,9 @@ set route_seed 0
 # Flat timing at the top has read hold inside a partition a few ps worse than
 # the partition alone, so the ECO keeps this much in hand.
 set eco_hold_margin 8
+
+# Setup margin of the ECO, in ps
+# The first sign-off with the park buffer's grid missed setup by 0.6 ps on
+# lkup_rsp_ready[0] to room_if_ready, where the flow's own extraction read
+# +3.1 ps.
+set eco_setup_margin 10

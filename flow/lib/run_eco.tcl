@@ -37,7 +37,17 @@ report_to before.rpt {
 # routed and filled around like the rest.
 remove_fillers
 global_route -start_incremental
+level_step eco_repair
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair setup on the extracted wires too
+# Sign-off's extraction reads a few ps worse than the flow's, so a level
+# can ask for a setup margin here. Hold is repaired again after it, since
+# resizing can take hold margin away.
+if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 level_step before_legalize
 detailed_placement
 check_placement -verbose
