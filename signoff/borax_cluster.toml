@@ -57,11 +57,32 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# AHB-Lite signals that this slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are served as single transfers and protection is not checked; only htrans[1] tells an active transfer from IDLE and BUSY"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The partitions synchronize their own reset pin, as their own sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_shard*.rst_core_n"]
+modes = ["func"]
+reason = "each partition takes rst_core_n through its own two-flop reset synchronizer, judged by the partition's sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_shard*.rst_core_n"]
+modes = ["shift"]
+reason = "each partition takes rst_core_n through its own two-flop reset synchronizer, judged by the partition's sign-off"
 
 [[crossing]]
 scheme = "reset"
@@ -75,6 +96,31 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "asynchronous core reset pin, taken through the two-flop reset synchronizer in every mode"
+
+# Partition scan inputs pass straight to the partitions' chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_shard*.scan_in"]
+reason = "scan data is shifted only with scan_en high in shift mode; in function mode the scan flops take their functional input"
+
+# AHB request and acknowledge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready_q", "u_ahb.request_q", "u_ahb_core.acknowledge_q", "u_ahb_core.busy_q"]
+reason = "four-phase request and acknowledge, with the core-ready and busy levels, each through a two-flop synchronizer"
+
+# Access held stable while the request is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.address_q", "u_ahb.write_q", "u_ahb.write_data_q", "u_ahb.size_q"]
+reason = "held by the fabric side from before the request rises until the acknowledge returns; the core side captures them on its synchronized request"
+
+# Read data held stable while the acknowledge is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_core.read_data_q"]
+reason = "held by the core side from before the acknowledge rises until the request falls; the fabric side takes it on its synchronized acknowledge"
 
 [[mode]]
 name = "func"
