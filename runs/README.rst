@@ -67,6 +67,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 12    ``64e9514``  clock                               +15.7  0    +10.0  n/a       n/a    3,257
 13    ``64e9514``  ECO and final                       +7.3   0    +12.1  0         0      3,390
 14    ``64e9514``  sign-off ``borax_shard_full6``      +5.4   0    +12.4  0         0, 0   3,390
+15    ``0a169a0``  sign-off ``borax_shard_full8``      +6.4   0    +14.0  0         0, 0   3,447
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -78,6 +79,8 @@ for the shift mode. Run 9 added the hold ECO on extracted wires. Up to run 11 th
 buffers at the SRAM clock pins copied the leaf buffer's master. Runs 12 to 14 use
 BUFx4 there and a lighter M5 derate in global routing, and are the layout that the
 flow now builds. Run 14 checked the groups that the layout touches, and its figures
+are in ``signoff.csv``. Run 15 adds the park buffer's own power straps and the setup repair in the ECO, and
+is the first whole sign-off that passes (``SIGNOFF PASS borax_shard``); its figures
 are in ``signoff.csv``. Trials of the power grid over the park buffer are in
 ``borax_shard_signoff.rst``.
 

@@ -113,3 +113,39 @@ Open items
 - Antennas were not checked, since the kit has no antenna rules.
 - Hold in flat timing at the top, with the shard's SPEF, was not run.
 - The DRC deck ran on 36 of the die's 169 windows in each run.
+
+Park buffer grid and setup ECO
+------------------------------
+
+The grid of the trial went into ``flow/borax_shard/pdn.tcl``. With it the global
+router exceeded its derated capacity on 22 to 34 edges beside the park buffer, each
+with real tracks free, so the route stage now allows 40 such edges and leaves the
+decision to the detailed router, which left no marker. The first sign-off on that
+layout (``borax_shard_full7``) missed setup by 0.6 ps:
+
+::
+
+    fail setup/func/SS: -0.000554 ns (at least 0), lkup_rsp_ready[0] to room_if_ready$_DFF_P_/D
+
+The ECO on extracted wires now repairs setup with 10 ps in hand before it repairs
+hold again. The next whole run (``borax_shard_full8``) passed every check:
+
+::
+
+    PASS  ir           2 of 2 items passed, 985 s
+    PASS  mutants      2 of 2 items passed, 1059 s
+    SIGNOFF PASS borax_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  =========================  =========================
+Figure                 ``borax_shard_full6``      ``borax_shard_full8``
+=====================  =========================  =========================
+IR drop, VDD           1.70 %                     0.45 %
+Setup slack (SS)       +5.4 ps                    +6.4 ps
+Hold slack             +12.4 ps                   +14.0 ps
+Power, heavy run       43.9 mW                    44.0 mW
+Placed cells           n/a                        21,476
+Verdict                FAIL (ir)                  PASS
+=====================  =========================  =========================
+
+Antennas were not judged, since the kit has no antenna rules, and flat timing at the
+top with this partition's SPEF was not run.
