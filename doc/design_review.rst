@@ -1,7 +1,7 @@
 Borax-FC design review
 ======================
 
-Before any design work, the architecture was reviewed by readers who had only the requirements and the architecture and no part in writing them. Each finding is a failing case worked through the design. A second reading of the architecture found five more cases (R2-1 to R2-5), each of which held. Their fixes changed the architecture, so the changed plan was reviewed again by a reviewer who had no part in them, and that review found seven more cases (R3-1 to R3-7). The Borax-FC specification carries every fix below.
+Before any design work, the architecture was reviewed by readers who had only the requirements and the architecture and no part in writing them. Each finding is a failing case worked through the design. A second reading of the architecture found five more cases (R2-1 to R2-5), each of which held. Their fixes changed the architecture, so the changed plan was reviewed again by a reviewer who had no part in them, and that review found seven more cases (R3-1 to R3-7). A third review, of the changes made after the first synthesis and the first routed layouts, is given under `Review of the later changes`_. The Borax-FC specification carries every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +151,16 @@ The findings whose check is a measurement have now been measured once. The other
      - measured
      - status
    * - DR-8, R2-3
-     - The first global route of the top overflows 7,374 times, mostly in the horizontal channel between x 200 and 280 um.
-     - open, being worked on
+     - The first global route of the top overflowed 7,374 times, mostly in the horizontal channel between x 200 and 280 um. With the ties placed on their pins, the chains stitched by region, the east scan ports on the east edge and the south island cut to 15 um, the placed top routes globally without overflow, and the busiest channel columns use 68 to 75% of the tracks.
+     - met at global routing. The detailed route is judged by the top's sign-off.
    * - DR-9
-     - The top's first placement fills 51.85% of a placeable area of 16,337.6 um\ :sup:`2`.
+     - The top's first placement filled 51.85% of a placeable area of 16,337.6 um\ :sup:`2`. On the routed outline the placeable area is 16,117.2 um\ :sup:`2`, and the last placement before routing fills 51.99% of it.
      - within the top's band of 50 to 56% at placement
    * - DR-10
      - The top's first synthesis, with the shards as black boxes, gives 34,590 cells and 11,293 flops.
      - size corrected in the Borax-FC specification, Size
    * - DR-11, R3-7
-     - The shard synthesizes to 10,401, 12,448 and 14,728 cells at 8, 16 and 24 entries. At 24 entries its final netlist holds 22,109 cells, and ``cluster_tb +test=throughput`` measured 3.156 lookups per cycle.
+     - The shard synthesizes to 10,401, 12,448 and 14,728 cells at 8, 16 and 24 entries. At 24 entries its first passing sign-off counts 21,476 placed cells, and ``cluster_tb +test=throughput`` measured 3.156 lookups per cycle.
      - ``TRACKER_ENTRIES`` set to 24
    * - DR-12
      - Sign-off's bench run measured a hit latency of 6 edges at the shard and 11 through the cluster.
@@ -171,3 +171,54 @@ The findings whose check is a measurement have now been measured once. The other
    * - R2-4
      - The pipeline model runs at 2, 4 and 8 tracker entries, and every run of the shipped rules passes.
      - done
+
+
+Review of the later changes
+---------------------------
+
+After the first synthesis and the first routed layouts the plan changed again: 24 tracker entries, sizes taken from measurement, new scan chain counts, the top's east scan ports on its east edge, the retiring wait's margin and protocol models that follow the RTL's timing. A reviewer who made none of these changes read them against the RTL, the flow and the run records, and found seven more cases (R4-1 to R4-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R4-1
+     - The top's 40 core chains are split 27 west and 13 east by a fixed count. The east chains already hold 269 or 270 flops, so every flop that the east region gains beyond the plan lands in those 13 chains, and a few hundred more push them past the limit of 300.
+     - serious
+     - The split is set from the placed flop count of each region (7,696 west and 3,503 east at the last placement), and the floorplan and scan check fails any chain over 300 flops. The longest chain measured 286 flops.
+     - floorplan and scan check in CI
+   * - R4-2
+     - The specification's protocol-model section still listed three points in which the RTL differed from the models, from before the models were moved to the RTL's timing.
+     - minor
+     - The models follow the RTL's timing, and all 25 runs pass. The section is rewritten.
+     - ``make model``
+   * - R4-3
+     - The retiring wait's margin of one cycle rests on the drain's pick, its issue with the park-buffer read, and its queue write each taking a cycle, but the specification did not give those stages cycle by cycle.
+     - minor
+     - The stages are stated in the specification, Park buffer and Retiring window.
+     - pipeline model in Murphi, ``shard_tb +test=install_window``
+   * - R4-4
+     - At full rate a drained packet takes the response-queue slot that the credit keeps for the next lookup, so admission skips one cycle for each drained packet. Full rate while at most *E* − 7 entries are in use therefore does not hold for entries that drain.
+     - minor
+     - The rate is promised only while the entries in use are waiting, and each drained packet costs one lookup cycle. Both are stated in the specification, Admission, and in the Borax-FC interface.
+     - ``cluster_tb +test=throughput``, 3.156 lookups per cycle
+   * - R4-5
+     - The top's placeable-area table counted two repeater islands of 24 um and used an outline from before the partition was routed.
+     - minor
+     - The table is redone for the 15 um south island and the routed outline.
+     - utilization script
+   * - R4-6
+     - The 24 tracker entries were chosen to come near the planned cell count. At the stated loads about 2 entries are in use on average, and 16 entries measured 3.172 lookups per cycle against 3.156 at 24.
+     - minor
+     - No change. The sizing rule sets the size nearest the planned partition within the accepted 16 to 24, and the extra cells are recorded. The 8-entry run of the tracker-size script lies below the range at which the RTL keeps full rate, and is kept as the deadlock case of DR-5.
+     - ``scripts/run_tracker_sizes.sh``
+   * - R4-7
+     - The specification compared the shard by its placed cells and the top by its synthesized cells, and gave no total.
+     - minor
+     - Placed counts are given at both levels, with the total, in the specification, Size.
+     - run records of the shard's and the top's sign-off

@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 330.858 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port and the scan ports on its south edge, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 329.238 x 271.08 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -97,19 +97,23 @@ Pins and floorplan
      - pins
      - ports
    * - west
-     - y 0 to 130.41
+     - y 0 to 129.60
      - 680
      - ``pipe0_req`` to ``pipe3_req``
-   * - east
-     - y 142.29 to 222.70, below the keep-out
+   * - east, above the channel
+     - y 141.48 to 157.48
+     - 100
+     - ``scan_in`` and ``scan_out`` 27 to 40, 59 to 76 and 95 to 112
+   * - east, below the keep-out
+     - y 157.48 to 221.08
      - 328
      - ``pipe0_rsp`` to ``pipe3_rsp``
    * - south, west part
      - x 0 to 64.04
-     - 228
-     - ``clk_core``, ``rst_core_n``, ``scan_in`` and ``scan_out`` (226)
+     - 128
+     - ``clk_core``, ``rst_core_n``, ``scan_in`` and ``scan_out`` 0 to 26, 41 to 58 and 77 to 94 (126)
    * - south, channel foot
-     - x 194.45 to 200.45
+     - x 193.64 to 199.64
      - 100
      - AHB (97), ``clk_fabric``, ``rst_fabric_n``, ``scan_en``
    * - north
@@ -117,9 +121,9 @@ Pins and floorplan
      - none
      -
 
-The north-west shard occupies the west edge above y 142.29, and the south row of shards occupies the south edge east of x 64.04 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The south pins use M3 and M5, and the pipe pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, between y 142.29 and y 222.70.
+The north-west shard occupies the west edge above y 141.48, and the south row of shards occupies the south edge east of x 64.04 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The scan ports of the east region's chains, of the fabric chain and of the two east shards (``u_shard1`` and ``u_shard3``) sit on the east edge in the 16 um just above the horizontal channel, because from the south edge they could reach the east region only through the channel. The south pins use M3 and M5, and the east and west pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, between y 157.48 and y 221.08. Your scan routing must reach both the south edge and the foot of the east edge.
 
-A 50 x 50 um keep-out at the north-east corner (x 280.86 to 330.86, y 222.70 to 272.70) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
+A 50 x 50 um keep-out at the north-east corner (x 279.24 to 329.24, y 221.08 to 271.08) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
 
 Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards route signals on M1 to M6 and use M7 straps as power pins.
 
@@ -164,7 +168,9 @@ Borax-FC has full scan with clock gating at both levels. The chains are stitched
      -
      -
 
-No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's core chains at most 280 and its fabric chain 94. No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
+No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's west core chains (0 to 26) 285 or 286, its east core chains (27 to 39) 269 or 270, and its fabric chain 94. No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high.
+
+Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low while ``scan_en`` is low. Strobe ``scan_out`` only while ``scan_en`` is high, and raise ``scan_en`` at least one shift cycle before the first strobe, because the path from ``scan_en`` through the gates to ``scan_out`` (about 1.5 ns inside the block) is timed over two shift periods. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
 
 
 Hand-off views

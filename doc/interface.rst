@@ -164,9 +164,13 @@ Cluster ports
      - 113
      - out
      - see text
-     - scan chain outputs, tied low until the chains are stitched
+     - scan chain outputs, low while ``scan_en`` is low
 
-Scan chain *k* of the top is on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 39 are the top's core chains (``clk_core``), chain 40 is its fabric chain (``clk_fabric``), and chain 41 + 18 *s* + *c* is chain *c* of shard *s*. The counts are ``CORE_SCAN_CHAINS`` (40), ``FABRIC_SCAN_CHAINS`` (1) and ``SHARD_SCAN_CHAINS`` (18) in ``borax_pkg``, set from the first synthesis so that no chain holds more than 300 flops.
+Scan chain *k* of the top is on ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 39 are the top's core chains (``clk_core``), chain 40 is its fabric chain (``clk_fabric``), and chain 41 + 18 *s* + *c* is chain *c* of shard *s*. The counts are ``CORE_SCAN_CHAINS`` (40), ``FABRIC_SCAN_CHAINS`` (1) and ``SHARD_SCAN_CHAINS`` (18) in ``borax_pkg``, set from the first synthesis so that no chain holds more than 300 flops. Core chains 0 to 26 lie in the west region and 27 to 39 in the east region.
+
+The RTL ties every ``scan_out`` low. In the layout of both levels each chain ends in an AND gate with ``scan_en``, so ``scan_out`` is low while ``scan_en`` is low and follows the chain while it is high. Strobe ``scan_out`` only with ``scan_en`` high, and hold ``scan_en`` high for one shift cycle before the first strobe, because the path from ``scan_en`` through the gates to ``scan_out`` is given two shift periods. A testbench of the RTL or of a netlist in function mode sees every ``scan_out`` low.
+
+The scan ports of the east region's chains (27 to 40) and of ``u_shard1`` and ``u_shard3`` (59 to 76 and 95 to 112), 100 ports in all, sit on the top's east edge, and the other scan ports on its south edge. The Borax-FC integration notes give their positions.
 
 
 Lookups at the cluster
@@ -437,7 +441,7 @@ All shard ports are synchronous to ``clk_core``. The top drives each shard's inp
    * - ``scan_out``
      - 18
      - out
-     - scan chain outputs, tied low until the chains are stitched
+     - scan chain outputs, low while ``scan_en`` is low
 
 Lookups at the shard
 ~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +450,7 @@ At the shard a flow is identified by {``lkup_req_set``, ``lkup_req_sig``}. Every
 
 Responses of one flow leave the shard in the order in which the shard accepted the lookups, across the miss, the install and the drain. Responses of different flows can leave in any order. The response port is one queue in order, so a response at its head waits for its own pipe's ready bit and holds back the responses behind it.
 
-``lkup_req_ready`` is high only when the shard has room for the lookups it may yet admit. Free tracker entries, free park slots and free response-queue slots must each exceed the lookups already between the port and the decision stage plus the present value of ``lkup_req_ready``. It can also go low for up to two cycles per install, because the install takes two cycles of the way SRAMs, and it is low while a drain waits for a response-queue slot. It never depends on ``lkup_req_valid``.
+``lkup_req_ready`` is high only when the shard has room for the lookups it may yet admit. Free tracker entries, free park slots and free response-queue slots must each exceed the lookups already between the port and the decision stage plus the present value of ``lkup_req_ready``. It can also go low for up to two cycles per install, because the install takes two cycles of the way SRAMs, and for one cycle per drained lookup. It is low while a drain waits for a response-queue slot. It never depends on ``lkup_req_valid``.
 
 New flows and installs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +466,7 @@ Shard latency and throughput
 
 Hit latency at the shard is the number of edges from the ``lkup_req`` handshake to the ``lkup_rsp`` handshake, measured without contention with the destination pipe's ready bit high. A lookup accepted at edge *c* is answered at edge *c* + 6, and 6 is the limit. ``shard_tb +test=latency`` and ``cluster_tb +test=latency`` print the figure as ``FIGURE hit_latency_cycles``.
 
-The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles. The rate also holds while earlier flows hold tracker entries, as long as at most ``TRACKER_ENTRIES`` − 7 entries are in use (17 at 24 entries).
+The shard must accept a lookup in each cycle, indefinitely, when all lookups hit, no install arrives and all four ``lkup_rsp_ready`` bits are high. Each install costs two lookup cycles. The rate also holds while earlier flows wait for their installs, as long as at most ``TRACKER_ENTRIES`` − 7 entries are in use and every one of them is waiting (17 at 24 entries). Once a flow is installed, each of its parked lookups that drains costs one lookup cycle, because it takes the response-queue slot that admission keeps for the next lookup.
 
 
 State read by assertions

@@ -173,7 +173,22 @@ Park buffer
 
 The park buffer is an ``rf_64x64`` with both clocks on ``clk_core``. It holds one descriptor per slot. The next pointer and the pipe number of each slot, and the set of free slots, are in flops. The next slot to hand out is kept ready in a register, chosen from the free slots as they stand at the start of the cycle, and a lookup that parks in S4 takes it. A slot that the drain frees in the same cycle becomes free at the next edge, so S4 never takes a slot whose descriptor is still being read.
 
-A drain reads the head slot of its entry's list in one cycle and writes the descriptor into the response queue with the entry's backend in the next. The queue slot is reserved in the cycle of the read (see `Admission`_).
+A drain passes three stages, one cycle each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - stage
+     - work
+   * - pick
+     - The round-robin arbiter loads the drain's pick register with a draining entry, chosen from the tracker as it stands at the start of the cycle.
+   * - issue
+     - In the next cycle the drain pops the head of the picked entry's list, reads that slot of the park buffer and counts its response-queue slot as used (see `Admission`_). A drain that finds no free queue slot is blocked and holds its pick.
+   * - queue write
+     - One cycle after the issue, the descriptor is written into the response queue with the entry's backend.
+
+The pick register loads again whenever the drain is not blocked, so a list with several packets drains at one packet per cycle.
 
 Ordering rule
 ~~~~~~~~~~~~~
@@ -200,7 +215,9 @@ Each lookup in flight may yet need one of each. The present value of the flop st
 
 The response queue has 8 entries so that the shard can take a lookup in every cycle indefinitely when all lookups hit and the response port is ready. At that rate five lookups are in S0 to S4 and one response is in the head register, which leaves 7 free slots against 5 + 1. With 6 entries there would be 5 free slots against 6, and the shard would take only about 0.67 lookups per cycle.
 
-The same count holds for the tracker. With *E* entries the shard keeps one lookup per cycle only while at least 7 entries are free, that is, while at most *E* − 7 are in use by flows that wait, drain or retire. At 24 entries, 17 flows can be in the tracker before admission throttles hits. At 8 entries two waiting flows would already throttle every hit, so ``TRACKER_ENTRIES`` is never below 16.
+The same count holds for the tracker. With *E* entries the shard keeps one lookup per cycle while at least 7 entries are free and every entry in use is waiting, that is, while at most *E* − 7 flows wait for their installs. At 24 entries, 17 flows can wait before admission throttles hits. At 8 entries two waiting flows would already throttle every hit, so ``TRACKER_ENTRIES`` is never below 16.
+
+A draining entry costs more than its tracker entry. At full rate each drained packet takes the response-queue slot that the credit keeps for the next lookup, so admission skips one cycle for each drained packet. A flow that parked *n* packets therefore costs *n* lookup cycles when it drains, besides the two cycles of its install.
 
 A drain shares the response queue with hits. The queue takes two writes in a cycle, a drained descriptor and a response from S4, with the drained one first. A drain is issued only when the free slots exceed the lookups in the skid register and S0 to S4 plus the present value of the ready flop, and its slot is counted as used from the cycle of its park-buffer read. The next value of the flop is computed from the free slots less that drain. Free slots then always cover the lookups in flight plus the ready flop, so a drain can never take a slot that an admitted lookup or the ready flop has claimed. Without the subtraction, a drain and the ready flop could both claim the last free slot while the response port is stalled, and 9 responses would meet 8 entries. At full rate with all hits no drain runs, and the rate is unchanged. While a drain waits for a slot, ``lkup_req_ready`` is held low, so a stream of hits cannot starve it.
 
@@ -218,7 +235,26 @@ Retiring window
 
 A lookup that read the set in the cycle before an install write decides in S4 three cycles after the write. If the flow's tracker entry were freed earlier, that lookup would find neither a hit nor an entry and would allocate the flow again, so the flow could be installed twice with two backends. The retiring state closes this window.
 
-Call *w* the cycle of the install write. The entry may be freed in cycle *f* only when its list is empty after that cycle's drain and join, no join to it is in S4 in that cycle (a lookup held in S4 would count), and *f* − *w* is at least 4. A lookup that matches the entry in the meantime joins it like a draining one. The wait needs no counter, because the drain's pick, its park-buffer read and its queue write each take a cycle after the write. The protocol models, which follow the RTL's timing, pass with a wait of 3 and fail with 2, so the wait of 4 leaves one cycle of margin.
+Call *w* the cycle of the install write. The entry is freed only from the retiring state, in a cycle in which no join to it is in S4 and its last descriptor is not being written into the response queue. A lookup that matches the entry in the meantime joins it like a draining one. The wait needs no counter, because the drain stages of `Park buffer`_ place the earliest free four cycles after the write.
+
+.. list-table:: Earliest retirement of an entry with one parked packet
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - event
+   * - *w*
+     - The install writes the set and holds the SRAM port, so no lookup reads the set. The entry moves to draining at the end of the cycle.
+   * - *w* + 1
+     - The drain picks the entry.
+   * - *w* + 2
+     - The drain issues. It pops the last packet and reads the park buffer, and the entry moves to retiring.
+   * - *w* + 3
+     - The descriptor is written into the response queue. A lookup that read the set in *w* − 1 is in S4 and joins the entry.
+   * - *w* + 4
+     - The entry can be freed.
+
+The protocol models, which follow the RTL's timing, pass when a free is allowed from *w* + 3 and fail when it is allowed from *w* + 2, so the free at *w* + 4 leaves one cycle of margin. Note that the margin rests on all three drain stages. Taking the pick register out, or writing the queue in the issue cycle, would remove it.
 
 Drain and join
 ~~~~~~~~~~~~~~
@@ -309,7 +345,7 @@ Sign-off's bench run measured 6 edges at the shard (``shard_tb +test=latency``) 
 Throughput
 ----------
 
-Each shard takes one lookup per cycle when no install arrives and all lookups hit. An install costs two lookup cycles. The cluster must sustain at least 3 lookups per cycle with uniform hashes, 1 lookup in 16 from a new flow and the response ready high. The queueing estimate for random destinations, installs at two slots and 1 in 16 new flows gives 3.05 lookups per cycle with 2-entry request queues, 3.2 with 3 and 3.28 with 4, so the request queues have 3 entries. Sign-off's bench run of ``cluster_tb +test=throughput`` measured 3.156 lookups per cycle at 24 tracker entries.
+Each shard takes one lookup per cycle when no install arrives and all lookups hit. An install costs two lookup cycles, and each drained packet one. The cluster must sustain at least 3 lookups per cycle with uniform hashes, 1 lookup in 16 from a new flow and the response ready high. The queueing estimate for random destinations, installs at two slots and 1 in 16 new flows gives 3.05 lookups per cycle with 2-entry request queues, 3.2 with 3 and 3.28 with 4, so the request queues have 3 entries. Sign-off's bench run of ``cluster_tb +test=throughput`` measured 3.156 lookups per cycle at 24 tracker entries.
 
 
 Memories
@@ -345,7 +381,7 @@ Memories
      - ``sram_256x64``
      - selection table
 
-Read data appears after the edge that samples the read and is unknown after a cycle without a read, so it is always registered in the cycle after the read. A write replaces the whole word. A read of the word being written in the same cycle returns the old word, and the design never relies on it. The SRAM Liberty is typical only, so sign-off derates it by 10%, and every SRAM timing and power figure is an estimate. Every SRAM input needs about 50 ps of hold, so room is left for hold buffers at the pin edge. In the shard's final netlist about 3,600 cells are such hold buffers.
+Read data appears after the edge that samples the read and is unknown after a cycle without a read, so it is always registered in the cycle after the read. A write replaces the whole word. A read of the word being written in the same cycle returns the old word, and the design never relies on it. The SRAM Liberty is typical only, so sign-off derates it by 10%, and every SRAM timing and power figure is an estimate. Every SRAM input needs about 50 ps of hold, so room is left for hold buffers at the pin edge.
 
 
 Clocking
@@ -356,6 +392,8 @@ Clocking
 Clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with ``test_enable`` tied to ``scan_en``. ``scan_en`` is held at 0 by case analysis in ``func`` and is free in ``shift``, where it is timed at 200 MHz. Chains never mix clocks, so no lockup latch is needed.
 
 The RTL ties ``scan_out`` low, and the chains are stitched at the end of global placement, ordered by the placed flops. The placed database that CI holds to the floorplan and scan targets therefore has them. Equivalence between the RTL and a netlist holds ``scan_en`` at 0 and leaves the scan outputs out of the compare on both sides.
+
+At both levels the route stage replaces the buffer that ends each chain by an AND gate with ``scan_en``, so every ``scan_out`` is low while ``scan_en`` is low, as in the RTL, and shift is unchanged. The path from ``scan_en`` through those gates is timed in the shift mode only. It takes about 1.5 ns through the scan enable tree and the partitions' gates, so the shift constraints give it two shift periods, on the ground that the tester raises ``scan_en`` a shift cycle before its first strobe of the scan outputs.
 
 
 Floorplan
@@ -383,6 +421,8 @@ The partition's core is sized from its synthesized cells and SRAMs for 54% utili
    * - abstract read by the top
      - 130.41 x 130.41 um, after the partition flow's row rounding
 
+The routed partition's abstract, which the top now reads, is 129.60 x 129.60 um. Its first passing sign-off (run ``borax_shard_full8``, on the layout of commit ``0a169a0``) has a setup slack of +6.4 ps at SS and a hold slack of +14.0 ps.
+
 The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic, the tracker and the park buffer sit between the gaps and the port edge.
 
 All partition ports sit on the edge that faces the horizontal channel, the lookup edge. Along it, from west to east, the pins are ``lkup_req``, then ``install`` and ``newflow``, then ``lkup_rsp``. The clock, reset and scan pins sit on the same edge. The north copies are placed R0 and the south copies MX. MX flips the partition about the horizontal axis, so the lookup edge faces the channel in all four copies while the west-to-east order stays the same. In every copy the request pins face west, toward the ingress, and the response, newflow and install pins face east, toward the egress and the insert engine.
@@ -390,7 +430,7 @@ All partition ports sit on the edge that faces the horizontal channel, the looku
 Top
 ~~~
 
-The top's outline follows from the 130.41 um partition abstract, two channels and a region width of 64.04 um, rounded to whole sites and rows.
+The top's outline follows from the routed partition's abstract of 129.60 um, two channels and a region width of 64 um, rounded to whole sites and rows. Every copy stands on the 48 nm M5 track grid, on which the partition's pins lie, so the south row stands 6 nm short of the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -400,28 +440,28 @@ The top's outline follows from the 130.41 um partition abstract, two channels an
      - position (um)
      - contents
    * - outline
-     - 330.858 x 272.70
+     - 329.238 x 271.08
      -
    * - north row
-     - y 142.29 to 272.70, from the west edge
-     - ``u_shard0`` (x 0 to 130.41), ``u_shard1`` (x 136.41 to 266.82)
+     - y 141.48 to 271.08, from the west edge
+     - ``u_shard0`` (x 0 to 129.60), ``u_shard1`` (x 135.60 to 265.20)
    * - south row
-     - y 0 to 130.41, ending at the east edge
-     - ``u_shard2`` (x 64.04 to 194.45), ``u_shard3`` (x 200.45 to 330.86)
+     - y 0 to 129.60, ending 6 nm short of the east edge
+     - ``u_shard2`` (x 64.032 to 193.632), ``u_shard3`` (x 199.632 to 329.232)
    * - west region
-     - x 0 to 64.04, y 0 to 130.41
+     - x 0 to 64.03, y 0 to 129.60
      - ingress, hashes, request queues and crossbar
    * - east region
-     - x 266.82 to 330.86, y 142.29 to 222.70, and x 266.82 to 280.86 beside the keep-out
+     - x 265.20 to 329.24, y 141.48 to 221.08, and x 265.20 to 279.24 beside the keep-out
      - response queues and crossbar, egress, insert engine, selection table, AHB slave, registers
    * - keep-out
-     - x 280.86 to 330.86, y 222.70 to 272.70
+     - x 279.24 to 329.24, y 221.08 to 271.08
      - process monitor and thermal sensor
    * - horizontal channel
-     - y 130.41 to 142.29, 11.88 um
-     - routing only, with repeater islands of 24 um at the vertical-channel mouths
+     - y 129.60 to 141.48, 11.88 um
+     - routing only, with a repeater island of 24 um centred on the north vertical channel and one of 15 um at x 184.6 to 199.6
    * - vertical channels
-     - x 130.41 to 136.41 (north), x 194.45 to 200.45 (south), 6 um
+     - x 129.60 to 135.60 (north), x 193.63 to 199.63 (south), 6 um
      - placeable
 
 The two rows are offset by the region width. The keep-out takes no cells, no signal routing, and no core bumps or M8 and M9 straps, because the bumps above it feed the monitor's own supply. The horizontal channel has no rows and no straps and carries a hard placement blockage except for the repeater islands. The AHB slave sits in the east region with the selection table, so that the table's read, merge and write and the clock-domain crossing stay in one region.
@@ -434,18 +474,22 @@ Utilization at the top is the top's own cell and SRAM area over its placeable ar
 
    * - area
      - um\ :sup:`2`
-   * - west region, 64.04 x 130.41
-     - 8,351.2
-   * - east region, 64.04 x 80.41 and 14.04 x 50
-     - 5,851.2
-   * - vertical channels, 2 x 6 x 130.41
-     - 1,564.9
-   * - repeater islands, 2 x 24 x 11.88
-     - 570.2
+   * - west region, 64.038 x 129.60
+     - 8,299.3
+   * - east region, 64.038 x 79.60 and 14.038 x 50
+     - 5,799.3
+   * - vertical channels, 2 x 6 x 129.60
+     - 1,555.2
+   * - north repeater island, 24 x 11.88
+     - 285.1
+   * - south repeater island, 15 x 11.88
+     - 178.2
    * - placeable area
-     - 16,337.6
+     - 16,117.2
 
-The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. The first placement of the top (SRAM views typical only, wires estimated) reached 51.85%, with a WNS of +61.5 ps at SS. Over the whole outline less the partitions and the keep-out (19,698 um\ :sup:`2`), the same content would be only 43%, which no 2x2 arrangement can improve. When the partition or the top's cell count changes, the region width is changed with it, and each micron adds 260.8 um\ :sup:`2` of placeable area.
+The utilization script reports the same 16,117.2 um\ :sup:`2` from the outline less the partitions (67,184.6), the keep-out (2,500) and the channel outside its islands (3,448.0). The south island is cut back to 15 um so that its rows and strap vias stay out of the stretch east of it, where the channel is the only way into the east region.
+
+The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. The last placement before routing (SRAM views typical only, wires estimated) reached 51.99%, with a WNS of +70.5 ps at SS. Over the whole outline less the partitions and the keep-out (19,565 um\ :sup:`2`), the same content would be only 43%, which no 2x2 arrangement can improve. When the partition or the top's cell count changes, the region width is changed with it, and each micron adds 259.2 um\ :sup:`2` of placeable area.
 
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
@@ -475,7 +519,7 @@ The channel's worst cut is at the west end of ``u_shard3``. It carries the reque
 
 The pin order matters as much as the count. With mirrored copies (R0, MY, MX, R180) the west-to-east order of the pins is reversed in two copies, so their buses double back along the channel and the worst cut rises to about 675 to 762 wires, as many as the tracks. With every port on the lookup edge and the copies placed R0 and MX, every bus leaves its partition toward its own end of the channel, and the estimate stays at about 474.
 
-The first global route of the top overflows 7,374 times, mostly in the channel between x 200 and 280 um, that is, from the west end of ``u_shard3`` to the mouth of the east region. The estimate above therefore does not hold, and the channel's congestion (Borax-FC design review, DR-8) is open at the time of writing.
+The first global routes of the top overflowed in the channel between x 200 and 280 um, from the west end of ``u_shard3`` to the mouth of the east region, which the estimate above had not foreseen. Three loads were missing from it: the tie cells of the insert queue's unused inputs, which repair had left in the south island, the scan chains of the east region and the east partitions, whose ports were on the south edge, and the south island's own rows and strap vias. With the ties placed on their pins, the chains stitched by region, their ports on the east edge (see `Scan chains`_) and the south island cut back, the placed top routes globally without overflow and without layer adjustments. The column at x 215 um then carries 531 nets, and the busiest columns use 68 to 75% of the 762 tracks. The top has since been routed in detail.
 
 Crossbars
 ~~~~~~~~~
@@ -528,6 +572,8 @@ The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's po
      - 2.4%
      - 16.8 mV
 
+The shard's first passing sign-off (run ``borax_shard_full8``) measured a drop of 0.45% on VDD, within its share, with 44.0 mW in the heavy run. The park buffer needed power straps of its own for that.
+
 
 Threshold-voltage mix
 ---------------------
@@ -538,12 +584,41 @@ SLVT cells must stay at or below 35% of the cells at each level. Synthesis maps 
 Size
 ----
 
-The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic. Both levels have been synthesized and placed once, and the sizes below are measured. Nothing is added to reach a size and no function is cut to leave one.
+The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic, about 104,000 placed cells in all. Both levels have been routed, and the sizes below are measured. They are compared by placed standard cells (fill, decap and taps aside), and the synthesized counts are given beside them. Nothing is added to reach a size and no function is cut to leave one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level
+     - synthesized
+     - placed
+     - planned
+   * - ``borax_shard``, each copy
+     - 15,604
+     - 21,476
+     - 22,000
+   * - ``borax_cluster``, own cells
+     - 34,590
+     - about 53,000
+     - 16,000
+   * - unique (one shard and the top)
+     -
+     - about 74,500
+     - 38,000
+   * - total (four shards and the top)
+     -
+     - about 138,900
+     - 104,000
+
+The shard's figures come from its first passing sign-off (run ``borax_shard_full8``, on the layout of commit ``0a169a0``). The top's placed count is that of its routed layout as judged in the sign-off run ``borax_cluster_full`` (run record Cluster top: sign-off), and some 12,700 of those cells are hold buffers. The top is thus more than three times its plan, and the total about a third above it (see `Top cells`_).
 
 Tracker size
 ~~~~~~~~~~~~
 
-``TRACKER_ENTRIES`` is 24. Synthesis of the shard at three sizes (the RTL's own synthesis estimate, outside the flow) gave 10,401 cells at 8 entries, 12,448 at 16 and 14,728 at 24, or about 260 to 285 cells an entry. Of the sizes allowed (16 to 24, see `Admission`_), 24 comes nearest the 22,000 placed cells, and it leaves 17 entries for waiting flows before admission throttles hits. Sign-off's bench run of ``cluster_tb +test=throughput`` at 24 entries measured 3.156 lookups per cycle.
+``TRACKER_ENTRIES`` is 24. Synthesis of the shard at three sizes (the RTL's own synthesis estimate, outside the flow) gave 10,401 cells at 8 entries, 12,448 at 16 and 14,728 at 24, or about 260 to 285 cells an entry. The size is set to come nearest the planned partition among the sizes accepted (16 to 24, see `Admission`_), which gives 24, and it leaves 17 entries for waiting flows before admission throttles hits.
+
+The extra entries buy almost no throughput. At the stated loads about 2 entries are in use on average (an estimate), and ``cluster_tb +test=throughput`` measured 3.172 lookups per cycle at 16 entries against 3.156 at 24. The 8 entries above 16 cost about 2,300 synthesized cells in each shard, and are kept because of the sizing rule. ``scripts/run_tracker_sizes.sh`` also runs 8 entries, which lies below the range in which the RTL keeps full rate. That run is kept as the deadlock case of the Borax-FC design review, DR-5.
 
 Shard cells
 ~~~~~~~~~~~
@@ -597,7 +672,7 @@ Shard cells
 
 The rows add up to 15,609 cells against the total of 15,613 that synthesis reports. The flop count is above the 3,500 estimated before the RTL, mainly because the tracker has 24 entries rather than 16 and the estimate left out the install and skid registers.
 
-After placement, the clock tree and hold repair, the shard's final netlist holds 22,109 standard cells (fill, decap and taps aside), of which about 3,600 are hold buffers at the SRAM inputs. The partition therefore meets its 22,000 cells as placed cells, while its synthesis count is 15,600.
+The routed shard of run ``borax_shard_full8`` holds 21,476 placed cells against 15,604 at synthesis in that run. The difference is the clock tree, the port buffers, timing repair and the hold buffers at the SRAM inputs and on the scan paths.
 
 Top cells
 ~~~~~~~~~
@@ -643,12 +718,12 @@ Top cells
      - 11,293 flops
      - 34,590
 
-The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 cells. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
+The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells, which become about 53,000 once placed and routed. Most of the growth in layout is hold repair (about 12,700 buffers). The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
 
 Scan chains
 ~~~~~~~~~~~
 
-The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops.
+The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops. At the top the chains of each clock are stitched region by region, so that no chain crosses the channel or a partition, and the flops counted below are those of the last placement.
 
 .. list-table::
    :header-rows: 1
@@ -660,10 +735,13 @@ The chain counts in ``borax_pkg`` are set from the first synthesis so that no ch
    * - shard
      - 18
      - 270 or 271
-   * - top, ``clk_core``
-     - 40
-     - at most 280
-   * - top, ``clk_fabric``
+   * - top, ``clk_core``, west region
+     - 27
+     - 285 or 286 (7,696 flops)
+   * - top, ``clk_core``, east region
+     - 13
+     - 269 or 270 (3,503 flops)
+   * - top, ``clk_fabric``, east region
      - 1
      - 94
    * - shards, through the top's ports
@@ -673,21 +751,21 @@ The chain counts in ``borax_pkg`` are set from the first synthesis so that no ch
      - 113
      -
 
+The split of the 40 core chains between the regions follows the placed flops of each region (``scan_chain_regions`` in the top's settings). The east chains would reach 300 flops at 3,900 flops in the east region, so if either region's flop count moves, the split must be set again. The floorplan and scan check in CI fails any chain over 300 flops.
+
 
 Protocol model
 --------------
 
-The ordering rule is a main job of the shard, so its protocol was model-checked in Murphi, with the rumur model checker, before the RTL was written. The models are in ``models/`` and run with ``make model``, outside CI. The document Shard protocol models gives them in full, and this section summarizes them.
+The ordering rule is a main job of the shard, so its protocol is model-checked in Murphi with the rumur model checker. The models are in ``models/`` and you run them with ``make model``, outside CI. The document Shard protocol models gives them in full, and this section summarizes them.
 
-A message model covers the tracker, the newflow and install messages and the park list. A pipeline model follows S0 to S5 cycle by cycle with every table that the pipeline reads and writes. Together they check the backend of every response, the order of each flow's packets, that a flow is installed once and that an install finds the set as it read it, that no packet or park slot is lost and no table overflows, and freedom from deadlock. The message model has two flows, two tracker entries and three park slots. The pipeline model runs with two flows in one set of two ways and an 8-entry response queue, at 2 entries and 3 park slots (small), 4 and 4 (medium), and 8 and 8 with and without back-pressure (wide), with flows, entries and slots as scalarsets. The wide runs leave out evictions and the liveness property to stay within the time limit.
+A message model covers the tracker, the newflow and install messages and the park list. A pipeline model follows the shard RTL from S0 to S5 cycle by cycle, with every table that the pipeline reads and writes, and uses the RTL's timing throughout: an install writes two cycles after its read, the drain has its pick, issue and queue-write stages, the response queue takes a drained descriptor and an S4 response in one cycle, and the ready flop's credit counts its own present value. Together the models check the backend of every response, the order of each flow's packets, that a flow is installed once and that an install finds the set as it read it, that no packet or park slot is lost and no table overflows, and freedom from deadlock.
 
-Every run of the rules as shipped passes. Each of the thirteen broken variants of the pipeline model gives its counterexample, as do the retiring wait of 1 and the four broken variants of the message model. One counterexample came from the rules as first written. The drain's queue credit counted only the lookups in S0 to S4, and rumur found a stalled response port with seven responses queued, where a drain took the last slot in the cycle in which the ready flop admitted a lookup. The drain credit now counts the ready flop as well (see `Admission`_). The rules that the models settled are stated in `Shard microarchitecture`_, and their counterexamples are the directed cases of ``shard_tb``.
+The message model has two flows, two tracker entries and three park slots. The pipeline model has two flows in one set of two ways and an 8-entry response queue, and runs at 2 entries and 3 park slots (small), 4 and 4 (medium), 8 and 8 without back-pressure and 7 and 7 with it (wide). Flows, entries and slots are scalarsets. The wide runs leave out evictions and the liveness property to stay within the time limit.
 
-The models leave out descriptors, pipes and a stale backend of a flow's own, the response queue's contents (it is a count), more than one set of two ways, the newflow port and the insert engine, the park buffer's one-cycle read, reset and the sweep, fairness between draining lists, and throughput. The RTL also differs from the models in three points, which only ``shard_tb`` covers:
+``make model`` has 25 runs, and all of them pass. Five run the shipped rules, two run variants that must also pass, and eighteen run broken variants, each of which passes only when it gives its counterexample. One of them frees an entry by a count of cycles after the install write, and it fails with a count of 2 and passes with 3, which gives the retiring wait its margin of one cycle (see `Retiring window`_). One counterexample came from the rules as first written. The drain's queue credit counted only the lookups in S0 to S4, and rumur found a stalled response port where a drain took the last slot in the cycle in which the ready flop admitted a lookup. The drain credit now counts the ready flop as well (see `Admission`_). The rules that the models settled are stated in `Shard microarchitecture`_, and their counterexamples are the directed cases of ``shard_tb``.
 
-- an install writes two cycles after its read, where the models take three,
-- the response queue takes a drained descriptor and an S4 response in one cycle, where the models let a drain pop only in a cycle without an S4 response,
-- the ready flop's credit adds its own present value to the lookups in flight, where the models add one. The two agree while the flop is high and the RTL is one slot less strict while it is low.
+The models leave out descriptors, pipes and a stale backend of a flow's own, the response queue's contents (it is a count), more than one set, the newflow port and the insert engine, reset and the sweep, fairness between draining lists, and throughput. Those are covered by ``shard_tb`` and ``cluster_tb``.
 
 
 Verification
