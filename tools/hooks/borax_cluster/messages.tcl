@@ -1,0 +1,3 @@
+# Messages that mark faulty constraints, as for every level
+
+source tools/hooks/messages.tcl

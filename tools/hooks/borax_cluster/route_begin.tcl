@@ -1,0 +1,7 @@
+# Router settings of the top
+
+# Turn off laypnr's cures against crosstalk. At the global route they put
+# load_slew buffers on some 5,600 nets into the partitions, piled them into
+# the repeater islands and the vertical channels, and overflowed the channel
+# by 2,490 tracks. No limit of the sign-off asks for them.
+set_signoff_parts -noise_cures 0
