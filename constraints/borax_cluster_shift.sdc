@@ -74,6 +74,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
+# Each scan output is an AND of its chain with scan_en, which holds it low in
+# function mode. The tester raises scan_en a shift cycle before its first
+# strobe of the scan outputs, so this path has two shift periods. Through the
+# scan enable tree and the partitions it takes 1.5 ns, against the 1 ns that
+# the port budgets leave in one period.
+set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
+set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
+
 # bus reset, synchronous to the bus clock
 set_input_delay {*}$fabric_outside -max 2000 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
@@ -90,8 +98,11 @@ set_false_path -hold -from [get_ports rst_core_n]
 # The AHB handshake crosses by two-flop synchronizers on request and
 # acknowledge, and its address, data and response flops are held stable
 # for the whole handshake. The functional bound of one core period is kept
-# in slow capture too.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# in slow capture too. It starts at the registers of each domain, because
+# scan_en has a delay on each clock so that the flops of each domain are
+# timed against their own clock. Bounded from the clocks, the other clock's
+# launch of scan_en took the 909 ps crossing bound to every scan output.
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock [get_clocks clk_fabric]] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock [get_clocks clk_core]] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -36,14 +36,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
-# Build both trees. The core tree reaches the top's flops and the four
-# partition clock pins, and balances the partitions by the insertion delay
-# in their timing views. The fabric tree serves the AHB slave alone.
+# Build both trees. The core tree reaches the top's flops and clock gates
+# and the four partition clock pins. The builder balances each partition
+# pin by the max_clock_tree_path of its timing view, so the pin is reached
+# early by the partition's own insertion delay and its registers line up
+# with the top's. The fabric tree serves the AHB slave alone.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Hang each SRAM clock pin on the leaf net of the nearest buffer of the
-# core tree that drives flops
-proc core_tree_leaves {port} {
+# Find the leaf nets of a tree that drive registers, with their centre
+# The walk stops at clock gates, so a gated branch never clocks an SRAM.
+proc register_leaves {port} {
     set block [ord::get_db_block]
     set frontier [list [[$block findBTerm $port] getNet]]
     set leaves {}
@@ -51,14 +53,21 @@ proc core_tree_leaves {port} {
         set next {}
         foreach net $frontier {
             set flops 0
+            set sum_x 0
+            set sum_y 0
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
-                if {![$iterm isInputSignal] || [$master isBlock]} {
+                if {[$iterm isOutputSignal] || [$master isBlock]} {
                     continue
                 }
                 if {[$master isSequential]} {
-                    incr flops
+                    if {![string match ICG* [$master getName]]} {
+                        lassign [$inst getLocation] x y
+                        incr sum_x $x
+                        incr sum_y $y
+                        incr flops
+                    }
                     continue
                 }
                 foreach out [$inst getITerms] {
@@ -67,37 +76,61 @@ proc core_tree_leaves {port} {
                     }
                 }
             }
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$flops && $driver ne ""} {
-                lappend leaves [list $driver $net]
+            if {$flops} {
+                lappend leaves [list $net [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]]
             }
         }
         set frontier $next
     }
     return $leaves
 }
-set leaves [core_tree_leaves clk_core]
+
+# Hang each SRAM clock pin on a twin of the nearest register leaf buffer
+# The twin is fed from the leaf buffer's input and placed at the pin, so the
+# SRAM is clocked with that leaf's flops. Hung on the leaf net itself, the
+# insert queue's read clock came 50 ps after the mean, and a leaf that fed
+# clock gates clocked a table SRAM 99 ps before it.
+set leaves [register_leaves clk_core]
+set twin_index 0
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance Inf
     foreach leaf $leaves {
-        lassign $leaf inst net
-        lassign [$inst getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        lassign $leaf net leaf_x leaf_y
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $net
         }
     }
     if {$best eq ""} {
-        error "clock: no leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        fail "no buffered register leaf of clk_core for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set leaf_buffer [[net_driver $best] getInst]
+    set feed NULL
+    foreach pin [$leaf_buffer getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set feed [$pin getNet]
+        }
+    }
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$twin_index]
+    set twin_net [odb::dbNet_create $block sram_clknet_$twin_index]
+    $twin_net setSigType CLOCK
+    foreach pin [$twin getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $feed
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $twin_net
+        }
+    }
+    $iterm connect $twin_net
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr twin_index
+    puts [format "clock: %s/%s on a twin of %s, whose flops lie %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }

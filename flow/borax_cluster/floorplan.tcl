@@ -24,8 +24,15 @@ source $tracks_tcl
 # Place the partitions, the north row against the west edge and the south
 # row against the east edge. Every port of a copy sits on its lookup edge,
 # which must face the horizontal channel, so the south row is mirrored.
-set north_x [list 0.0 [expr {$shard_width + $vertical_channel}]]
-set south_x [list [expr {$die_width - 2 * $shard_width - $vertical_channel}] [expr {$die_width - $shard_width}]]
+# Each copy stands on the M5 track grid, so the south row moves 6 nm west.
+# The partition pins lie on its own M5 tracks, and a copy placed off that
+# grid left the router no access point on any of its 281 pins.
+proc on_tracks {x {pitch 0.048}} {
+    return [expr {floor($x / $pitch + 1e-6) * $pitch}]
+}
+set north_x [list 0.0 [on_tracks [expr {$shard_width + $vertical_channel}]]]
+set south_x0 [on_tracks [expr {$die_width - 2 * $shard_width - $vertical_channel}]]
+set south_x [list $south_x0 [expr {$south_x0 + $shard_width + $vertical_channel}]]
 foreach name $north_shards x $north_x {
     place_macro -macro_name $name -location [list $x $north_bottom] -orientation R0 -exact
 }

@@ -15,6 +15,13 @@ foreach box $region_boxes {
     }
 }
 
+# Allow gcell edges over the capacity that these cuts leave
+# Global routing leaves about 120 edges 1 to 3 wires over it, most where
+# gcells straddle the pin edges of the table SRAMs and have 1 to 3 tracks,
+# and the router finds free tracks on every one. The detailed router routed
+# them. Smaller cuts, and none at all between the SRAMs, left 180 to 210.
+set overflow_edges_allowed 150
+
 # Fill the rows with plain fillers once routed
 # The decap cells have M1 obstructions, which would sit on the router's pin
 # access wires if placed after detailed routing.
@@ -25,3 +32,58 @@ foreach flavour $flavours {
 
 # Seed of the detailed router, fixed so that runs repeat
 set route_seed 0
+
+# Hold margin of the ECO on extracted wires, in ps
+set eco_hold_margin 5
+
+# Repair slews and setup on the extracted wires, ahead of the ECO's hold repair
+# The route stage routes globally once more from scratch where its
+# incremental route leaves congestion, and some wires come out longer than
+# its repair saw. A flop of u_egress0 drove its output port through 21 fF
+# at a 333 ps slew and missed setup by 24 ps at SS.
+proc eco_repair {} {
+    repair_design
+    repair_timing -setup -setup_margin 5
+}
+
+# Gate the top's own scan outputs with scan enable
+# The RTL ties scan_out low and the testbench holds the netlist to that in
+# function mode. The buffer that ends each of the top's chains, named or
+# added by repair, becomes an AND gate with scan_en. The partitions' chains
+# are gated inside the partitions. The ECO stage reads this file again and
+# finds the gates in place.
+set own_scan_chains [expr {$core_scan_chains + $fabric_scan_chains}]
+if {![llength [get_cells -quiet scan_out_gate_*]]} {
+    set block [ord::get_db_block]
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set enable_net [port_net $scan_enable_port]
+    set gates 0
+    for {set chain 0} {$chain < $own_scan_chains} {incr chain} {
+        set bterm [$block findBTerm "$scan_out_port\[$chain\]"]
+        set port_net [$bterm getNet]
+        set driver [net_driver $port_net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            fail "[$bterm getName] is not driven by a buffer"
+        }
+        if {[llength [$port_net getITerms]] != 1} {
+            fail "the buffer at [$bterm getName] drives more than the port"
+        }
+        set buffer [$driver getInst]
+        set chain_net NULL
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} {
+                set chain_net [$pin getNet]
+            }
+        }
+        lassign [$buffer getLocation] x y
+        odb::dbInst_destroy $buffer
+        set gate [odb::dbInst_create $block $gate_master scan_out_gate_$gates]
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect $enable_net
+        [$gate findITerm Y] connect $port_net
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr gates
+    }
+    puts "flow: $gates scan outputs of the top's own chains gated with $scan_enable_port"
+}

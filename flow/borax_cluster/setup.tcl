@@ -49,7 +49,11 @@ set die_height [format %.3f [expr {floor((2 * $shard_height + $channel_limit) / 
 set north_shards {u_shard0 u_shard1}
 set south_shards {u_shard2 u_shard3}
 set tap_distance 25
-set macro_halo 0.0
+
+# Rows stop 0.1 um short of the partitions. Rows cut at a partition's edge
+# ended 0 to 12 nm from its obstruction, and the rails along them gave the
+# router 2,895 spacing faults and shorts down the vertical channels.
+set macro_halo 0.1
 set sram_halo 1.0
 set power_nets VDD
 set ground_nets VSS
