@@ -187,6 +187,9 @@ foreach {master limit} $target_macro_near_edge {
 }
 
 # Loads of a net and of the repeaters that it drives
+# Timing repair also buffers with clock inverters (CKINVDC), so those count
+# as repeaters along a chain too.
+set repeater_pattern "$repeater_pattern|^CKINV"
 proc loads_through_buffers {net} {
     set loads {}
     set frontier [list $net]
