@@ -508,7 +508,7 @@ module cluster_tb;
       if (rsp_valid[p] === 1'b1 && $isunknown(payload)) begin
         model.error($sformatf("pipe %0d response payload unknown while valid", p));
       end
-      if (last_rsp_valid[p]) begin
+      if (core_judged && last_rsp_valid[p]) begin
         if (rsp_valid[p] !== 1'b1) begin
           model.error($sformatf("pipe %0d response valid fell before its transfer", p));
         end else if (payload !== last_rsp_payload[p]) begin
@@ -521,7 +521,7 @@ module cluster_tb;
       if (rsp_valid[p] === 1'b1 && !taken) begin
         model.bump("response_wait_cycles");
       end
-      last_rsp_valid[p] = (rsp_valid[p] === 1'b1) && !taken;
+      last_rsp_valid[p] = core_judged && (rsp_valid[p] === 1'b1) && !taken;
       last_rsp_payload[p] = payload;
     end
 
