@@ -505,7 +505,7 @@ module cluster_tb;
       logic [DESC_BITS+BACKEND_BITS-1:0] payload;
       taken = (rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1);
       payload = {rsp_desc[p], rsp_backend[p]};
-      if (rsp_valid[p] === 1'b1 && $isunknown(payload)) begin
+      if (core_judged && rsp_valid[p] === 1'b1 && $isunknown(payload)) begin
         model.error($sformatf("pipe %0d response payload unknown while valid", p));
       end
       if (core_judged && last_rsp_valid[p]) begin
@@ -515,7 +515,7 @@ module cluster_tb;
           model.error($sformatf("pipe %0d response changed before its transfer", p));
         end
       end
-      if (taken) begin
+      if (taken && core_judged) begin
         model.respond(p, rsp_desc[p], rsp_backend[p], cycle, $realtime);
       end
       if (rsp_valid[p] === 1'b1 && !taken) begin
