@@ -70,8 +70,10 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
-mode: replace
-golden_x: free
+mode: reset
+reset: {rst_core_n: 0}
+reset_cycles: 4
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core']
 constants: {scan_en: 0}
