@@ -84,6 +84,34 @@ is the first whole sign-off that passes (``SIGNOFF PASS borax_shard``); its figu
 are in ``signoff.csv``. Trials of the power grid over the park buffer are in
 ``borax_shard_signoff.rst``.
 
+Top runs
+--------
+
+Rows of ``borax_cluster``, in the same units. Hold "n/a" means not repaired at that
+stage; overflow counts gcell edges over the router's derated capacity, each with
+free tracks left, except where the record says otherwise.
+
+====  ===========  ==================================  =======  ======  =====  ========  =====  =====
+Run   Commit       Stage reached                       WNS      TNS     Hold   Overflow  DRC    Area
+====  ===========  ==================================  =======  ======  =====  ========  =====  =====
+1     ``3aaa7bf``  place, first floorplan              +61.5    0       n/a    n/a       n/a    n/a
+2     ``3aaa7bf``  global route of run 1               -90.5    -493    n/a    7,374     n/a    n/a
+3     ``64e9514``  place, flow as found                -39.5    -62.7   n/a    n/a       n/a    6,804
+4     ``64e9514``  global route of run 3               -109.5   -758    n/a    1,801     n/a    6,804
+5     ``2935a84``  place, final channel fixes          +70.5    0       n/a    n/a       n/a    6,740
+6     ``2935a84``  global route of run 5               +25.4    0       n/a    0         n/a    6,740
+7     ``5a858c2``  clock                               +0.1     0       +10.0  n/a       n/a    n/a
+8     ``5a858c2``  global route, repaired              -39.1    -58.2   +11.8  58        n/a    n/a
+9     ``5a858c2``  ECO and final                       +17.3    0       +12.8  58        5      8,029
+10    ``5a858c2``  sign-off ``borax_cluster_layout``   +14.3    0       +12.8  n/a       4      8,029
+====  ===========  ==================================  =======  ======  =====  ========  =====  =====
+
+Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
+``borax_cluster_region_joins.rst``, runs 7 to 10 in ``borax_cluster_clock.rst``,
+``borax_cluster_route.rst`` and ``borax_cluster_signoff.rst``. Run 10 was stopped
+before DRC and several timing checks had reported; its failures are in
+``signoff/pending``.
+
 Records
 -------
 
