@@ -55,11 +55,11 @@ Resets
 
 Every flop of both domains resets synchronously, so it maps to a plain scan flop, because ASAP7 has no scan flop with an asynchronous reset. A reset therefore needs its clock running. The two resets reach their flops in different ways.
 
-``rst_core_n`` is asynchronous at the pin and passes a two-flop reset synchronizer (``reset_sync``) on ``clk_core``. It reaches the logic at the second edge after the pin is sampled low. The shard has its own synchronizer on its ``rst_core_n`` pin, so a shard and the top can enter and leave reset one edge apart in silicon.
+``rst_core_n`` is asynchronous at the pin and passes a two-flop reset synchronizer on ``clk_core``. In the shard (``reset_sync``) it reaches the logic at the second edge after the pin is sampled low. In the top a third stage follows, a flop for the logic and one copy for each group of port gates, all loaded from the second stage, so the first stage feeds one flop and the top's logic enters reset at the third edge. Each shard has its own synchronizer on its ``rst_core_n`` pin, so a shard enters and leaves reset one edge before the top, or up to two edges apart in silicon.
 
 ``rst_fabric_n`` is the AHB-Lite bus reset, which is deasserted synchronously to the bus clock. The fabric flops use it directly as a synchronous reset, with no synchronizer, and it is timed as an input on ``clk_fabric``. The slave thus leaves reset on the same edge as the bus and takes the first transfer after the reset. A synchronizer would hold the slave in reset for two edges after the master has left it, and that first transfer would be dropped with OKAY.
 
-Each valid and ready output of the core domain is the AND of its flop and the synchronized reset, which is itself a flop. The output thus falls one edge before the logic behind it enters reset and stays low for the whole reset, so no port takes a transfer while the logic behind it is in reset. The same gating is applied on both sides of every partition port, which covers the edge of skew between a shard's synchronizer and the top's. In the fabric domain the request to the core side is a flop that resets to 0, so it needs no gating. ``hreadyout`` resets to 1 and ``hresp`` to OKAY, as AHB-Lite requires of a slave in reset, and an address phase sampled in reset has no effect.
+Each valid and ready output of the core domain is the AND of its flop and the synchronized reset, which is itself a flop. The output thus falls one edge before the logic behind it enters reset and stays low for the whole reset, so no port takes a transfer while the logic behind it is in reset. The same gating is applied on both sides of every partition port, which covers the skew between a shard's synchronizer and the top's. In the fabric domain the request to the core side is a flop that resets to 0, so it needs no gating. ``hreadyout`` resets to 1 and ``hresp`` to OKAY, as AHB-Lite requires of a slave in reset, and an address phase sampled in reset has no effect.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -16,6 +16,9 @@ module cluster_tb;
   localparam bit [31:0] ID_VALUE         = 32'h4246_4301;
   localparam int        SWEEP_MIN_EDGES  = 256;
   localparam int        SWEEP_MAX_EDGES  = 300;
+  // Edge of a core reset from which the top's logic is in reset (Borax-FC
+  // interface, Core reset)
+  localparam int        CORE_RESET_EDGE  = 3;
   localparam int        LATENCY_LIMIT    = 12;
   localparam longint    NEVER            = 64'sh3fff_ffff_ffff_ffff;
   localparam real       FAR_FUTURE       = 1.0e30;
@@ -428,7 +431,7 @@ module cluster_tb;
         pipe_ready_seen[p] = 0;
       end
       core_low_from.push_back($realtime - period_ns);
-      core_low_sure.push_back($realtime + 2.0 * period_ns + 4.0 * FABRIC_PERIOD_NS + 1.0);
+      core_low_sure.push_back($realtime + real'(CORE_RESET_EDGE) * period_ns + 4.0 * FABRIC_PERIOD_NS + 1.0);
       core_high_from.push_back(FAR_FUTURE);
       core_high_sure.push_back(FAR_FUTURE);
     end
@@ -437,7 +440,7 @@ module cluster_tb;
     end
     core_last_high = (rst_core_n !== 1'b0);
 
-    if (core_window && cycle == core_edge0 + 2) begin
+    if (core_window && cycle == core_edge0 + CORE_RESET_EDGE) begin
       core_judged = 1;
       model.reset_epoch();
       model.bump("core_resets");
@@ -447,8 +450,8 @@ module cluster_tb;
       end
     end
 
-    // Check the pipe ports low from edge 2 until the sweep is done
-    if (core_window && cycle >= core_edge0 + 2) begin
+    // Check the pipe ports low from the reset edge until the sweep is done
+    if (core_window && cycle >= core_edge0 + CORE_RESET_EDGE) begin
       bit all_seen;
       all_seen = 1;
       for (int p = 0; p < PIPES; p++) begin

@@ -82,12 +82,13 @@ module borax_cluster
   localparam int RESPONSE_BITS        = DESC_BITS + BACKEND_BITS;
   localparam int OWN_SCAN_CHAINS      = CORE_SCAN_CHAINS + FABRIC_SCAN_CHAINS;
 
-  // Core reset synchronizer, with the second stage repeated for each group
-  // of port gates so that every valid and ready output is one gate from a
-  // flop. The copies agree as long as the first stage resolves within the
-  // cycle, which the synchronizer needs anyway, so keep its loads close.
+  // Core reset synchronizer: a two-flop synchronizer, then a third stage
+  // repeated for each group of port gates, so that every valid and ready
+  // output is one gate from a flop. The first stage feeds the second alone,
+  // and every copy samples the resolved second stage, so the copies agree.
   // rst_fabric_n is synchronous to clk_fabric and is used as it is.
   logic              core_reset_first_stage;
+  logic              core_reset_second_stage;
   logic              rst_core_sync_n;
   logic [PIPES-1:0]  ingress_reset_n;
   logic [PIPES-1:0]  egress_reset_n;
@@ -95,12 +96,13 @@ module borax_cluster
   logic [SHARDS-1:0] shard_east_reset_n;
 
   always_ff @(posedge clk_core) begin
-    core_reset_first_stage <= rst_core_n;
-    rst_core_sync_n        <= core_reset_first_stage;
-    ingress_reset_n        <= {PIPES{core_reset_first_stage}};
-    egress_reset_n         <= {PIPES{core_reset_first_stage}};
-    request_reset_n        <= {SHARDS{core_reset_first_stage}};
-    shard_east_reset_n     <= {SHARDS{core_reset_first_stage}};
+    core_reset_first_stage  <= rst_core_n;
+    core_reset_second_stage <= core_reset_first_stage;
+    rst_core_sync_n         <= core_reset_second_stage;
+    ingress_reset_n         <= {PIPES{core_reset_second_stage}};
+    egress_reset_n          <= {PIPES{core_reset_second_stage}};
+    request_reset_n         <= {SHARDS{core_reset_second_stage}};
+    shard_east_reset_n      <= {SHARDS{core_reset_second_stage}};
   end
 
   // Pipe ports as arrays
