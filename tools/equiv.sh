@@ -72,7 +72,7 @@ verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: reset
 reset: {rst_core_n: 0}
-reset_cycles: 4
+reset_cycles: 6
 golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core']
