@@ -101,7 +101,12 @@ set pin_layer_vertical M5
 # Power grid and bumps
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_origin {25.0 25.0}
+# The array is aligned so that a column stands 1 um inside the east edge
+# and a row 0.5 um below the keep-out. With the array at (25, 25) the east
+# region under the keep-out was 80 um from a VSS bump and dropped 5.8%.
+set bump_origin [list \
+    [format %.3f [expr {fmod($die_width - $bump_pad / 2.0 - 1.0, $bump_pitch)}]] \
+    [format %.3f [expr {fmod($die_height - $keepout_size - $bump_pad / 2.0 - 0.5, $bump_pitch)}]]]
 
 # Scan: the core chains, then the fabric chain, with the counts of the RTL
 # package, since its ports carry them
