@@ -26,7 +26,7 @@ PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: model all synth floorplan global_place place clock views early equiv utilization check-floorplan \
 	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE \
-	route eco final gds picture handoff signoff
+	route eco final gds picture handoff signoff signoff-level
 
 # Partitions first, since the top reads their views
 all:
@@ -151,8 +151,12 @@ picture: $(BUILD)/$(PICTURE_STAGE)/done
 		|| { tail -n 20 $(BUILD)/$(PICTURE_STAGE)/picture.log; exit 1; }
 	@echo "make: picture of $(LEVEL) in $(PICTURE)"
 
-# Full sign-off of the routed level
-signoff: $(BUILD)/final/$(TOP).gds
+# Sign-off of every level, built from the sources, with the project's own checks
+signoff:
+	PARTITIONS="$(PARTITIONS)" scripts/signoff_levels.sh $(PARTITIONS) $(TOP_LEVEL)
+
+# One routed level's sign-off run alone
+signoff-level: $(BUILD)/final/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL)_full -j $(THREADS)
 
 # Checks on a placed level
@@ -172,7 +176,7 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/done
 		$(PNR) scripts/check_floorplan.tcl
 
 # Checks that sign-off does not make, on the final netlist or else the placed one
-.PHONY: scan-shift four-state vt-share
+.PHONY: scan-shift four-state vt-share flat-timing ir-maps
 scan-shift:
 	SIM=$(SIM) scripts/scan_shift.sh $(LEVEL)
 
@@ -182,6 +186,20 @@ four-state:
 
 vt-share:
 	scripts/vt_share.py $(LEVEL)
+
+# IR maps of both rails, from the level's last whole sign-off run
+IR_RUN ?= build/signoff/$(LEVEL)_full
+ir-maps:
+	@units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4; exit}' $(BUILD)/final/$(TOP).def); \
+	size=$$(awk -v units=$$units '/^DIEAREA/ {print $$7 / units, $$8 / units; exit}' $(BUILD)/final/$(TOP).def); \
+	[ -n "$$size" ] || { echo "ir-maps: no DIEAREA in $(BUILD)/final/$(TOP).def"; exit 1; }; \
+	set -- $$size; \
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --supply 0.7 --width $$1 --height $$2 --out runs/$(LEVEL)_ir_vdd.png && \
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --supply 0 --width $$1 --height $$2 --out runs/$(LEVEL)_ir_vss.png
+
+# Flat timing of the routed top with the partitions' netlists and SPEFs
+flat-timing:
+	PNR="$(PNR)" FLOW_HOOKS=$(PNR_HOOKS) scripts/flat_timing.sh
 
 # Protocol models, run outside CI
 model:
