@@ -34,8 +34,8 @@ verdict() {
 mkdir -p build/ci
 
 # Check function at both levels
-step "shard lock, design, bench, mutants" verdict build/ci/shard_function signoff/borax_shard.toml --only lock,design,bench,mutants
-step "cluster lock, design, bench, mutants" verdict build/ci/cluster_function signoff/borax_cluster.toml --only lock,design,bench,mutants
+step "shard lock, design, bench, coverage, mutants" verdict build/ci/shard_function signoff/borax_shard.toml --only lock,design,bench,coverage,mutants
+step "cluster lock, design, bench, coverage, mutants" verdict build/ci/cluster_function signoff/borax_cluster.toml --only lock,design,bench,coverage,mutants
 
 # Place the partition and prove its netlist
 step "shard flow through placement" make ci-place LEVEL=borax_shard
