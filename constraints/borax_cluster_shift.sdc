@@ -78,7 +78,8 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 # function mode. The tester raises scan_en a shift cycle before its first
 # strobe of the scan outputs, so this path has two shift periods. Through the
 # scan enable tree and the partitions it takes 1.5 ns, against the 1 ns that
-# the port budgets leave in one period.
+# the port budgets leave in one period. The scan shift testbench asserts the
+# tester's lead on every strobe (a_scan_enable_lead).
 set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
 set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
 

@@ -127,7 +127,7 @@ class Tracer:
                     expanded[pin] = net
             cells[inst] = (master, expanded)
 
-    # Next chain element behind a net, through repeaters and inverters
+    # Next chain element behind a net, through repeaters, inverters and scan output gates
     # A flop's output also feeds its function, so every branch is searched
     # and exactly one must end on a scan input or the scan output port.
     def next_stop(self, module, net, out_port):
@@ -150,6 +150,8 @@ class Tracer:
                         found.append((inst, pin, inverters))
                     elif pin == "A" and (INVERTERS.match(master) or REPEATERS.match(master)) and "Y" in pins:
                         following.append((pins["Y"], inverters + (1 if INVERTERS.match(master) else 0)))
+                    elif pin == "A" and inst.startswith("scan_out_gate_") and master.startswith("AND2") and "Y" in pins:
+                        following.append((pins["Y"], inverters))
             frontier = [(item, count) for item, count in following if item not in seen]
             seen.update(item for item, _ in frontier)
             if not frontier:

@@ -95,7 +95,7 @@ grep -qE '^\s*input\s+clk_fabric;' "$netlist" && defines+=(+define+SCAN_FABRIC)
 echo "scan_shift: simulating $chains chains at a shift period of $period ps"
 start=$SECONDS
 timeout "$time_limit" "$sim" gates scan_shift_tb "$work/files.f" "${defines[@]}" \
-  +chains="$work/chains.txt" +period_ps="${period%.*}" > "$work/sim.log" 2>&1
+  +chains="$work/chains.txt" +period_ps="${period%.*}" ${SCAN_SHIFT_PLUSARGS:-} > "$work/sim.log" 2>&1
 sim_status=$?
 grep -E '^scan_shift:' "$work/sim.log" | grep -vE 'chain +[0-9]+, .* 0 of [0-9]+ bits wrong' | head -40
 [[ $sim_status -eq 124 ]] && fail "simulation timed out after $time_limit s"

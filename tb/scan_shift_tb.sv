@@ -8,7 +8,7 @@ module scan_shift_tb;
   localparam int PatternBits = 160;
 
   logic clk = 1'b0;
-  logic scan_en = 1'b1;
+  logic scan_en = 1'b0;
   logic [Chains-1:0] scan_in = '0;
   wire  [Chains-1:0] scan_out;
 
@@ -17,6 +17,9 @@ module scan_shift_tb;
   int errors [Chains];
   int longest = 0;
   realtime half_period;
+  int scan_en_edges = 0;
+  int lead_errors = 0;
+  bit strobe_first;
 
 `ifdef SCAN_FABRIC
   `SCAN_TOP dut (
@@ -51,6 +54,26 @@ module scan_shift_tb;
   endfunction
 
   always #(half_period) clk = ~clk;
+
+  // Count the rising edges since scan_en rose
+  always @(posedge clk) begin
+    scan_en_edges <= scan_en ? scan_en_edges + 1 : 0;
+  end
+
+  // Check a strobe of scan_out against the tester's scan enable lead
+  // The shift constraints give the path from scan_en to scan_out two shift
+  // periods, because the tester strobes scan_out only once scan_en has been
+  // high at a rising edge before the strobe's own cycle.
+  task automatic check_strobe(int cycle);
+    a_scan_enable_lead: assert (scan_en_edges >= 2)
+    else begin
+      if (lead_errors < 3) begin
+        $display("scan_shift: scan_out strobed in cycle %0d, %0d rising edges after scan_en rose, where the two-period path needs 2",
+                 cycle, scan_en_edges);
+      end
+      lead_errors++;
+    end
+  endtask
 
   initial begin
     string table_file;
@@ -87,15 +110,25 @@ module scan_shift_tb;
     end
     $display("scan_shift: %0d chains, longest %0d flops, shift period %0d ps", Chains, longest, period_ps);
 
+    // Hold scan_en low for two edges, then raise it a falling edge ahead of the first shift
+    strobe_first = $test$plusargs("strobe_first");
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    scan_en = 1'b1;
+
     // Shift on the falling edge and compare before the next rising edge
     for (int chain = 0; chain < Chains; chain++) begin
       scan_in[chain] = pattern(chain, 0);
     end
     for (int cycle = 0; cycle < longest + PatternBits; cycle++) begin
       @(negedge clk);
+      if (strobe_first && cycle == 0) begin
+        check_strobe(cycle);
+      end
       for (int chain = 0; chain < Chains; chain++) begin
         automatic int position = cycle - length[chain] + 1;
         if (position >= 0 && position < PatternBits) begin
+          check_strobe(cycle);
           automatic logic expected = pattern(chain, position) ^ invert[chain];
           if (scan_out[chain] !== expected) begin
             if (errors[chain] < 3) begin
@@ -118,10 +151,13 @@ module scan_shift_tb;
                invert[chain] ? "inverting" : "non-inverting", errors[chain], PatternBits);
       if (errors[chain] != 0) count++;
     end
-    if (count == 0) begin
+    if (lead_errors != 0) begin
+      $display("scan_shift: %0d strobes of scan_out came too soon after scan_en rose", lead_errors);
+    end
+    if (count == 0 && lead_errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
-      $display("SCAN SHIFT FAIL (%0d of %0d chains)", count, Chains);
+      $display("SCAN SHIFT FAIL (%0d of %0d chains, %0d early strobes)", count, Chains, lead_errors);
       $error("scan shift failed");
     end
     $finish;

@@ -37,6 +37,9 @@ expect_fail scan_swapped scripts/scan_shift.sh borax_shard "$work/swapped.v"
 expect_fail scan_cut scripts/scan_shift.sh borax_shard "$work/cut.v"
 expect_fail scan_missing scripts/scan_shift.sh borax_shard "$work/none.v"
 
+# Scan outputs strobed in the first cycle after scan_en rose
+expect_fail scan_enable_lead env SCAN_SHIFT_PLUSARGS=+strobe_first scripts/scan_shift.sh borax_shard "$netlist"
+
 # Control flop without reset
 python3 tests/cases/drop_reset.py designs/borax_shard.json rtl/shard/borax_shard.sv newflow_valid "$work/no_reset"
 expect_fail four_state_no_reset scripts/four_state.sh borax_shard rtl "$work/no_reset/borax_shard.json"
