@@ -113,6 +113,32 @@ proc save_stage {stage} {
 }
 
 # Write a report file
+# Buffer the logic that repair left on an input port
+# buffer_ports passes by a port that already drives a buffer, and setup
+# repair takes out buffers, port buffers too, so a port can end up with
+# logic on it after any repair.
+proc buffer_port_logic {} {
+    set block [ord::get_db_block]
+    set mended 0
+    foreach port [get_ports -quiet -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq "" || [[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set logic {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend logic $pin
+            }
+        }
+        if {[llength $logic]} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $logic -buffer_name port_mend -net_name port_mend
+            incr mended
+        }
+    }
+    puts "flow: $mended input ports with logic on them buffered"
+}
+
 proc report_to {file script} {
     set path [file join $::report_dir $file]
     with_output_to_variable text $script

@@ -48,6 +48,7 @@ if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 }
+buffer_port_logic
 level_step before_legalize
 detailed_placement
 check_placement -verbose

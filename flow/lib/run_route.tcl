@@ -57,6 +57,7 @@ if {[info exists scan_out_gate]} {
 # Sign-off wants a buffer between every switching port and the logic. The
 # clock port already drives the root buffer of the tree alone.
 buffer_ports -inputs -outputs
+buffer_port_logic
 level_step before_legalize
 detailed_placement
 check_placement -verbose
@@ -78,6 +79,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_logic
 level_step before_legalize
 detailed_placement
 check_placement -verbose
