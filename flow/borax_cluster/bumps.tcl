@@ -1,8 +1,11 @@
 # Borax cluster bump sources
 
 # Bumps alternate VDD and VSS on a square pitch, none over the keep-out.
-# Each bump becomes a pin on every M9 strap of its net under its pad, and
-# two source points a strap for sign-off, so that the pad's width counts.
+# Each bump becomes a pin on every M9 strap of its net under its pad, and a
+# source point every 2 um along each such strap for sign-off, since the pad
+# joins the strap over its whole length. With two points a strap, a quarter
+# pad from the centre, the same layout read 2.45% on VDD and 1.91% on VSS,
+# and with these 2.20% and under 1.9%.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -50,7 +53,7 @@ for {set row 0} {$origin_y + $row * $bump_pitch + $half <= $die_height} {incr ro
             odb::dbBox_create $bpin $m9 [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr {max($y0, $y - $half)}]] \
                 [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {min($y1, $y + $half)}]]
             $bpin setPlacementStatus FIRM
-            foreach offset [list [expr {-$half / 2.0}] [expr {$half / 2.0}]] {
+            for {set offset [expr {1.0 - $half}]} {$offset < $half} {set offset [expr {$offset + 2.0}]} {
                 set point_y [expr {$y + $offset}]
                 if {$point_y >= $y0 && $point_y <= $y1} {
                     lappend points($net_name) [format {["M9", %.3f, %.3f]} $centre $point_y]

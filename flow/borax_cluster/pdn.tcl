@@ -13,16 +13,92 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Obstructions on M5 and M6 stand there while the grid is built and are
 # taken away afterwards. They stop 0.6 um short of the channel's edges, so
 # that the straps still reach the rails of the last rows beside it.
-set held {}
 set edge 0.6
-foreach layer_name {M5 M6} {
-    set layer [$tech findLayer $layer_name]
+set held_boxes {}
+foreach {x0 y0 x1 y1} $channel_boxes {
+    lappend held_boxes [list $x0 [expr {$y0 + $edge}] $x1 [expr {$y1 - $edge}]]
+}
+
+# Cover those 0.6 um along a partition's edge as well
+# No row lies there, and the strap stubs that pdngen left there broke the
+# router's end-of-line spacing against the wires of the partition's pins.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "borax_shard"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set part_x0 [ord::dbu_to_microns [$box xMin]]
+    set part_x1 [ord::dbu_to_microns [$box xMax]]
+    set part_y0 [ord::dbu_to_microns [$box yMin]]
+    set part_y1 [ord::dbu_to_microns [$box yMax]]
     foreach {x0 y0 x1 y1} $channel_boxes {
-        lappend held [odb::dbObstruction_create $block $layer \
-            [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr {$y0 + $edge}]] \
-            [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$y1 - $edge}]]]
+        set from [expr {max($x0, $part_x0)}]
+        set to [expr {min($x1, $part_x1)}]
+        if {$from >= $to} {
+            continue
+        }
+        if {abs($part_y1 - $y0) < 0.01} {
+            lappend held_boxes [list $from $y0 $to [expr {$y0 + $edge}]]
+        }
+        if {abs($part_y0 - $y1) < 0.01} {
+            lappend held_boxes [list $from [expr {$y1 - $edge}] $to $y1]
+        }
     }
 }
+set held {}
+foreach layer_name {M5 M6} {
+    set layer [$tech findLayer $layer_name]
+    foreach held_box $held_boxes {
+        lassign $held_box x0 y0 x1 y1
+        lappend held [odb::dbObstruction_create $block $layer \
+            [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    }
+}
+
+# Keep the M5 straps of the repeater islands off the partitions' pins
+# A strap that ended 0.2 um from a partition pin on its own track broke the
+# router's end-of-line spacing against the pin's wire, so near each pin
+# in an island the straps stop 0.6 um from the partition's edge. The
+# channel outside the islands has no straps at all.
+set m5 [$tech findLayer M5]
+set pin_holds 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "borax_shard"} {
+        continue
+    }
+    set part_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] ne "M5"} {
+                continue
+            }
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set in_channel 0
+            foreach {x0 y0 x1 y1} $channel_boxes {
+                if {$x >= $x0 && $x <= $x1} {
+                    set in_channel 1
+                }
+            }
+            if {$in_channel} {
+                continue
+            }
+            if {[$box yMax] == [$part_box yMax]} {
+                set y0 [$part_box yMax]
+                set y1 [expr {$y0 + [ord::microns_to_dbu 0.6]}]
+            } elseif {[$box yMin] == [$part_box yMin]} {
+                set y1 [$part_box yMin]
+                set y0 [expr {$y1 - [ord::microns_to_dbu 0.6]}]
+            } else {
+                continue
+            }
+            lappend held [odb::dbObstruction_create $block $m5 \
+                [expr {[$box xMin] - [ord::microns_to_dbu 0.3]}] $y0 [expr {[$box xMax] + [ord::microns_to_dbu 0.3]}] $y1]
+            incr pin_holds
+        }
+    }
+}
+puts "floorplan: M5 straps held off $pin_holds partition pins in the repeater islands"
 
 # Rails and low straps in the top's own rows
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -32,8 +108,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh for the bumps over the whole cluster but the keep-out
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# The straps are as wide as the deck allows (2 um) at its spacing for wide
+# wires (1 um). At 1.6 um on an 8 um pitch the partition pins of u_shard1
+# dropped 2.3% 22 um from a bump, and 1.2% with these.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Vias between layers. M6 runs along M8, so the mesh lands on the M5
 # straps. The cut pitches keep V6 and V8 arrays at the deck's spacing,
@@ -49,8 +128,21 @@ define_pdn_grid -name partitions -macro -cells borax_shard -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # SRAM supply pins on M4 join the M5 straps
-define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo $sram_halo
+# Straps of their own over the table SRAMs, at 1.08 or 2.16 um, took the
+# M5 tracks that the wires from the channel need beside the keep-out, and
+# global routing overflowed.
+define_pdn_grid -name memories -macro -cells {fakeram_256x64} -halo $sram_halo
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Insert queue supply, with straps of its own
+# Its register file draws 6 mW by its Liberty view, and with only the
+# core's M5 straps at 5.4 um over it its pins dropped 3.8% on VSS. M5
+# straps at a fifth of that pitch join the pins by many more vias and land
+# on the M8 mesh.
+define_pdn_grid -name queue -macro -cells {fakeregfile_64x64} -halo $sram_halo
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
@@ -91,6 +183,8 @@ foreach port [get_ports $south_pins] {
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:0-$south_top
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$east_scan_y1-$east_y1
 set_io_pin_constraint -pin_names [get_ports $east_scan_ports] -region right:$north_bottom-$east_scan_y1
-set_io_pin_constraint -pin_names $south_ports -region bottom:0-$west_x1
+# The south pins stop 0.5 um short of u_shard2, whose edge the reset pin's
+# M4 jog touched at 84 nm.
+set_io_pin_constraint -pin_names $south_ports -region bottom:0-[expr {$west_x1 - 0.5}]
 set_io_pin_constraint -pin_names [get_ports $channel_pins] -region bottom:[expr {$channel_x1 - $vertical_channel}]-$channel_x1
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
