@@ -66,8 +66,8 @@ for level in "${levels[@]}"; do
   check "$level" scan-shift make --no-print-directory scan-shift LEVEL="$level"
   check "$level" four-state make --no-print-directory four-state LEVEL="$level" FOUR_STATE_VIEWS=both
   check "$level" slvt-share make --no-print-directory vt-share LEVEL="$level"
-  check "$level" utilization make --no-print-directory utilization LEVEL="$level" CHECK_STAGE=final
-  check "$level" floorplan make --no-print-directory check-floorplan LEVEL="$level" CHECK_STAGE=final
+  check "$level" utilization make --no-print-directory utilization LEVEL="$level" CHECK_STAGE=place
+  check "$level" floorplan make --no-print-directory check-floorplan LEVEL="$level" CHECK_STAGE=place
   if [[ $partitions != *" $level "* ]]; then
     check "$level" flat-timing make --no-print-directory flat-timing LEVEL="$level"
     check "$level" bad-inputs tests/cases/run_bad_routed.sh
