@@ -63,6 +63,8 @@
       "+test=fabric_reset",
       "+test=backpressure",
       "+test=same_flow_pipes",
+      "+test=park_full",
+      "+test=retire_join",
       "+test=random +seed=1"
     ]
   },

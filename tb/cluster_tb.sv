@@ -1229,10 +1229,10 @@ module cluster_tb;
       set = int'(rng.below(256));
       note($sformatf("park buffers filled behind installs to set %0d of shard 0", set));
       fork
-        park_fill_pipe(0, 300, 1, 1, set);
-        park_fill_pipe(1, 400, 4 + round, 12 + 4 * round, -1);
-        park_fill_pipe(2, 400, 4 + round, 12 + 4 * round, -1);
-        park_fill_pipe(3, 400, 4 + round, 12 + 4 * round, -1);
+        park_fill_pipe(0, 0, 300, 1, 1, set);
+        park_fill_pipe(1, 1, 400, 4 + round, 12 + 4 * round, -1);
+        park_fill_pipe(2, 2, 400, 4 + round, 12 + 4 * round, -1);
+        park_fill_pipe(3, 3, 400, 4 + round, 12 + 4 * round, -1);
       join
     end
     wait_idle(20000);
@@ -1325,8 +1325,8 @@ module cluster_tb;
     end
   endtask
 
-  // Send one pipe's lookups to its own shard, a new flow in every new_every and the rest to recent new flows
-  task automatic park_fill_pipe(int pipe, int lookups, int new_every, int window, int set);
+  // Send one pipe's lookups to one shard, a new flow in every new_every and the rest to recent new flows
+  task automatic park_fill_pipe(int pipe, int shard, int lookups, int new_every, int window, int set);
     flow_rec recent [$];
     for (int i = 0; i < lookups; i++) begin
       flow_rec flow;
@@ -1334,7 +1334,7 @@ module cluster_tb;
         @(posedge clk_core);
       end
       if (i % new_every == 0 || recent.size() == 0) begin
-        flow = make_flow(pipe, set, -1);
+        flow = make_flow(shard, set, -1);
         recent.push_back(flow);
         if (recent.size() > window) begin
           void'(recent.pop_front());
@@ -1344,6 +1344,143 @@ module cluster_tb;
       end
       send(flow, pipe, 0);
     end
+  endtask
+
+  // Send only new flows of one set to one shard until stopped. Its installs then take three cycles each,
+  // so its sixteen insert credits stay in the insert queue and every other shard's install waits behind them.
+  task automatic load_insert_queue(int pipe, int shard, ref bit stop);
+    int set;
+    set = int'(rng.below(256));
+    while (!stop) begin
+      while (pipe_queue[pipe].size() >= 3 && !stop) begin
+        @(posedge clk_core);
+      end
+      if (!stop) begin
+        send(make_flow(shard, set, -1), pipe, 0);
+      end
+    end
+  endtask
+
+  // Fill one shard's park buffer behind a flow that waits for an insert credit. Sixteen flows of one
+  // lookup each take the shard's credits, so the seventeenth flow's newflow waits for the first of their
+  // installs and its install comes after all of theirs, while its own lookups keep parking.
+  task automatic fill_park(int shard, int first_pipe, int second_pipe);
+    flow_rec flows [$];
+    flow_rec flow;
+    note($sformatf("park buffer of shard %0d filled behind a flow without an insert credit", shard));
+    for (int i = 0; i < 16; i++) begin
+      flows.push_back(make_flow(shard, -1, -1));
+      send(flows[i], first_pipe, 0);
+    end
+    flow = make_flow(shard, -1, -1);
+    flows.push_back(flow);
+    for (int i = 0; i < 60; i++) begin
+      send(flow, first_pipe, 0);
+    end
+
+    // Start the second pipe once the first has sent the sixteen, so that they come first
+    for (int i = 0; i < 80; i++) begin
+      send(flow, second_pipe, cycle + 20 + i);
+    end
+    foreach (flows[i]) begin
+      while (flows[i].outstanding != 0 || pipe_queue[first_pipe].size() + pipe_queue[second_pipe].size() != 0) begin
+        @(posedge clk_core);
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // Fill the park buffers of three shards at a time while a fourth keeps the insert queue long. Each
+  // other pipe feeds one of the three, and the pairing changes every round, so that the high park
+  // slots of every shard take lookups from different pipes.
+  task automatic test_park_full();
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      bit stop;
+      int loaded;
+      int others [$];
+      loaded = 2 * epoch;
+      for (int i = 0; i < SHARDS; i++) begin
+        if (i != loaded) begin
+          others.push_back(i);
+        end
+      end
+      stop = 0;
+      fork
+        load_insert_queue(loaded, loaded, stop);
+
+        // Write the table meanwhile, since the bus goes first at the table and slows the inserts further
+        begin
+          bit error;
+          while (!stop) begin
+            ahb_write(4 * spare_words[rng.below(spare_words.size())], 32'(rng.next()), error);
+          end
+        end
+
+        begin
+          for (int round = 0; round < 4; round++) begin
+            note($sformatf("park buffers filled behind the installs of shard %0d, round %0d", loaded, round));
+            fork
+              park_fill_pipe(others[0], others[round % 3], 250, 5, 16, -1);
+              park_fill_pipe(others[1], others[(round + 1) % 3], 250, 5, 16, -1);
+              park_fill_pipe(others[2], others[(round + 2) % 3], 250, 5, 16, -1);
+            join
+
+            // Let the three shards drain before the next round fills them from empty
+            foreach (others[i]) begin
+              while (pipe_queue[others[i]].size() > 0) begin
+                @(posedge clk_core);
+              end
+            end
+            wait_cycles(100);
+          end
+
+          // Fill each of the three alone
+          for (int k = 0; k < 3; k++) begin
+            fill_park(others[k], others[(k + 1) % 3], others[(k + 2) % 3]);
+          end
+          stop = 1;
+        end
+      join
+      wait_idle(20000);
+    end
+    model.require("max_parked_in_one_shard", PARK_SLOTS);
+    check_idle_registers();
+  endtask
+
+  // Send one shard sixteen flows of one lookup each, whose installs wait behind another shard's, and
+  // then a flow that takes the seventeenth tracker entry and gets a lookup every third cycle. Once that
+  // flow is installed and its parked lookups have left, each of its lookups reaches the decision stage
+  // while the entry is retiring, in the two cycles between the drain of the previous one and the free.
+  task automatic test_retire_join();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      bit stop;
+      int pipe;
+      flow_rec flow;
+      pipe = (shard + 1) % PIPES;
+      note($sformatf("joins to a retiring tracker entry in shard %0d", shard));
+      stop = 0;
+      fork
+        load_insert_queue((shard + 3) % PIPES, (shard + 2) % SHARDS, stop);
+        begin
+          wait_cycles(100);
+          for (int i = 0; i < 16; i++) begin
+            send(make_flow(shard, -1, -1), pipe, 0);
+          end
+          flow = make_flow(shard, -1, -1);
+          send(flow, pipe, 0);
+          for (int i = 1; i < 100; i++) begin
+            send(flow, pipe, cycle + 20 + 3 * i);
+          end
+          while (pipe_queue[pipe].size() > 0) begin
+            @(posedge clk_core);
+          end
+          stop = 1;
+        end
+      join
+      wait_idle(5000);
+      wait_cycles(20);
+    end
+    check_idle_registers();
   endtask
 
   task automatic test_ahb_table();
@@ -1546,6 +1683,34 @@ module cluster_tb;
       send(model.flows[pool[i]], i % PIPES, 0);
     end
     wait_idle(5000);
+
+    // Reset while every tracker entry of one shard waits for its install, then look the flows up again.
+    // Another shard's new flows keep the insert queue long, so that no install comes before the reset.
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      flow_rec waiting [$];
+      bit stop;
+      note($sformatf("core reset with the tracker of shard %0d full", shard));
+      stop = 0;
+      fork
+        load_insert_queue((shard + 3) % PIPES, (shard + 2) % SHARDS, stop);
+        begin
+          wait_cycles(100);
+          for (int i = 0; i < 28; i++) begin
+            waiting.push_back(make_flow(shard, -1, -1));
+            send(waiting[i], (shard + 1) % PIPES, 0);
+          end
+          wait_cycles(45);
+          core_reset(4);
+          stop = 1;
+        end
+      join
+      wait_idle(20000);
+      foreach (waiting[i]) begin
+        send(waiting[i], i % PIPES, 0);
+        send(waiting[i], (i + 1) % PIPES, 0);
+      end
+      wait_idle(5000);
+    end
     model.require("core_resets", 4);
     model.require("first_ready_cycle_lookups", 2);
     model.require("ahb_error_core_not_ready", 4);
@@ -1904,6 +2069,8 @@ module cluster_tb;
       "backpressure":    test_backpressure();
       "same_flow_pipes": test_same_flow_pipes();
       "random":          test_random();
+      "park_full":       test_park_full();
+      "retire_join":     test_retire_join();
       default:           model.error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -294,6 +294,7 @@ package borax_model_pkg;
     int           set_members [int][$];
     int           set_installs [int];
     int           pending_by_tag [int];
+    int           parked_by_shard [int];
     int           request_count;
     int           epoch;
     int           error_count;
@@ -426,9 +427,22 @@ package borax_model_pkg;
       endcase
       if (request.parked) begin
         flow.parked_left++;
+        count_parked(flow.shard, 1);
       end
       flow.outstanding++;
       return request;
+    endfunction
+
+    // Count the parked lookups of each shard that are still unanswered. This includes those on their way
+    // to the park buffer and back from it, so it bounds the buffer's use from above.
+    function void count_parked(int shard, int change);
+      if (!parked_by_shard.exists(shard)) begin
+        parked_by_shard[shard] = 0;
+      end
+      parked_by_shard[shard] += change;
+      if (parked_by_shard[shard] > get("max_parked_in_one_shard")) begin
+        count["max_parked_in_one_shard"] = parked_by_shard[shard];
+      end
     endfunction
 
     // Response seen at the output port
@@ -464,6 +478,7 @@ package borax_model_pkg;
       if (request.parked) begin
         bump("drained");
         flow.parked_left--;
+        count_parked(flow.shard, -1);
       end
       latency = cycle - request.accept_cycle;
       last_latency = latency;
@@ -591,6 +606,7 @@ package borax_model_pkg;
       bump("dropped_by_reset", requests.size());
       requests.delete();
       pending_by_tag.delete();
+      parked_by_shard.delete();
       set_members.delete();
       set_installs.delete();
       foreach (flows[i]) begin
