@@ -393,7 +393,7 @@ Clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrappe
 
 The RTL ties ``scan_out`` low, and the chains are stitched at the end of global placement, ordered by the placed flops. The placed database that CI holds to the floorplan and scan targets therefore has them. Equivalence between the RTL and a netlist holds ``scan_en`` at 0 and leaves the scan outputs out of the compare on both sides.
 
-At both levels the route stage replaces the buffer that ends each chain by an AND gate with ``scan_en``, so every ``scan_out`` is low while ``scan_en`` is low, as in the RTL, and shift is unchanged. The path from ``scan_en`` through those gates is timed in the shift mode only. It takes about 1.5 ns through the scan enable tree and the partitions' gates, so the shift constraints give it two shift periods, on the ground that the tester raises ``scan_en`` a shift cycle before its first strobe of the scan outputs.
+At both levels the route stage replaces the buffer that ends each chain by an AND gate with ``scan_en``, so every ``scan_out`` is low while ``scan_en`` is low, as in the RTL, and shift is unchanged. The path from ``scan_en`` through those gates is timed in the shift mode only. It takes about 1.5 ns through the scan enable tree and the partitions' gates, so the shift constraints give it two shift periods, on the ground that the tester raises ``scan_en`` a shift cycle before its first strobe of the scan outputs. The scan shift testbench follows that rule and asserts it on every strobe (``a_scan_enable_lead``), and a run that strobes in the first cycle after ``scan_en`` rises fails.
 
 
 Floorplan
@@ -550,9 +550,9 @@ The request crossbar carries 4 x 113 = 452 bits toward the shards (about 460 wit
 Power
 -----
 
-The partition grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are its power pins. The top grid has rails and M5 and M6 straps in its own regions, and an M8 and M9 mesh over everything except the keep-out, joined to the partitions' M7 pins. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out. Each bump is given to sign-off as source points on the M9 straps under its pad.
+The partition grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are its power pins. The top grid has rails and M5 and M6 straps in its own regions, and an M8 and M9 mesh over everything except the keep-out, joined to the partitions' M7 pins. The mesh straps are 2 um wide on a 6 um pitch, the widest that the rule deck allows at its spacing for wide wires. The register files (the park buffer in each shard and the insert queue at the top) have M5 straps of their own at a fifth of the core pitch. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out, aligned so that a column stands just inside the east edge and a row just below the keep-out. Each bump is given to sign-off as source points every 2 um along each M9 strap of its net under its pad.
 
-The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The SRAM models carry no power, so 4 mW is used for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 17.5 mW in each shard and 9.5 mW at the top.
+The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements take the SRAM models to carry no power and give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 17.5 mW in each shard and 9.5 mW at the top. The sign-off power check reads the macros' Liberty views, which have power tables, beside these estimates, and in the heavy run it counts about 3.1 mW for each 256x128 and 256x64 macro and 6.1 mW for each 64x64 (run ``borax_shard_full``), so the register files carry about four times the estimate in the power and drop figures.
 
 The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's power. Static drop is linear in current, so this is 2.4% at the heaviest load itself. The drops of the two levels add, because the partition grid hangs below the top grid, and the 2.4% is shared as follows.
 
@@ -754,6 +754,33 @@ The chain counts in ``borax_pkg`` are set from the first synthesis so that no ch
 The split of the 40 core chains between the regions follows the placed flops of each region (``scan_chain_regions`` in the top's settings). The east chains would reach 300 flops at 3,900 flops in the east region, so if either region's flop count moves, the split must be set again. The floorplan and scan check in CI fails any chain over 300 flops.
 
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the top's reset copies behind a full two-flop synchronizer. Each level's outline is the one that its utilization target gives, measured as `Floorplan`_ defines it, and is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 18 26
+
+   * - level
+     - outline (um)
+     - die area (um\ :sup:`2`)
+     - placeable area (um\ :sup:`2`)
+     - utilization at placement
+   * - ``borax_shard``
+     - 129.60 x 129.60
+     - 16,796.2
+     - 16,241.0
+     - 54.6% (target 54%)
+   * - ``borax_cluster``
+     - 329.238 x 271.08
+     - 89,249.8
+     - 16,117.2
+     - 52.0% (target 52%)
+
+The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of the freeze commit. After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason. A change of either outline is a change of the floorplan and goes with a new placement of both levels.
+
 Protocol model
 --------------
 
@@ -808,13 +835,17 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=ahb_table``
      - table writes and reads of every size, register reads, every ERROR case, an AHB write to a slot that an insert reads
    * - ``cluster_tb +test=core_reset``
-     - core reset alone in mid-traffic with AHB accesses during it, a short core reset in the middle of a table write, then a pipe lookup and an AHB access in the first cycle after it
+     - core reset alone in mid-traffic with AHB accesses during it, a short core reset in the middle of a table write, then a pipe lookup and an AHB access in the first cycle after it, and a core reset in each shard while all 24 tracker entries wait for installs
    * - ``cluster_tb +test=fabric_reset``
      - fabric reset alone in the middle of table writes and reads, an access in the first cycle after it, then readback
    * - ``cluster_tb +test=backpressure``
      - pipe response ready low for a long time
    * - ``cluster_tb +test=same_flow_pipes``
      - two pipes sending one flow
+   * - ``cluster_tb +test=park_full``
+     - one shard's new flows hold the insert credits while the other shards fill their park buffers to 64 slots from changing pipes
+   * - ``cluster_tb +test=retire_join``
+     - lookups that join a tracker entry in the cycles in which it retires, in every shard
    * - ``cluster_tb +test=random +seed=1``
      - random traffic
 
