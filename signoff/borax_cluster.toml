@@ -2,6 +2,11 @@
 include = ["signoff/borax_cluster.limits.toml", "flow/borax_cluster/bumps.toml"]
 design = "designs/borax_cluster.json"
 
+# The heaviest load of the requirements: all four pipes at full rate, random
+# keys, 1 lookup in 8 from a new flow
+[power]
+workload = "test=heavy"
+
 [files]
 synth = "build/borax_cluster/synth/borax_cluster.v"
 def = "build/borax_cluster/final/borax_cluster.def"
