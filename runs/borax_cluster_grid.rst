@@ -35,6 +35,10 @@ M5 tracks beside the keep-out that the wires from the channel need, and global r
 overflowed (366 gcell edges over capacity against 150 allowed), so the table SRAMs keep
 the core's straps.
 
+Every row of this table was taken at the bench's latency run with the partitions
+counting nothing (see Heavy workload), so the rows compare the grids with one another
+and not with the limit.
+
 ========================================  =========  =========  ===========================
 Layout (sign-off run)                     VDD        VSS        worst place
 ========================================  =========  =========  ===========================
@@ -49,10 +53,37 @@ trial 7, 8 points a strap                 2.20%      under 1.9  rows beside bank
 (trial 7b, ``signoff_ir``)
 ========================================  =========  =========  ===========================
 
-The VDD drop left is in the rows between the two table SRAMs, right under the keep-out
-(x 280 to 320 um, y 200 to 221 um, 931 pins over 13.3 mV). The mesh stops at the keep-out
-there, and the nearest VDD bump (320.24, 212.58) feeds those rows through M8 straps
-running west over the SRAM. It stays open.
+On that last trial the VDD drop left was in the rows between the two table SRAMs, right
+under the keep-out (x 280 to 320 um, y 200 to 221 um, 931 pins over 13.3 mV). The mesh
+stops at the keep-out there, and the nearest VDD bump (320.24, 212.58) feeds those rows
+through M8 straps running west over the SRAM. These trials ran at the wrong workload,
+as the next section shows.
+
+Heavy workload
+--------------
+
+Every figure above was taken with the top's configuration as it was, with no workload
+named, so sign-off ran power on the bench's first run (``test=latency``, 27.0 mW), and
+the partitions counted nothing until their own run had judged the same GDS. With
+``test=heavy`` named and ``borax_shard_full`` passing on the same GDS first, each
+partition counts its own 44.03 mW and the top draws 208.4 mW (run
+``borax_cluster_ir``):
+
+::
+
+    fail drop/VSS: 4.355 % (at most 1.9), 30.5 mV at clkbuf_3_1__f_clk_core (199.044, 140.4)
+    fail drop/VDD: 2.8849 % (at most 1.9), 20.2 mV at load_slew13654 (265.545, 141.75)
+
+The partitions' own pins drop at most 9.8 mV (1.4%). Three places lie over the limit:
+
+- The south repeater island (x 184.6 to 199.6 um), which holds trunk buffers of the
+  core clock: its VSS M5 straps got no via stack to the M8 mesh in this grid, where the
+  VDD straps did, and 30.5 mV is local to it.
+- The west region's south-west corner, 50 um from the nearest VSS bump: 20.8 mV.
+- The east region on VDD, 14 to 20 mV over x 250 to 325 um, beside ``u_shard1`` and
+  ``u_shard3`` and under the table SRAMs.
+
+Both rails stay open at the top.
 
 Strap ends
 ----------
