@@ -4,8 +4,8 @@
 # Each bump becomes a pin on every M9 strap of its net under its pad, and a
 # source point every 2 um along each such strap for sign-off, since the pad
 # joins the strap over its whole length. With two points a strap, a quarter
-# pad from the centre, the same layout read 2.45% on VDD and 1.91% on VSS,
-# and with these 2.20% and under 1.9%.
+# pad from the centre, the same layout read 2.45% on VDD and 1.91% on VSS at
+# the bench's latency run, and with these 2.20% and under 1.9%.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]

@@ -110,7 +110,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Mesh for the bumps over the whole cluster but the keep-out
 # The straps are as wide as the deck allows (2 um) at its spacing for wide
 # wires (1 um). At 1.6 um on an 8 um pitch the partition pins of u_shard1
-# dropped 2.3% 22 um from a bump, and 1.2% with these.
+# dropped 2.3% 22 um from a bump at the bench's latency run, and 1.2% with
+# these.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
@@ -136,7 +137,8 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # Insert queue supply, with straps of its own
 # Its register file draws 6 mW by its Liberty view, and with only the
-# core's M5 straps at 5.4 um over it its pins dropped 3.8% on VSS. M5
+# core's M5 straps at 5.4 um over it its pins dropped 3.8% on VSS at the
+# bench's latency run. M5
 # straps at a fifth of that pitch join the pins by many more vias and land
 # on the M8 mesh.
 define_pdn_grid -name queue -macro -cells {fakeregfile_64x64} -halo $sram_halo
