@@ -222,3 +222,79 @@ After the first synthesis and the first routed layouts the plan changed again: 2
      - minor
      - Placed counts are given at both levels, with the total, in the specification, Size.
      - run records of the shard's and the top's sign-off
+
+
+Review of the reset, grid and freeze changes
+--------------------------------------------
+
+The top's reset copies moved behind a full two-flop synchronizer, the top's grid and bump alignment changed, and RTL freeze was declared. A reviewer who made none of these changes read the requirements and the changed sections of the specification, the interface and the integration notes, and found no case in which a port takes a transfer while the logic behind it is in reset, or in which a transfer is lost or doubled across a partition's edge. The twelve cases below (R5-1 to R5-12) are the rest of what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R5-1
+     - The power section read as if sign-off counted each SRAM at its Liberty power alone, 3.1 mW, below the 4 mW estimate.
+     - serious
+     - Sign-off adds each estimate to the Liberty power (the shard's macros count 36.0 mW against 17.5 mW). The section says so.
+     - sign-off power figures, runs ``borax_shard_full`` and ``borax_cluster_ir``
+   * - R5-2
+     - The 256x64 figure was credited to the shard's run, which has no 256x64.
+     - minor
+     - The top's macro power is cited from the top's own run.
+     - run ``borax_cluster_ir``
+   * - R5-3
+     - The shard's drop was given for VDD only, without the load it was taken at.
+     - minor
+     - Both rails are given (0.43% and 0.45%), at the heavy run's power, which the shares are set for.
+     - run ``borax_shard_full``
+   * - R5-4
+     - The top's drop holds only for the bump array at the origin the block chose, and the rail at the origin was not given.
+     - serious
+     - The integration notes give the origin, that its bump is VDD, and that the figures hold only there; the chip's array must be placed so or the drop judged again.
+     - integration notes, Power
+   * - R5-5
+     - No pad size or per-net strap pitch was given, so the source points a bump gets could not be checked.
+     - minor
+     - Pads are 16 um and each net has a 2 um strap every 6 um, so each pad lies over two or three straps of its net. The bump script fails on a bump that lands on none.
+     - floorplan stage (``flow/borax_cluster/bumps.tcl``)
+   * - R5-6
+     - The shard places at 54.6% against its target of 54%.
+     - minor
+     - Open: an outline of 130.41 um gives 53.9% and needs a new layout of both levels. Listed in ``signoff/pending`` (``shard_utilization``).
+     - utilization script
+   * - R5-7
+     - The outlines were not handed to the locked targets, and the freeze allowed an outline change.
+     - minor
+     - The outlines are stated for the targets' owner, the sentence on outline changes is gone, and coverage runs in CI.
+     - CI
+   * - R5-8
+     - The reset rule named the ready signals that the top gives a shard but not its valid signals.
+     - minor
+     - Both are named, and the ``lkup_req`` row gives the top's valid low from edge 3.
+     - ``cluster_tb +test=core_reset``
+   * - R5-9
+     - The integration notes counted reset edges differently from the interface, and the order of the shards' and the top's synchronizers in silicon was not stated.
+     - minor
+     - Both use the interface's edge numbers, and a shard is never behind the top.
+     - documents
+   * - R5-10
+     - "Lookups in flight are dropped" conflicted with transfers at edges 0 to 2 completing.
+     - minor
+     - A response that transfers at edge 0, 1 or 2 is delivered, and only the rest are dropped. The bench's model takes either outcome for a lookup in flight at the reset.
+     - ``cluster_tb +test=core_reset``
+   * - R5-11
+     - The core reset test spoke of a reset in each shard, which one pin cannot give, and the freeze did not give the tracker size.
+     - minor
+     - The test is described as resets while one shard's 24 entries wait, for each shard in turn, and the freeze gives ``TRACKER_ENTRIES`` = 24.
+     - documents
+   * - R5-12
+     - "Up to three fabric edges after the core logic entered reset" was ambiguous once the shards and the top enter reset at different edges.
+     - minor
+     - The interface counts from the top's edge 3.
+     - ``cluster_tb +test=core_reset``

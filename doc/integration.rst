@@ -34,7 +34,7 @@ Resets and sequencing
 
 Both resets are active low, and every flop behind them resets synchronously, so a reset needs its clock running.
 
-``rst_core_n`` is asynchronous at the pin. It is synchronized inside by two flops on ``clk_core``, reaches the shards' logic two edges after the pin falls and the top's logic, behind one more stage, three edges after.
+``rst_core_n`` is asynchronous at the pin. It is synchronized inside by two flops on ``clk_core``. Counting from edge 0, the first edge that samples the pin low, the shards' logic is in reset from edge 2 and the top's, behind one more stage, from edge 3.
 
 ``rst_fabric_n`` goes to the fabric flops directly, with no synchronizer, so that the AHB slave leaves reset on the same edge as the bus. It must be deasserted synchronously to ``clk_fabric``, as AHB-Lite's HRESETn is, and it is timed as an input on ``clk_fabric`` with the AHB budget below. Drive it from the bus's reset flop, so that its assertion meets the same timing.
 
@@ -131,7 +131,7 @@ Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards 
 Power
 -----
 
-The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline, with the array starting at (20.238, 12.58) um, so that a column stands just inside the east edge and a row just below the keep-out, 21 VDD and 20 VSS bumps fall on the block, and the exact number depends on where the chip's array lands on it. Each bump is given to sign-off as source points on the M9 straps under its pad, so the IR figures hold only for bumps at those places. Tell the block owner if the array moves.
+The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline, with the array starting at (20.238, 12.58) um with a VDD bump, so that a column stands just inside the east edge and a row just below the keep-out, 21 VDD and 20 VSS bumps of 16 um fall on the block, and the exact number depends on where the chip's array lands on it. Each bump is given to sign-off as source points on the M9 straps under its pad, so the IR figures hold only for bumps at those places. Tell the block owner if the array moves.
 
 The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow.
 

@@ -550,18 +550,18 @@ Reset behaviour
 
 Each domain has its own reset, and either can be asserted alone. Both are active low and reset the logic synchronously, so the clock must run while a reset is low. Hold each reset low for at least 4 edges of its clock. At power-up both resets are asserted together, with both clocks running, and they can be released in either order.
 
-No port takes a transfer while the logic behind it is in reset. The valid and ready outputs of the core domain, and the ready signals that the top gives a shard, are low from the edge at which the logic behind them enters reset (edge 3 at the cluster's ports, edge 2 at a shard's own outputs; see below) and stay low until the logic behind them can use a transfer again. The AHB port follows AHB-Lite instead, so ``hreadyout`` is high and ``hresp`` OKAY while the fabric logic is in reset, and a transfer sampled then has no effect.
+No port takes a transfer while the logic behind it is in reset. The valid and ready outputs of the core domain, and the valid and ready signals that the top gives a shard, are low from the edge at which the logic behind them enters reset (edge 3 for the top's, edge 2 for a shard's own; see below) and stay low until the logic behind them can use a transfer again. The AHB port follows AHB-Lite instead, so ``hreadyout`` is high and ``hresp`` OKAY while the fabric logic is in reset, and a transfer sampled then has no effect.
 
 Core reset
 ~~~~~~~~~~
 
-``rst_core_n`` is asynchronous and sampled by a two-flop synchronizer in each shard and in the top. Call edge 0 the first ``clk_core`` edge that samples the pin low, and edge *R* the first that samples it high again. A shard's logic is in reset from edge 2 to edge *R* + 1 and runs normally from edge *R* + 2. The top adds a third stage, the copies of the reset level that gate its ports, so its logic is in reset from edge 3 to edge *R* + 2 and runs normally from edge *R* + 3. Transfers at the cluster's pipe ports at edges 0, 1 and 2 complete as usual. Because the pin is asynchronous, silicon can see either edge one cycle later than simulation, in each synchronizer on its own.
+``rst_core_n`` is asynchronous and sampled by a two-flop synchronizer in each shard and in the top. Call edge 0 the first ``clk_core`` edge that samples the pin low, and edge *R* the first that samples it high again. A shard's logic is in reset from edge 2 to edge *R* + 1 and runs normally from edge *R* + 2. The top adds a third stage, the copies of the reset level that gate its ports, so its logic is in reset from edge 3 to edge *R* + 2 and runs normally from edge *R* + 3. Transfers at the cluster's pipe ports at edges 0, 1 and 2 complete as usual, so a response that transfers at one of those edges is delivered, and only lookups whose response has not transferred by edge 2 are dropped. In silicon a shard enters reset at the same edge as the top or up to two edges before it, never after it. Because the pin is asynchronous, silicon can see either edge one cycle later than simulation, in each synchronizer on its own.
 
 A core reset clears the four shards (all sets are swept to invalid, and the trackers, park buffers and response queues are emptied), the request and response crossbars, the insert engine and the core registers. Lookups that are in flight are dropped, including any accepted at edges 0, 1 and 2, and they get no response. Newflows and installs in flight are dropped as well, so a testbench that stands in for the insert engine must forget its outstanding newflows at a core reset and send no install for them. The selection table keeps its contents.
 
 After the reset, each shard sweeps its 256 sets. ``lkup_req_ready``, ``install_ready`` and ``pipeP_req_ready`` stay low until the sweep is done. They rise no earlier than 256 edges and no later than 300 edges after edge *R*, and a lookup offered in the first cycle that ready is high is accepted and served normally (as a miss, since the cache is empty). ``core_ready`` rises at the same time in the core domain and reaches ``STATUS`` two or three fabric edges later.
 
-The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. The fabric side can see ``core_ready`` fall up to three fabric edges after the core logic entered reset, and an access that crosses in that time ends as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
+The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. The fabric side can see ``core_ready`` fall up to three fabric edges after the top's logic entered reset (edge 3, or 4 in silicon), and an access that crosses in that time ends as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -607,7 +607,7 @@ Summary by port
      - OKAY with no effect, ``hreadyout`` high
      - served from edge *R*, ``STATUS`` true at once
    * - ``lkup_req``
-     - ready low from edge 2
+     - ready low from edge 2, valid from the top low from edge 3
      - ready rises when the sweep is done
      - unaffected
      - unaffected

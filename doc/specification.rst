@@ -55,7 +55,7 @@ Resets
 
 Every flop of both domains resets synchronously, so it maps to a plain scan flop, because ASAP7 has no scan flop with an asynchronous reset. A reset therefore needs its clock running. The two resets reach their flops in different ways.
 
-``rst_core_n`` is asynchronous at the pin and passes a two-flop reset synchronizer on ``clk_core``. In the shard (``reset_sync``) it reaches the logic at the second edge after the pin is sampled low. In the top a third stage follows, a flop for the logic and one copy for each group of port gates, all loaded from the second stage, so the first stage feeds one flop and the top's logic enters reset at the third edge. Each shard has its own synchronizer on its ``rst_core_n`` pin, so a shard enters and leaves reset one edge before the top, or up to two edges apart in silicon.
+``rst_core_n`` is asynchronous at the pin and passes a two-flop reset synchronizer on ``clk_core``. In the shard (``reset_sync``) it reaches the logic at the second edge after the pin is sampled low. In the top a third stage follows, a flop for the logic and one copy for each group of port gates, all loaded from the second stage, so the first stage feeds one flop and the top's logic enters reset at the third edge. Each shard has its own synchronizer on its ``rst_core_n`` pin, so a shard enters and leaves reset one edge before the top. In silicon either synchronizer can resolve an edge later, so a shard is between two edges ahead of the top and level with it, and never behind it.
 
 ``rst_fabric_n`` is the AHB-Lite bus reset, which is deasserted synchronously to the bus clock. The fabric flops use it directly as a synchronous reset, with no synchronizer, and it is timed as an input on ``clk_fabric``. The slave thus leaves reset on the same edge as the bus and takes the first transfer after the reset. A synchronizer would hold the slave in reset for two edges after the master has left it, and that first transfer would be dropped with OKAY.
 
@@ -550,9 +550,9 @@ The request crossbar carries 4 x 113 = 452 bits toward the shards (about 460 wit
 Power
 -----
 
-The partition grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are its power pins. The top grid has rails and M5 and M6 straps in its own regions, and an M8 and M9 mesh over everything except the keep-out, joined to the partitions' M7 pins. The mesh straps are 2 um wide on a 6 um pitch, the widest that the rule deck allows at its spacing for wide wires. The register files (the park buffer in each shard and the insert queue at the top) have M5 straps of their own at a fifth of the core pitch. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out, aligned so that a column stands just inside the east edge and a row just below the keep-out. Each bump is given to sign-off as source points every 2 um along each M9 strap of its net under its pad.
+The partition grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are its power pins. The top grid has rails and M5 and M6 straps in its own regions, and an M8 and M9 mesh over everything except the keep-out, joined to the partitions' M7 pins. The mesh straps are 2 um wide, the widest that the rule deck allows, with 1 um between a VDD and a VSS strap, so each net has a strap every 6 um on M8 and on M9. The register files (the park buffer in each shard and the insert queue at the top) have M5 straps of their own at a fifth of the core pitch. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out, aligned so that a column stands just inside the east edge and a row just below the keep-out. Bump pads are 16 um square, so each lies over two or three M9 straps of its net, and each bump is given to sign-off as source points every 2 um along each of those straps under its pad.
 
-The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements take the SRAM models to carry no power and give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 17.5 mW in each shard and 9.5 mW at the top. The sign-off power check reads the macros' Liberty views, which have power tables, beside these estimates, and in the heavy run it counts about 3.1 mW for each 256x128 and 256x64 macro and 6.1 mW for each 64x64 (run ``borax_shard_full``), so the register files carry about four times the estimate in the power and drop figures.
+The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements take the SRAM models to carry no power and give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 17.5 mW in each shard and 9.5 mW at the top. The macros' Liberty views do have power tables, and the sign-off power check adds each estimate to its macro's Liberty power. In the heavy run of the shard (run ``borax_shard_full``) the Liberty views give 3.1 mW for each 256x128 and 6.1 mW for the 64x64, so the shard's macros count 36.0 mW against the 17.5 mW estimate, and the top's count 21.7 mW against 9.5 mW (run ``borax_cluster_ir``). The power and drop figures are thus above what the estimates alone would give.
 
 The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's power. Static drop is linear in current, so this is 2.4% at the heaviest load itself. The drops of the two levels add, because the partition grid hangs below the top grid, and the 2.4% is shared as follows.
 
@@ -572,7 +572,7 @@ The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's po
      - 2.4%
      - 16.8 mV
 
-The shard's first passing sign-off (run ``borax_shard_full8``) measured a drop of 0.45% on VDD, within its share, with 44.0 mW in the heavy run. The park buffer needed power straps of its own for that.
+Sign-off judges the drop at the heavy run's power, against the shares above. The shard's sign-off (run ``borax_shard_full``) measured 0.43% on VDD and 0.45% on VSS, within its share, with 44.0 mW in the heavy run. The park buffer needed power straps of its own for that. The top drops 2.88% on VDD and 4.36% on VSS with each partition at its own 44.0 mW (run ``borax_cluster_ir``), over its share, and stays open.
 
 
 Threshold-voltage mix
@@ -757,7 +757,7 @@ The split of the 40 core chains between the regions follows the placed flops of 
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the top's reset copies behind a full two-flop synchronizer. Each level's outline is the one that its utilization target gives, measured as `Floorplan`_ defines it, and is frozen with the RTL.
+The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the top's reset copies behind a full two-flop synchronizer, with ``TRACKER_ENTRIES`` at 24. Each level's outline, measured as `Floorplan`_ defines it, is frozen with the RTL. The top's outline gives its target of 52%. The shard's was sized for 54% at its first placement and now places at 54.6%, which stays open, since 130.41 um would give 53.9% and needs a new layout of both levels. The outlines are given here for the locked targets, which the specification's owner keeps, and coverage runs in CI from the freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +779,7 @@ The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the 
      - 16,117.2
      - 52.0% (target 52%)
 
-The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of the freeze commit. After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason. A change of either outline is a change of the floorplan and goes with a new placement of both levels.
+The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of the freeze commit. After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
 
 Protocol model
 --------------
@@ -835,7 +835,7 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=ahb_table``
      - table writes and reads of every size, register reads, every ERROR case, an AHB write to a slot that an insert reads
    * - ``cluster_tb +test=core_reset``
-     - core reset alone in mid-traffic with AHB accesses during it, a short core reset in the middle of a table write, then a pipe lookup and an AHB access in the first cycle after it, and a core reset in each shard while all 24 tracker entries wait for installs
+     - core reset alone in mid-traffic with AHB accesses during it, a short core reset in the middle of a table write, then a pipe lookup and an AHB access in the first cycle after it, and core resets while all 24 tracker entries of one shard wait for installs, for each shard in turn
    * - ``cluster_tb +test=fabric_reset``
      - fabric reset alone in the middle of table writes and reads, an access in the first cycle after it, then readback
    * - ``cluster_tb +test=backpressure``
