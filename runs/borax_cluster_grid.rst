@@ -83,7 +83,10 @@ The partitions' own pins drop at most 9.8 mV (1.4%). Three places lie over the l
 - The east region on VDD, 14 to 20 mV over x 250 to 325 um, beside ``u_shard1`` and
   ``u_shard3`` and under the table SRAMs.
 
-Both rails stay open at the top.
+Both rails stay open at the top. A trial that also joined the M6 straps to M8 (trial 8)
+gave each island two VSS via stacks, but the stacks took M6 and M7 tracks, the router
+left 49 violations, shorts among them, and extraction refused the layout, so it was
+dropped.
 
 Strap ends
 ----------
