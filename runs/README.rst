@@ -68,6 +68,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 13    ``64e9514``  ECO and final                       +7.3   0    +12.1  0         0      3,390
 14    ``64e9514``  sign-off ``borax_shard_full6``      +5.4   0    +12.4  0         0, 0   3,390
 15    ``0a169a0``  sign-off ``borax_shard_full8``      +6.4   0    +14.0  0         0, 0   3,447
+16    ``34467bc``  ``make signoff``, ``borax_shard``   +6.4   0    +14.0  0         0, 0   3,447
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -104,13 +105,22 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 8     ``5a858c2``  global route, repaired              -39.1    -58.2   +11.8  58        n/a    n/a
 9     ``5a858c2``  ECO and final                       +17.3    0       +12.8  58        5      8,029
 10    ``5a858c2``  sign-off ``borax_cluster_layout``   +14.3    0       +12.8  n/a       4      8,029
+11    ``d961d6e``  ECO and final, new reset, bumps     +8.1     0       +12.5  n/a       5      n/a
+12    ``d961d6e``  sign-off ``borax_cluster_nodrc``    +8.9     0       +11.0  n/a       4      8,391
+13    ``77d99e7``  ECO and final, grid and strap ends  +8.7     0       +12.0  33        1      n/a
+14    ``77d99e7``  sign-off ``borax_cluster_ir``       n/a      n/a     n/a    n/a       n/a    n/a
+15    ``34467bc``  ``make signoff``, ``borax_cluster`` +12.0    0       +11.4  n/a       485    8,012
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
 ``borax_cluster_region_joins.rst``, runs 7 to 10 in ``borax_cluster_clock.rst``,
 ``borax_cluster_route.rst`` and ``borax_cluster_signoff.rst``. Run 10 was stopped
-before DRC and several timing checks had reported; its failures are in
-``signoff/pending``.
+before DRC and several timing checks had reported. Runs 11 to 14 and the grid trials
+between them are in ``borax_cluster_grid.rst``; run 12 left out DRC and run 14 judged
+only power, drop and levels. Run 15 is the whole sign-off of ``make signoff`` from a
+clean checkout, whose DRC count is of the rules that stock blocks do not break, on 185
+of the 924 windows; its open items are in ``signoff/pending`` and
+``borax_cluster_signoff.rst``.
 
 Records
 -------
@@ -122,4 +132,5 @@ Record                                 Subject
 ``borax_shard_clock.rst``              SRAM clock pins on siblings of leaf buffers
 ``borax_shard_route.rst``              congestion, port buffers, scan output gates
 ``borax_shard_signoff.rst``            full sign-off, remaining failures
+``borax_cluster_grid.rst``             the top's grid, bumps, strap ends and drop
 =====================================  ============================================

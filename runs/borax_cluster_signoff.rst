@@ -84,3 +84,37 @@ The reset crossing fails on the RTL, which takes the second stage and its 16 cop
 from the first stage. Gate-level simulation fails from the first run on, with the same
 message on the synthesized and the final netlist (``pipe 1 response valid fell before
 its transfer``), so it is not a matter of the layout.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff`` at commit ``34467bc`` built both levels from a fresh clone, gave
+``SIGNOFF PASS borax_shard`` and then judged the top with every check, DRC included
+(``borax_cluster_full``, 47 minutes at 8 threads; the deck's 185 windows ended between
+14:20 and 14:54 UTC):
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1167 s
+            fail drop/VDD: 2.8849 % (at most 1.9), 20.2 mV at load_slew13654 (265.545, 141.75)
+            fail drop/VSS: 4.355 % (at most 1.9), 30.5 mV at clkbuf_3_1__f_clk_core (199.044, 140.4)
+    OPEN  drc          3 of 6 items passed, 2837 s
+            fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (135.44, 141.15) in borax_cluster, ...
+            fail rule/M6.W.2: 368 of 'Max. vertical width of M6 : 640nm' at (32.70, 20.00) in borax_cluster, ...
+            fail rule/V7.M7.EN.1: 115 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN borax_cluster (not signed off): 27 passed; open: ir, drc, record
+
+Setup is +12.0 ps and hold +11.4 ps, the bench gives 11 edges of latency and 3.156
+lookups per cycle, and 27 of 30 mutants are caught (18 of 20 in control logic).
+The crossing check passes now that the top's reset copies sit behind a full two-flop
+synchronizer, and levels passes on the partition's own run of the same GDS.
+
+The DRC markers come from the grid. pdngen's M5-to-M8 via stacks take the height of
+the 2 um M8 strap, so their M6 is a vertical bar 1.9 um tall, where M6 allows 0.64 um
+across its direction, and their M7 is 32 nm wide around a 32 nm V7. Stacks capped at a
+few rows of cuts (``add_pdn_connect -max_rows``) would keep both within the rules; that
+change was not tried, since it needs the layout and DRC to be run again. The two
+M6.AUX.3 markers are the end of the M6 strap at the north vertical channel against
+``u_shard1``'s corner, which the router also reports. The drop is analysed in
+``borax_cluster_grid.rst``.
