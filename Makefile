@@ -31,7 +31,7 @@ PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 # Partitions first, since the top reads their views
 all:
 	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory handoff LEVEL=$$level || exit 1; done
-	@$(MAKE) --no-print-directory gds LEVEL=$(TOP_LEVEL)
+	@$(MAKE) --no-print-directory handoff LEVEL=$(TOP_LEVEL)
 
 synth: $(BUILD)/synth/done
 floorplan: $(BUILD)/floorplan/done
