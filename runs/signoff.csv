@@ -1,4 +1,20 @@
 name,figure,value
+borax_cluster,bench_hit_latency_cycles,11
+borax_cluster,bench_sustained_lookups_per_cycle,3.156
+borax_cluster,cell_area_um2,8011.86
+borax_cluster,core_area_um2,89249.8
+borax_cluster,die_area_um2,89249.8
+borax_cluster,excepted_endpoints,12281
+borax_cluster,exceptions,17
+borax_cluster,hold_slack_ns,0.011369
+borax_cluster,max_delays_ns,3.909
+borax_cluster,multicycles,3
+borax_cluster,period_ns,0.909
+borax_cluster,power_mw,208.382
+borax_cluster,setup_slack_ns,0.012003
+borax_cluster,synth_cells,34633
+borax_cluster,timed_endpoints,59291
+borax_cluster,wire_length_um,502240
 borax_shard,bench_hit_latency_cycles,6
 borax_shard,cell_area_um2,3447.15
 borax_shard,core_area_um2,16241
