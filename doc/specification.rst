@@ -599,19 +599,19 @@ The Borax-FC requirements (Function) give about 22,000 cells for the partition a
      - 21,476
      - 22,000
    * - ``borax_cluster``, own cells
-     - 34,590
-     - about 53,000
+     - 34,633
+     - 52,332
      - 16,000
    * - unique (one shard and the top)
      -
-     - about 74,500
+     - 73,808
      - 38,000
    * - total (four shards and the top)
      -
-     - about 138,900
+     - 138,236
      - 104,000
 
-The shard's figures come from its first passing sign-off (run ``borax_shard_full8``, on the layout of commit ``0a169a0``). The top's placed count is that of its routed layout as judged in the sign-off run ``borax_cluster_full`` (run record Cluster top: sign-off), and some 12,700 of those cells are hold buffers. The top is thus more than three times its plan, and the total about a third above it (see `Top cells`_).
+The figures come from ``make signoff`` at commit ``34467bc`` (runs ``borax_shard_full`` and ``borax_cluster_full``), on the same shard layout as its first passing sign-off (run ``borax_shard_full8``). Of the top's placed cells 12,233 are hold buffers (instances named hold* in the final netlist). The top is thus more than three times its plan, and the total about a third above it (see `Top cells`_).
 
 Tracker size
 ~~~~~~~~~~~~
@@ -718,7 +718,7 @@ Top cells
      - 11,293 flops
      - 34,590
 
-The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells, which become about 53,000 once placed and routed. Most of the growth in layout is hold repair (about 12,700 buffers). The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
+The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 52,332 once placed and routed (``make signoff`` at ``34467bc``). Most of the growth in layout is hold repair (12,233 buffers). The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
 
 Scan chains
 ~~~~~~~~~~~
