@@ -112,9 +112,13 @@ synchronizer, and levels passes on the partition's own run of the same GDS.
 
 The DRC markers come from the grid. pdngen's M5-to-M8 via stacks take the height of
 the 2 um M8 strap, so their M6 is a vertical bar 1.9 um tall, where M6 allows 0.64 um
-across its direction, and their M7 is 32 nm wide around a 32 nm V7. Stacks capped at a
-few rows of cuts (``add_pdn_connect -max_rows``) would keep both within the rules; that
-change was not tried, since it needs the layout and DRC to be run again. The two
+across its direction, and their M7 is 32 nm wide around a 32 nm V7. A trial floorplan
+with ``add_pdn_connect -max_rows 6`` on the M5-to-M8 connects gave stacks whose M6 is
+0.42 to 0.44 um tall, within M6.W.2, but whose M7 still ends flush with the outer V7
+cuts (0.032 x 0.422 um around six cuts on a 0.078 um pitch), so V7.M7.EN.1 would stay.
+That was read from the trial's via definitions only; the trial was not routed or run
+through DRC, and the stacks need a V7 enclosure of their own before the grid is
+changed. The two
 M6.AUX.3 markers are the end of the M6 strap at the north vertical channel against
 ``u_shard1``'s corner, which the router also reports. The drop is analysed in
 ``borax_cluster_grid.rst``.
