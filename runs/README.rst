@@ -68,7 +68,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 13    ``64e9514``  ECO and final                       +7.3   0    +12.1  0         0      3,390
 14    ``64e9514``  sign-off ``borax_shard_full6``      +5.4   0    +12.4  0         0, 0   3,390
 15    ``0a169a0``  sign-off ``borax_shard_full8``      +6.4   0    +14.0  0         0, 0   3,447
-16    ``34467bc``  ``make signoff``, ``borax_shard``   +6.4   0    +14.0  0         0, 0   3,447
+16    ``34467bc``  whole sign-off, ``make signoff``    +6.4   0    +14.0  0         0, 0   3,447
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -109,7 +109,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 12    ``d961d6e``  sign-off ``borax_cluster_nodrc``    +8.9     0       +11.0  n/a       4      8,391
 13    ``77d99e7``  ECO and final, grid and strap ends  +8.7     0       +12.0  33        1      n/a
 14    ``77d99e7``  sign-off ``borax_cluster_ir``       n/a      n/a     n/a    n/a       n/a    n/a
-15    ``34467bc``  ``make signoff``, ``borax_cluster`` +12.0    0       +11.4  n/a       485    8,012
+15    ``34467bc``  whole sign-off, ``make signoff``    +12.0    0       +11.4  n/a       485    8,012
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
