@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic: twice the estimate of 16,000 cells, a ceiling
+# planned size of the top's own logic: twice the estimate of 16,000 cells,
+# since synthesis settings alone move the count by half (sign-off allows
+# 1.5 times this)
 cells = 32000
 
 # static IR drop: 3% at 1.25 times the heaviest load is 2.4% at that load,
@@ -14,10 +16,15 @@ ir_drop_pct = 1.9
 [routing]
 top_layer = "M7"
 
-# SRAM power estimates, since the macro models carry none
+# SRAM power. The specification estimates 4 mW for each 256x64 macro and
+# 1.5 mW for the 64x64. The kit's macro Liberty already charges 1.345 pJ
+# on each clock edge and 0.129 mW of leakage, which is 3.09 mW for a 256x64
+# and 6.05 mW for the 64x64 (two clocks) at 1.1 GHz with every clock
+# running each cycle. Only the remainder up to the estimate is added, so no
+# macro counts less than its estimate, and the 64x64 gets nothing more.
 [power.macro_mw]
-fakeram_256x64 = 4.0
-fakeregfile_64x64 = 1.5
+fakeram_256x64 = 0.91
+fakeregfile_64x64 = 0.0
 
 # core clock, 1.1 GHz functional
 [[timing.clock]]
@@ -91,3 +98,10 @@ min = 3.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 12
+
+# outline frozen with the RTL: two rows of 130.41 um partitions across the
+# 12 um channel with the 6 um vertical channel and the 64 um regions, whole
+# sites and rows, for the specification's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 90226

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: twice the estimate of 22,000 cells, a ceiling
+# planned size: twice the estimate of 22,000 cells, since synthesis
+# settings alone move the count by half (sign-off allows 1.5 times this)
 cells = 44000
 
 # static IR drop: 3% at 1.25 times the heaviest load is 2.4% at that load,
@@ -14,10 +15,15 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 
-# SRAM power estimates, since the macro models carry none
+# SRAM power. The specification estimates 4 mW for each 256x128 macro and
+# 1.5 mW for each 64x64. The kit's macro Liberty already charges 1.345 pJ
+# on each clock edge and 0.129 mW of leakage, which is 3.09 mW for a
+# 256x128 and 6.05 mW for a 64x64 (two clocks) at 1.1 GHz with every clock
+# running each cycle. Only the remainder up to the estimate is added, so no
+# macro counts less than its estimate, and the 64x64 gets nothing more.
 [power.macro_mw]
-fakeram_256x128 = 4.0
-fakeregfile_64x64 = 1.5
+fakeram_256x128 = 0.91
+fakeregfile_64x64 = 0.0
 
 # core clock, 1.1 GHz functional
 [[timing.clock]]
@@ -37,3 +43,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6
+
+# outline frozen with the RTL: a die of 130.41 um on a side gives the
+# specification's 54% utilization over the placeable area
+[[goal]]
+figure = "die_area_um2"
+max = 17007
