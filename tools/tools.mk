@@ -14,8 +14,8 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # Place and route: takes OpenROAD's Tcl and writes a log beside the stage
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log
-# A level with a hook folder of its own takes that one
-PNR_HOOKS := tools/hooks$(if $(wildcard tools/hooks/$(LEVEL)/*.tcl),/$(LEVEL))
+# Hooks that every level shares; a level's own stand in a folder named after it
+PNR_HOOKS := tools/hooks
 
 # Equivalence of a netlist against the RTL: words are the level, the design file, the netlist and a folder
 EQUIV = tools/equiv.sh
