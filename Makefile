@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 # Inputs of each stage
 LEVEL_SETTINGS := flow/lib/asap7.tcl flow/$(LEVEL)/setup.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
-FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl scripts/utilization.tcl $(wildcard flow/$(LEVEL)/hooks.tcl $(PNR_HOOKS)/*.tcl)
+FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/clock.tcl scripts/utilization.tcl $(wildcard flow/$(LEVEL)/hooks.tcl $(PNR_HOOKS)/*.tcl $(PNR_HOOKS)/$(LEVEL)/*.tcl)
 STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
 STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
 STAGE_FILES_route := $(wildcard flow/$(LEVEL)/route.tcl)

@@ -33,8 +33,8 @@ foreach flavour $flavours {
 # Seed of the detailed router, fixed so that runs repeat
 set route_seed 0
 
-# Hold margin of the ECO on extracted wires, in ps
-set eco_hold_margin 5
+# Hold margin of the ECO on extracted wires, in ps, that of the other repairs
+set eco_hold_margin $hold_margin
 
 # Repair slews and setup on the extracted wires, ahead of the ECO's hold repair
 # The route stage routes globally once more from scratch where its

@@ -153,12 +153,24 @@ set scan_out_port scan_out
 
 # Clock trees
 set macro_clock_pins {clk wclk rclk}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Clock tree: LVT buffers of the three largest sizes, whose leaves aim at
+# a 50 ps edge. With RVT buffers from BUFx4 up and the builder's 37.5 ps
+# aim, the shard's tree had seven levels and 272 to 283 ps of insertion at
+# the slow corner; these give five levels and 208 to 222 ps on the same
+# placement. The derates act on the clock paths that two registers do not
+# share, so a shorter tree needs fewer hold buffers.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
+set clock_max_slew 50
+# SRAM clock pins hang on a twin of the nearest register leaf buffer
+set sram_clock_buffer ""
 
 # Placement
 set target_utilization 0.52
 set place_density 0.60
 set setup_margin 0.0
-set hold_margin 10
+# Hold margin of the repairs, in ps: the gap between the flow's hold on
+# extracted wires and sign-off's, rounded up. The layout signed off at
+# 34467bc read +12.0 ps in the flow and +11.4 ps at sign-off.
+set hold_margin 1

@@ -30,10 +30,8 @@ foreach flavour $flavours {
 # Seed of the detailed router, fixed so that runs repeat
 set route_seed 0
 
-# Hold margin of the ECO on extracted wires, in ps
-# Flat timing at the top has read hold inside a partition a few ps worse than
-# the partition alone, so the ECO keeps this much in hand.
-set eco_hold_margin 8
+# Hold margin of the ECO on extracted wires, in ps, that of the other repairs
+set eco_hold_margin $hold_margin
 
 # Setup margin of the ECO, in ps
 # The first sign-off with the park buffer's grid missed setup by 0.6 ps on

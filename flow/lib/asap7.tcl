@@ -53,6 +53,10 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set tie_pattern {^TIE(HI|LO)x}
 set hold_buffer BUFx2_ASAP7_75t_R
 
+# Delay cells, which the bar on *xp* covers. Hold repair may use them, since
+# one stands for a chain of two or three hold buffers.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Scan twins: a plain flop maps to the scan flop of the same drive and
 # flavour. The scan flops have QN only, so every chain inverts at each stage.
 set scan_twins {}
@@ -66,6 +70,9 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Pins through which a clock passes buffers, inverters and clock gates
 set clock_through_pins {CLK A}
+
+# Integrated clock gates, by master name
+set clock_gate_pattern {^ICG}
 
 # Threshold flavour in a cell name
 set flavour_pattern {_ASAP7_75t_(R|L|SL)$}

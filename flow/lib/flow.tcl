@@ -6,6 +6,7 @@ set level_dir [file join flow $level]
 source [file join $build_dir design.tcl]
 source [file join $level_dir setup.tcl]
 source flow/lib/scan.tcl
+source flow/lib/clock.tcl
 source scripts/utilization.tcl
 
 # A level's own steps, as procedures in its hooks.tcl
@@ -22,15 +23,17 @@ proc fail {message} {
     exit 1
 }
 
-# Run a hook of the tool layer, where it has one
+# Run a hook of the tool layer, where it has one: the one that every level
+# shares, then the level's own
 proc hook {name} {
     if {![info exists ::env(FLOW_HOOKS)]} {
         return
     }
-    set file [file join $::env(FLOW_HOOKS) $name.tcl]
-    if {[file exists $file]} {
-        puts "flow: hook $name"
-        uplevel #0 [list source $file]
+    foreach file [list [file join $::env(FLOW_HOOKS) $name.tcl] [file join $::env(FLOW_HOOKS) $::level $name.tcl]] {
+        if {[file exists $file]} {
+            puts "flow: hook [file rootname $file]"
+            uplevel #0 [list source $file]
+        }
     }
 }
 
@@ -276,4 +279,45 @@ proc report_cell_counts {} {
         set count [expr {[dict exists $flavours $flavour] ? [dict get $flavours $flavour] : 0}]
         puts [format "  %-4s %7d %6.2f %%" $flavour $count [expr {$cells ? 100.0 * $count / $cells : 0}]]
     }
+}
+
+# Count the gcell edges over capacity, from the congestion report
+# The router writes the report only where it leaves congestion, so an old
+# report is deleted before each route.
+proc overflow_edges {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set in [open $file]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Route globally again from scratch where an incremental route left more
+# overflow than the level allows, and stop if that does not mend it
+proc check_overflow {congestion_file} {
+    set allowed [expr {[info exists ::overflow_edges_allowed] ? $::overflow_edges_allowed : 0}]
+    if {[overflow_edges $congestion_file] > $allowed} {
+        puts "flow: [overflow_edges $congestion_file] gcell edges over capacity, routing globally again"
+        file delete -force $congestion_file
+        global_route -congestion_report_file $congestion_file
+    }
+    if {[overflow_edges $congestion_file] > $allowed} {
+        fail "global routing left [overflow_edges $congestion_file] gcell edges over capacity"
+    }
+    if {[overflow_edges $congestion_file]} {
+        puts "flow: global routing left [overflow_edges $congestion_file] gcell edges over capacity, at most $allowed allowed"
+    } else {
+        puts "flow: global routing left no overflow"
+    }
+}
+
+# Repair hold, with the delay cells free for it alone
+# Freed for every repair, they became port buffers and slew buffers too,
+# where a weak cell serves badly.
+proc repair_hold {margin} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::delay_cells
 }

@@ -20,7 +20,7 @@ report_to clock_skew.rpt {report_clock_skew -digits 1}
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize
 level_step before_legalize

@@ -38,7 +38,7 @@ report_to before.rpt {
 remove_fillers
 global_route -start_incremental
 level_step eco_repair
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Repair setup on the extracted wires too
 # Sign-off's extraction reads a few ps worse than the flow's, so a level
@@ -46,7 +46,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # resizing can take hold margin away.
 if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
 }
 buffer_port_logic
 level_step before_legalize
@@ -55,37 +55,8 @@ check_placement -verbose
 file delete -force [file join $report_dir congestion.rpt]
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
 
-# Count the gcell edges over capacity, from the congestion report
-# The router writes the report only where it leaves congestion, so an old
-# report is deleted before each route.
-proc overflow_edges {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set in [open $file]
-    set count [regexp -all -line {^violation type:} [read $in]]
-    close $in
-    return $count
-}
-
 # Route again from scratch where the incremental route left overflow
-set congestion_file [file join $report_dir congestion.rpt]
-if {![info exists overflow_edges_allowed]} {
-    set overflow_edges_allowed 0
-}
-if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
-    puts "flow: [overflow_edges $congestion_file] gcell edges over capacity, routing globally again"
-    file delete -force $congestion_file
-    global_route -congestion_report_file $congestion_file
-}
-if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
-    fail "global routing left [overflow_edges $congestion_file] gcell edges over capacity"
-}
-if {[overflow_edges $congestion_file]} {
-    puts "flow: global routing left [overflow_edges $congestion_file] gcell edges over capacity, at most $overflow_edges_allowed allowed"
-} else {
-    puts "flow: global routing left no overflow"
-}
+check_overflow [file join $report_dir congestion.rpt]
 
 set violations_file [file join $report_dir drc.rpt]
 detailed_route -output_drc $violations_file -or_seed $route_seed -verbose 1

@@ -78,7 +78,7 @@ report_to global_route_timing.rpt {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_port_logic
 level_step before_legalize
 detailed_placement
@@ -86,37 +86,8 @@ check_placement -verbose
 file delete -force [file join $report_dir congestion_repaired.rpt]
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
 
-# Count the gcell edges over capacity, from the congestion report
-# The router writes the report only where it leaves congestion, so an old
-# report is deleted before each route.
-proc overflow_edges {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set in [open $file]
-    set count [regexp -all -line {^violation type:} [read $in]]
-    close $in
-    return $count
-}
-
 # Route again from scratch where the incremental route left overflow
-set congestion_file [file join $report_dir congestion_repaired.rpt]
-if {![info exists overflow_edges_allowed]} {
-    set overflow_edges_allowed 0
-}
-if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
-    puts "flow: [overflow_edges $congestion_file] gcell edges over capacity, routing globally again"
-    file delete -force $congestion_file
-    global_route -congestion_report_file $congestion_file
-}
-if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
-    fail "global routing left [overflow_edges $congestion_file] gcell edges over capacity"
-}
-if {[overflow_edges $congestion_file]} {
-    puts "flow: global routing left [overflow_edges $congestion_file] gcell edges over capacity, at most $overflow_edges_allowed allowed"
-} else {
-    puts "flow: global routing left no overflow"
-}
+check_overflow [file join $report_dir congestion_repaired.rpt]
 
 estimate_parasitics -global_routing
 report_to global_route_repaired.rpt {

@@ -153,6 +153,74 @@ proc sync_successor {inst flops paired} {
     fail "synchronizer stage [$inst getName] feeds no flop"
 }
 
+# Clock gate that drives a flop's clock, or "" for a flop on the clock's
+# trunk. The search runs up through buffers and inverters to the first
+# clock gate.
+proc clock_gate_of {inst} {
+    set net [[scan_pin $inst clock] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[regexp $::clock_gate_pattern [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+        set next NULL
+        foreach pin $::clock_through_pins {
+            set iterm [$cell findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Units in serpentine order, gathered by clock gate
+# A scan hop between the branches of two clock gates has a long clock path
+# that the two flops do not share, and the derates on it call for hold
+# buffers on the hop. So each gate's flops follow one another, in the
+# serpentine's order, and the gates follow the median place of their flops
+# in it. The flops on the trunk make one group, in the serpentine's order.
+proc gate_grouped {units} {
+    set members [dict create]
+    set places [dict create]
+    set index 0
+    foreach unit $units {
+        set gate [clock_gate_of [lindex $unit 0]]
+        dict lappend members $gate $unit
+        dict lappend places $gate $index
+        incr index
+    }
+    set keyed {}
+    dict for {gate indices} $places {
+        lappend keyed [list [lindex $indices [expr {[llength $indices] / 2}]] $gate]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend ordered {*}[dict get $members [lindex $item 1]]
+    }
+    return $ordered
+}
+
+# Scan hops whose two flops lie under different clock gates
+proc gate_crossings {units} {
+    set crossings 0
+    set previous {}
+    foreach unit $units {
+        set gate [clock_gate_of [lindex $unit 0]]
+        if {$previous ne {} && [lindex $previous 0] ne $gate} {
+            incr crossings
+        }
+        set previous [list $gate]
+    }
+    return $crossings
+}
+
 # Chain units: a synchronizer's first stage travels with its second stage,
 # so that its output feeds that stage alone and no chain ends on it.
 proc scan_units {flops} {
@@ -252,7 +320,7 @@ proc unit_region {unit regions} {
 proc scan_parts {clock members chains} {
     set units [scan_units $members]
     if {![info exists ::scan_chain_regions] || ![dict exists $::scan_chain_regions $clock]} {
-        return [list [list [serpentine $units $chains] $chains]]
+        return [list [list [gate_grouped [serpentine $units $chains]] $chains]]
     }
     set counts [dict get $::scan_chain_regions $clock]
     set regions [dict keys $counts]
@@ -268,7 +336,7 @@ proc scan_parts {clock members chains} {
         if {![dict exists $by_region $region]} {
             fail "no scan flop on clock $clock in region $region"
         }
-        lappend parts [list [serpentine [dict get $by_region $region] $count [region_box $region]] $count]
+        lappend parts [list [gate_grouped [serpentine [dict get $by_region $region] $count [region_box $region]]] $count]
     }
     return $parts
 }
@@ -346,6 +414,7 @@ proc scan_stitch {} {
         }
         foreach part [scan_parts $clock [dict get $by_clock $clock] $chains] {
             lassign $part units part_chains
+            puts [format "scan: %d flops of %s with %d hops between clock gates" [llength [concat {*}$units]] $clock [gate_crossings $units]]
             set total 0
             foreach unit $units {
                 incr total [llength $unit]

@@ -1,0 +1,137 @@
+# Clock tree steps that both levels share
+
+# Take the SRAM clock pins off the tree
+# The builder would give the SRAMs a tree of their own, clocked well before
+# the flops that feed them (at the top together with the partitions), and
+# every SRAM input would then need hold buffers. They are hung on the
+# register tree once it is built. Returns the pins taken off.
+proc hold_sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::macro_masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $::macro_clock_pins && [$iterm getNet] ne "NULL"} {
+                lappend pins $iterm
+                $iterm disconnect
+            }
+        }
+    }
+    puts "clock: [llength $pins] SRAM clock pins held off the tree"
+    return $pins
+}
+
+# Build the tree of every clock with the level's cells and limits
+# The skew is bounded, since the builder otherwise spends skew on timing.
+proc build_clock_trees {} {
+    clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+        -max_skew $::clock_max_skew -max_slew $::clock_max_slew
+}
+
+# Leaf nets of a tree that drive registers, with the centre of their registers
+# The walk goes from the clock port down through buffers and stops at clock
+# gates, which do not count as registers, so a gated branch never clocks an
+# SRAM.
+proc register_leaves {port} {
+    set block [ord::get_db_block]
+    set frontier [list [[$block findBTerm $port] getNet]]
+    set leaves {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            set flops 0
+            set sum_x 0
+            set sum_y 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$iterm isOutputSignal] || [$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    if {![regexp $::clock_gate_pattern [$master getName]]} {
+                        lassign [$inst getLocation] x y
+                        incr sum_x $x
+                        incr sum_y $y
+                        incr flops
+                    }
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+            if {$flops} {
+                lappend leaves [list $net [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]]
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+# Hang each SRAM clock pin on a buffer of its own beside the nearest
+# register leaf
+# The buffer is fed from the leaf buffer's input net and placed at the SRAM
+# pin, so the SRAM is clocked at about that leaf's arrival. Hung on the leaf
+# net itself, the long wire to the pin slowed the leaf's edge past the
+# clock slew limit in the partition, and at the top clocked the insert
+# queue's read clock 50 ps late. The buffer is the level's
+# sram_clock_buffer, or where that is empty a twin of the leaf buffer.
+proc hang_sram_clock_pins {pins port} {
+    set block [ord::get_db_block]
+    set leaves [register_leaves $port]
+    set index 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance Inf
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_buffers} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net
+            }
+        }
+        if {$best eq ""} {
+            fail "no buffered register leaf of $port for [[$iterm getInst] getName]"
+        }
+        set leaf_buffer [[net_driver $best] getInst]
+        set feed NULL
+        foreach pin [$leaf_buffer getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                set feed [$pin getNet]
+            }
+        }
+        if {$::sram_clock_buffer ne ""} {
+            set master [[ord::get_db] findMaster $::sram_clock_buffer]
+        } else {
+            set master [$leaf_buffer getMaster]
+        }
+        set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+        set buffer_net [odb::dbNet_create $block sram_clknet_$index]
+        $buffer_net setSigType CLOCK
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} {
+                $pin connect $feed
+            } elseif {[$pin isOutputSignal]} {
+                $pin connect $buffer_net
+            }
+        }
+        $iterm connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+        puts [format "clock: %s/%s on %s beside %s, whose registers lie %.1f um away" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$master getName] \
+            [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
+    }
+}
