@@ -58,18 +58,8 @@ global_route -end_incremental -congestion_report_file [file join $report_dir con
 # Route again from scratch where the incremental route left overflow
 check_overflow [file join $report_dir congestion.rpt]
 
-set violations_file [file join $report_dir drc.rpt]
-detailed_route -output_drc $violations_file -or_seed $route_seed -verbose 1
-set violations 0
-if {[file exists $violations_file]} {
-    set in [open $violations_file]
-    foreach line [split [read $in] \n] {
-        if {[regexp {^\s*violation type:} $line]} {
-            incr violations
-        }
-    }
-    close $in
-}
+source flow/lib/detail_route.tcl
+set violations [route_in_detail [file join $report_dir drc.rpt]]
 puts "flow: $violations router violations left after the ECO"
 report_to antenna.rpt {check_antennas -verbose}
 

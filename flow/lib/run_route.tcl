@@ -99,18 +99,8 @@ report_to global_route_repaired.rpt {
 }
 
 # Route in detail
-set violations_file [file join $report_dir drc.rpt]
-detailed_route -output_drc $violations_file -or_seed $route_seed -verbose 1
-set violations 0
-if {[file exists $violations_file]} {
-    set in [open $violations_file]
-    foreach line [split [read $in] \n] {
-        if {[regexp {^\s*violation type:} $line]} {
-            incr violations
-        }
-    }
-    close $in
-}
+source flow/lib/detail_route.tcl
+set violations [route_in_detail [file join $report_dir drc.rpt]]
 puts "flow: $violations router violations left"
 
 # Check antennas on the detailed routes
