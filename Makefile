@@ -19,14 +19,14 @@ CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/clock.tcl scripts/utilization.tcl $(wildcard flow/$(LEVEL)/hooks.tcl $(PNR_HOOKS)/*.tcl $(PNR_HOOKS)/$(LEVEL)/*.tcl)
 STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
 STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
-STAGE_FILES_route := $(wildcard flow/$(LEVEL)/route.tcl)
+STAGE_FILES_route := $(wildcard flow/$(LEVEL)/route.tcl) flow/lib/detail_route.tcl
 STAGE_FILES_eco := $(STAGE_FILES_route)
 SYNTH_INPUTS := $(BUILD)/design.tcl $(RTL_FILES) tools/synth.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS)
 PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: model all synth floorplan global_place place clock views early equiv utilization check-floorplan \
 	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE \
-	route eco final gds picture handoff signoff signoff-level
+	route eco final gds picture handoff signoff signoff-level integration-tables
 
 # Partitions first, since the top reads their views
 all:
@@ -106,15 +106,18 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 	done
 	@touch $@
 
-# Hand-off views of a routed level, for the level above
+# Hand-off views of a routed level, for the level above, with the
+# constraints of each mode and timing reports in every mode and corner
 HANDOFF_FILES := $(BUILD)/views/$(TOP).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef) \
-	$(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc $(BUILD)/final/$(TOP).gds
+	$(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc $(BUILD)/final/$(TOP).gds $(CONSTRAINTS)
+TIMING_REPORTS := $(BUILD)/handoff/timing/summary.txt
+FLAT_REPORTS := $(if $(filter $(TOP_LEVEL),$(LEVEL)),$(BUILD)/handoff/flat_timing/report.txt)
 handoff: $(BUILD)/handoff/done
-$(BUILD)/handoff/done: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds
+$(BUILD)/handoff/done: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(TIMING_REPORTS) $(FLAT_REPORTS)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_FILES) $(@D)
-	@cd $(@D) && sha256sum $(notdir $(HANDOFF_FILES)) > manifest.sha
+	@cd $(@D) && sha256sum $(notdir $(HANDOFF_FILES)) timing/*.txt timing/*.rpt $(if $(FLAT_REPORTS),flat_timing/*.txt flat_timing/*/*.rpt) > manifest.sha
 	@touch $@
 	@echo "make: hand-off views of $(LEVEL) in $(@D)"
 
@@ -141,6 +144,18 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/done scripts/merge_gds.py $(foreach le
 		--allow-empty '$(GDS_BLACK_BOXES)' --out $@.new > $(BUILD)/final/gds.log 2>&1 || { cat $(BUILD)/final/gds.log; exit 1; }
 	@mv $@.new $@
 	@grep '^merge_gds' $(BUILD)/final/gds.log
+
+# Timing reports of the routed level in every mode and corner, over the
+# partitions' own views
+$(TIMING_REPORTS): $(BUILD)/final/done $(foreach level,$(GDS_PARTITIONS),build/$(level)/views/done) \
+		scripts/timing_reports.sh scripts/timing_reports.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS) \
+		$(wildcard $(PNR_HOOKS)/*.tcl) tools/tools.mk
+	scripts/timing_reports.sh $(LEVEL) $(@D)
+
+# Flat timing of the top with the partitions' netlists and SPEFs
+$(BUILD)/handoff/flat_timing/report.txt: $(BUILD)/final/done $(foreach level,$(GDS_PARTITIONS),build/$(level)/final/done) \
+		scripts/flat_timing.sh scripts/flat_timing.tcl $(CONSTRAINTS) tools/tools.mk
+	PNR="$(PNR)" FLOW_HOOKS=$(PNR_HOOKS) FLAT_TIMING_BUILD=$(@D) scripts/flat_timing.sh
 
 # Picture of a stage's layout, drawn by OpenROAD from the DEF
 PICTURE_STAGE ?= final
@@ -221,3 +236,7 @@ ci-early:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Tables of the integration notes, from the routed levels
+integration-tables:
+	scripts/integration_tables.py
