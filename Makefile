@@ -12,11 +12,16 @@ DESIGN_JSON ?= designs/$(LEVEL).json
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("macros", [])))' $(DESIGN_JSON))
+GDS_PARTITIONS := $(filter $(PARTITIONS),$(MACROS))
 
 # Inputs of each stage
 LEVEL_SETTINGS := flow/lib/asap7.tcl flow/$(LEVEL)/setup.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/clock.tcl scripts/utilization.tcl $(wildcard flow/$(LEVEL)/hooks.tcl $(PNR_HOOKS)/*.tcl $(PNR_HOOKS)/$(LEVEL)/*.tcl)
+# The partitions' views, which every stage of the level above reads
+PARTITION_VIEWS := $(foreach level,$(GDS_PARTITIONS),build/$(level)/views/$(level).lef \
+	$(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib build/$(level)/views/$(level)_$(corner).latency))
 STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
 STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
 STAGE_FILES_route := $(wildcard flow/$(LEVEL)/route.tcl) flow/lib/detail_route.tcl
@@ -75,7 +80,7 @@ $(BUILD)/synth/done: $(BUILD)/synth/inputs.sha
 # $(call layout_stage,STAGE,PREVIOUS)
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/done FORCE
-	$$(call stage_hash,$(1),$(BUILD)/$(2)/$(if $(filter synth,$(2)),$(TOP).v,$(TOP).odb) flow/lib/run_$(1).tcl $(STAGE_FILES_$(1)) $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS))
+	$$(call stage_hash,$(1),$(BUILD)/$(2)/$(if $(filter synth,$(2)),$(TOP).v,$(TOP).odb) flow/lib/run_$(1).tcl $(STAGE_FILES_$(1)) $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS) $(PARTITION_VIEWS))
 
 $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
 	@echo "make: $(1) of $(LEVEL)"
@@ -109,7 +114,7 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 # Hand-off views of a routed level, for the level above, with the
 # constraints of each mode and timing reports in every mode and corner
 HANDOFF_FILES := $(BUILD)/views/$(TOP).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef $(BUILD)/views/$(TOP)_$(corner).latency) \
 	$(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc $(BUILD)/final/$(TOP).gds $(CONSTRAINTS)
 TIMING_REPORTS := $(BUILD)/handoff/timing/summary.txt
 FLAT_REPORTS := $(if $(filter $(TOP_LEVEL),$(LEVEL)),$(BUILD)/handoff/flat_timing/report.txt)
@@ -126,8 +131,6 @@ $(BUILD)/handoff/done: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(TIMING_RE
 # sign-off takes as black boxes with their LEF pins.
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("macros", [])))' $(DESIGN_JSON))
-GDS_PARTITIONS := $(filter $(PARTITIONS),$(MACROS))
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(filter-out $(PARTITIONS),$(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) \

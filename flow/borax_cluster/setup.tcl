@@ -166,6 +166,11 @@ set clock_max_slew 50
 # SRAM clock pins hang on a twin of the nearest register leaf buffer
 set sram_clock_buffer ""
 
+# Buffer put in front of a partition's clock pin to align its registers,
+# and its delay at SS in ps
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+set partition_clock_step 15.0
+
 # Placement
 set target_utilization 0.52
 set place_density 0.60

@@ -135,3 +135,36 @@ proc hang_sram_clock_pins {pins port} {
             [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
     }
 }
+
+# Rising-edge arrival at a clock pin in a corner, midway between early and
+# late, in ps
+proc clock_arrival {pin corner {clock clk_core}} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Mean arrival of a clock at the level's own registers in a corner
+# SRAMs, partitions and clock gates are left out, as the port budgets leave
+# them out.
+proc register_mean_arrival {corner {clock clk_core}} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in $::macro_masters || $master in $::hard_macros || [regexp $::clock_gate_pattern $master]} {
+            continue
+        }
+        set time [clock_arrival $pin $corner $clock]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    if {!$count} {
+        fail "no register of $clock has a rising arrival in corner $corner"
+    }
+    return [expr {$sum / $count}]
+}

@@ -46,6 +46,13 @@ with_output_to_variable text {read_sdc $view_sdc}
 puts -nonewline $text
 fail_on_lines $text $sdc_fault_patterns "constraint matches nothing"
 unset_case_analysis [get_ports $scan_enable_port]
+
+# Leave the derates to the level above, which puts its own on the view's
+# arcs. With the partition's 5% in the view, the top derated the arcs twice,
+# and read the insertion delay 50 ps over the registers' mean at SS, so its
+# tree clocked the partitions that much early.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 source $wire_rc_tcl
 set_layers
 if {$::clock_tree_built} {
@@ -61,6 +68,12 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
+
+# Write the mean clock arrival at the registers, which the level above
+# aligns its own registers with
+set latency_file [open [file join $view_dir ${top}_$corner.latency] w]
+puts $latency_file [format %.1f [register_mean_arrival view]]
+close $latency_file
 
 # Write the timing view, and the abstract once
 write_timing_model -corner view -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
