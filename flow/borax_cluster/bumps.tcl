@@ -33,6 +33,8 @@ set points(VDD) {}
 set points(VSS) {}
 set bumps(VDD) 0
 set bumps(VSS) 0
+set centres(VDD) {}
+set centres(VSS) {}
 for {set row 0} {$origin_y + $row * $bump_pitch + $half <= $die_height} {incr row} {
     set y [expr {$origin_y + $row * $bump_pitch}]
     for {set column 0} {$origin_x + $column * $bump_pitch + $half <= $die_width} {incr column} {
@@ -65,6 +67,7 @@ for {set row 0} {$origin_y + $row * $bump_pitch + $half <= $die_height} {incr ro
             error "bumps: the $net_name bump at ($x $y) lands on no M9 strap of its net"
         }
         incr bumps($net_name)
+        lappend centres($net_name) $x $y
     }
 }
 
@@ -81,3 +84,28 @@ foreach net_name {VDD VSS} {
 }
 close $stream
 puts "bumps: $bumps(VDD) VDD and $bumps(VSS) VSS bumps, [llength $points(VDD)] and [llength $points(VSS)] source points, in $bump_file"
+
+# Report each region's and island's corners against the nearest bump of
+# each rail, since the drop grows with that distance
+set corner_boxes [list west [lindex $west_boxes 0] east [lindex $east_boxes 0]]
+foreach {island_x0 island_x1} $island_spans name {north_island south_island} {
+    lappend corner_boxes $name [list $island_x0 $south_top $island_x1 $north_bottom]
+}
+set report [open [file join $build_dir floorplan bump_distances.rpt] w]
+puts $report [format "%-14s %-18s %9s %9s" place corner "VDD um" "VSS um"]
+foreach {name box} $corner_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {x y} [list $x0 $y0 $x1 $y0 $x0 $y1 $x1 $y1] {
+        set line [format "%-14s %-18s" $name [format "(%.1f, %.1f)" $x $y]]
+        foreach net_name {VDD VSS} {
+            set nearest Inf
+            foreach {bump_x bump_y} $centres($net_name) {
+                set nearest [expr {min($nearest, hypot($bump_x - $x, $bump_y - $y))}]
+            }
+            append line [format " %9.1f" $nearest]
+        }
+        puts $report $line
+    }
+}
+close $report
+puts "bumps: distances of the region corners to the nearest bump of each rail in [file join $build_dir floorplan bump_distances.rpt]"

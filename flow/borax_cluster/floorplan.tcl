@@ -30,9 +30,15 @@ source $tracks_tcl
 proc on_tracks {x {pitch 0.048}} {
     return [expr {floor($x / $pitch + 1e-6) * $pitch}]
 }
-set north_x [list 0.0 [on_tracks [expr {$shard_width + $vertical_channel}]]]
+# The east copy of each row is put on the next track east, so that its
+# vertical channel keeps at least its width: a partition width that is no
+# whole number of tracks puts the plain sum off the grid.
+proc on_tracks_up {x {pitch 0.048}} {
+    return [expr {ceil($x / $pitch - 1e-6) * $pitch}]
+}
+set north_x [list 0.0 [on_tracks_up [expr {$shard_width + $vertical_channel}]]]
 set south_x0 [on_tracks [expr {$die_width - 2 * $shard_width - $vertical_channel}]]
-set south_x [list $south_x0 [expr {$south_x0 + $shard_width + $vertical_channel}]]
+set south_x [list $south_x0 [on_tracks_up [expr {$south_x0 + $shard_width + $vertical_channel}]]]
 foreach name $north_shards x $north_x {
     place_macro -macro_name $name -location [list $x $north_bottom] -orientation R0 -exact
 }

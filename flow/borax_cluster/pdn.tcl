@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Keep the low straps out of the horizontal channel, which is for signals.
-# Obstructions on M5 and M6 stand there while the grid is built and are
+# Obstructions on M5 to M7 stand there while the grid is built and are
 # taken away afterwards. They stop 0.6 um short of the channel's edges, so
 # that the straps still reach the rails of the last rows beside it.
 set edge 0.6
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     }
 }
 set held {}
-foreach layer_name {M5 M6} {
+foreach layer_name {M5 M6 M7} {
     set layer [$tech findLayer $layer_name]
     foreach held_box $held_boxes {
         lassign $held_box x0 y0 x1 y1
@@ -100,12 +100,20 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: M5 straps held off $pin_holds partition pins in the repeater islands"
 
-# Rails and low straps in the top's own rows
+# Rails and straps in the top's own rows
+# Each layer from M5 to M8 has straps, and each pair of neighbouring layers
+# is joined where their straps cross, so every via lands on a strap above
+# and below it. Vias from M5 straight to the M8 mesh needed an M6 and an M7
+# patch in between: the M6 patch stood 1.9 um tall against the deck's 0.64
+# um (M6.W.2), and the 32 nm M7 patch left its V7 without enclosure
+# (V7.M7.EN.1), on 185 of the 924 windows. The M7 straps alternate VDD and
+# VSS every 5.4 um, so every island and region holds both rails on M7.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.5
 
 # Mesh for the bumps over the whole cluster but the keep-out
 # The straps are as wide as the deck allows (2 um) at its spacing for wide
@@ -115,13 +123,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
-# Vias between layers. M6 runs along M8, so the mesh lands on the M5
-# straps. The cut pitches keep V6 and V8 arrays at the deck's spacing,
-# which the default arrays break.
+# Vias between neighbouring layers. The cut pitches keep the V6, V7 and V8
+# arrays at the deck's spacing, which the default arrays break.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions join the mesh at their M7 pins
@@ -135,16 +143,20 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 define_pdn_grid -name memories -macro -cells {fakeram_256x64} -halo $sram_halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# Insert queue supply, with straps of its own
+# Insert queue supply, with a grid of its own
 # Its register file draws 6 mW by its Liberty view, and with only the
 # core's M5 straps at 5.4 um over it its pins dropped 3.8% on VSS at the
-# bench's latency run. M5
-# straps at a fifth of that pitch join the pins by many more vias and land
-# on the M8 mesh.
+# bench's latency run. M5 straps at a fifth of that pitch join the pins by
+# many more vias, and M6 and M7 straps at 2.16 um carry them up to the M8
+# mesh, strap to strap as in the core grid.
 define_pdn_grid -name queue -macro -cells {fakeregfile_64x64} -halo $sram_halo
 add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid queue -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid queue -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid queue -layers {M4 M5}
-add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid queue -layers {M5 M6}
+add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid queue -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
@@ -188,5 +200,8 @@ set_io_pin_constraint -pin_names [get_ports $east_scan_ports] -region right:$nor
 # The south pins stop 0.5 um short of u_shard2, whose edge the reset pin's
 # M4 jog touched at 84 nm.
 set_io_pin_constraint -pin_names $south_ports -region bottom:0-[expr {$west_x1 - 0.5}]
-set_io_pin_constraint -pin_names [get_ports $channel_pins] -region bottom:[expr {$channel_x1 - $vertical_channel}]-$channel_x1
+# The channel pins keep 0.5 um from both partitions too. ahb_haddr[10],
+# placed 84 nm from u_shard3, left its via 61 nm from the partition's
+# edge, under the wide-metal spacing, however often it was routed.
+set_io_pin_constraint -pin_names [get_ports $channel_pins] -region bottom:[expr {$channel_x1 - $vertical_channel + 0.5}]-[expr {$channel_x1 - 0.5}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -16,11 +16,12 @@ foreach box $region_boxes {
 }
 
 # Allow gcell edges over the capacity that these cuts leave
-# Global routing leaves about 120 edges 1 to 3 wires over it, most where
-# gcells straddle the pin edges of the table SRAMs and have 1 to 3 tracks,
-# and the router finds free tracks on every one. The detailed router routed
-# them. Smaller cuts, and none at all between the SRAMs, left 180 to 210.
-set overflow_edges_allowed 150
+# Global routing leaves about 120 to 180 edges 1 to 3 wires over it, most
+# where gcells straddle the pin edges of the table SRAMs or lie over them
+# on M6, and the router finds free tracks on every one. The detailed router
+# routed them. Smaller cuts, and none at all between the SRAMs, left 180 to
+# 210.
+set overflow_edges_allowed 200
 
 # Fill the rows with plain fillers once routed
 # The decap cells have M1 obstructions, which would sit on the router's pin
@@ -41,9 +42,13 @@ set eco_hold_margin $hold_margin
 # incremental route leaves congestion, and some wires come out longer than
 # its repair saw. A flop of u_egress0 drove its output port through 21 fF
 # at a 333 ps slew and missed setup by 24 ps at SS.
+#
+# The setup margin covers the gap to flat timing, whose reference register
+# lies among the partitions' registers: a pipe request input read +5.2 ps
+# here and -0.8 ps flat.
 proc eco_repair {} {
     repair_design
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin 10
 }
 
 # Gate the top's own scan outputs with scan enable
