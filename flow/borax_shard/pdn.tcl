@@ -8,12 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails, straps and the partition's pins
 # M1 and M2 follow the rows. M5 and M6 spread the current over the block, and
 # the M7 straps are the partition's supply pins, which the top joins from M8.
+# The partition routes no signal on M7, so its pins stand a pair every
+# 5.4 um, and M5, which routing fills to 16%, has a pair every 2.7 um. With
+# a pair of each every 10.8 and 5.4 um, the cells at the row ends beside
+# the SRAMs and the park buffer dropped up to 0.66% on VDD at the heavy
+# run, over the partition's 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
