@@ -31,7 +31,7 @@ PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: model all synth floorplan global_place place clock views early equiv utilization check-floorplan \
 	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE \
-	route eco final gds picture handoff signoff signoff-level integration-tables
+	route eco final gds picture handoff signoff signoff-level integration-tables power-ir
 
 # Partitions first, since the top reads their views
 all:
@@ -205,8 +205,9 @@ four-state:
 vt-share:
 	scripts/vt_share.py $(LEVEL)
 
-# IR maps of both rails, from the level's last whole sign-off run
-IR_RUN ?= build/signoff/$(LEVEL)_full
+# IR maps of both rails, from the level's last heavy-run power and drop
+# check (or a sign-off run's folder, given as IR_RUN)
+IR_RUN ?= build/$(LEVEL)/power_ir
 ir-maps:
 	@units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4; exit}' $(BUILD)/final/$(TOP).def); \
 	size=$$(awk -v units=$$units '/^DIEAREA/ {print $$7 / units, $$8 / units; exit}' $(BUILD)/final/$(TOP).def); \
@@ -243,3 +244,8 @@ clean-level:
 # Tables of the integration notes, from the routed levels
 integration-tables:
 	scripts/integration_tables.py
+
+# Power and static IR drop at the heavy run, in place of the sign-off
+# command's power and ir checks, which refuse the locked SRAM power
+power-ir:
+	SIM="$(SIM)" scripts/power_ir.sh $(LEVEL)

@@ -57,7 +57,9 @@ for level in "${levels[@]}"; do
 
   # The sign-off command, every check
   echo "== $level: signoff run"
-  signoff run "signoff/$level.toml" --out "$out/${level}_full" -j "${SIGNOFF_THREADS:-6}" > "$out/${level}_signoff.log" 2>&1
+  record_flag=()
+  [[ ${SIGNOFF_RECORD:-0} == 1 ]] && record_flag=(--record)
+  signoff run "signoff/$level.toml" --out "$out/${level}_full" -j "${SIGNOFF_THREADS:-6}" "${record_flag[@]}" > "$out/${level}_signoff.log" 2>&1
   line=$(grep -E '^SIGNOFF ' "$out/${level}_signoff.log" | tail -n 1)
   record "$level" signoff "${line:-no verdict line}"
   [[ $line == "SIGNOFF PASS"* ]] || failed=$((failed + 1))
@@ -68,9 +70,11 @@ for level in "${levels[@]}"; do
   check "$level" slvt-share make --no-print-directory vt-share LEVEL="$level"
   check "$level" utilization make --no-print-directory utilization LEVEL="$level" CHECK_STAGE=place
   check "$level" floorplan make --no-print-directory check-floorplan LEVEL="$level" CHECK_STAGE=place
+  check "$level" power-ir make --no-print-directory power-ir LEVEL="$level"
   if [[ $partitions != *" $level "* ]]; then
     check "$level" flat-timing make --no-print-directory flat-timing LEVEL="$level"
     check "$level" bad-inputs tests/cases/run_bad_routed.sh
+    check "$level" handoff make --no-print-directory handoff LEVEL="$level"
   fi
 done
 
