@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 329.238 x 271.08 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 330.858 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -26,7 +26,19 @@ Clocks
 
 The two clocks are asynchronous to each other, and your constraints must treat them so. Inside Borax-FC they meet only in the AHB crossing, whose handshake holds its data stable for at least two edges of the receiving clock. Those paths are bounded by a maximum delay of one core period in the block's constraints rather than cut. Borax-FC has no divided or generated clock.
 
-The block was timed with 27 ps of setup uncertainty on ``clk_core``, 75 ps on ``clk_fabric`` and 8 ps of hold uncertainty, at SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold. Your clock at the pin should not be worse. ``clk_core`` at the top drives the four shards' clock pins, and the top's tree balances their insertion delay. Latency to the port registers is given in the top's Liberty views.
+The block was timed with 27 ps of setup uncertainty on ``clk_core``, 75 ps on ``clk_fabric`` and 8 ps of hold uncertainty, at SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold. Your clock at the pin should not be worse. ``clk_core`` at the top drives the four shards' clock pins, and the top's tree puts clock buffers in front of each so that the shards' registers meet the mean arrival of the top's own registers. The port budgets below count from that mean.
+
+The clock arrival measured on the routed layouts, with extracted wires, propagated clocks and one session per corner in function mode, is given below. Each figure is the mean of the early and late arrival of the rising edge from the clock port, as the port budgets count it. A flop inside a shard sees about the arrival at its shard's ``clk_core`` pin plus the shard's own insertion delay from the second table.
+
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin clocks of borax_cluster
+   :end-before: .. end clocks of borax_cluster
+
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin clocks of borax_shard
+   :end-before: .. end clocks of borax_shard
+
+The hand-off views also give each level's mean arrival at its registers for each corner (``LEVEL_CORNER.latency``), measured with an ideal edge at the clock pin.
 
 
 Resets and sequencing
@@ -88,42 +100,23 @@ In shift mode every port of both levels has 2.0 ns outside, with a BUFx2 driver 
 Pins and floorplan
 ------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 20 32
+The tables below are generated from the routed layout of each level (``scripts/integration_tables.py``). A position is a pin centre in um from the lower-left corner of the outline, along its edge (x on the north and south edges, y on the east and west edges). A bus is listed once for each edge and layer that its bits use. Each budget is the function-mode input or output delay that the port must meet, as in the table above.
 
-   * - edge
-     - span (um)
-     - pins
-     - ports
-   * - west
-     - y 0 to 129.60
-     - 680
-     - ``pipe0_req`` to ``pipe3_req``
-   * - east, above the channel
-     - y 141.48 to 157.48
-     - 100
-     - ``scan_in`` and ``scan_out`` 27 to 40, 59 to 76 and 95 to 112
-   * - east, below the keep-out
-     - y 157.48 to 221.08
-     - 328
-     - ``pipe0_rsp`` to ``pipe3_rsp``
-   * - south, west part
-     - x 0 to 64.04
-     - 128
-     - ``clk_core``, ``rst_core_n``, ``scan_in`` and ``scan_out`` 0 to 26, 41 to 58 and 77 to 94 (126)
-   * - south, channel foot
-     - x 193.64 to 199.64
-     - 100
-     - AHB (97), ``clk_fabric``, ``rst_fabric_n``, ``scan_en``
-   * - north
-     -
-     - none
-     -
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin edges of borax_cluster
+   :end-before: .. end edges of borax_cluster
 
-The north-west shard occupies the west edge above y 141.48, and the south row of shards occupies the south edge east of x 64.04 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The scan ports of the east region's chains, of the fabric chain and of the two east shards (``u_shard1`` and ``u_shard3``) sit on the east edge in the 16 um just above the horizontal channel, because from the south edge they could reach the east region only through the channel. The south pins use M3 and M5, and the east and west pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, between y 157.48 and y 221.08. Your scan routing must reach both the south edge and the foot of the east edge.
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin pins of borax_cluster
+   :end-before: .. end pins of borax_cluster
 
-A 50 x 50 um keep-out at the north-east corner (x 279.24 to 329.24, y 221.08 to 271.08) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin outlines
+   :end-before: .. end outlines
+
+The north-west shard occupies the west edge above y 142.29, and the south row of shards occupies the south edge east of x 64.03 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The scan ports of the east region's chains, of the fabric chain and of the two east shards (``u_shard1`` and ``u_shard3``) sit on the east edge in the 16 um just above the horizontal channel, because from the south edge they could reach the east region only through the channel. The south pins use M3 and M5, and the east and west pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, below the keep-out. Your scan routing must reach both the south edge and the foot of the east edge.
+
+A 50 x 50 um keep-out at the north-east corner (x 280.858 to 330.858, y 222.70 to 272.70) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
 
 Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards route signals on M1 to M6 and use M7 straps as power pins.
 
@@ -131,11 +124,15 @@ Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards 
 Power
 -----
 
-The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline, with the array starting at (20.238, 12.58) um with a VDD bump, so that a column stands just inside the east edge and a row just below the keep-out, 21 VDD and 20 VSS bumps of 16 um fall on the block, and the exact number depends on where the chip's array lands on it. Each bump is given to sign-off as source points on the M9 straps under its pad, so the IR figures hold only for bumps at those places. Tell the block owner if the array moves.
+The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline the array starts at (21.858, 14.20) um with a VDD bump, so that a column stands just inside the east edge and a row just below the keep-out, and 21 VDD and 20 VSS bumps of 16 um fall on the block. The block's supply pins are its M9 straps under those bumps. Each bump is a source on the M9 straps under its pad, so the drop figures hold only for bumps at those places. Tell the block owner if the array moves.
 
-The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow.
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin bumps of borax_cluster
+   :end-before: .. end bumps of borax_cluster
 
-The SRAM models carry no power. The power figures use estimates of 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 79.5 mW for the 23 macros. Every SRAM power figure is an estimate.
+The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow. At that load the block draws 155.18 mW and drops 1.772% on VDD and 1.814% on VSS at the top, and each shard draws 29.36 mW and drops 0.299% on VDD and 0.323% on VSS, by the project's own check (``make power-ir``), since the sign-off command refuses the locked SRAM power. The total at 1.25 times the load is 2.59% on VDD and 2.67% on VSS (the two levels' drops added and scaled by 1.25), a margin of 0.41% and 0.33% against the 3%.
+
+The SRAM models' Liberty views charge about 3.09 mW for each 256x128 and 256x64 macro and 6.05 mW for each 64x64 when every clock runs each cycle. The power figures add 0.91 mW to each 256xN macro, so each counts at least its estimate of 4 mW, and nothing to the 64x64, whose Liberty power is above its estimate of 1.5 mW. No SRAM clock is gated. If you gate one, its power falls below the estimate that the figures assume. Every SRAM power figure is an estimate.
 
 
 Scan
@@ -176,7 +173,7 @@ Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low whil
 Hand-off views
 --------------
 
-The Makefile builds these views for each level from its routed database.
+``make handoff LEVEL=borax_shard`` and ``LEVEL=borax_cluster`` (or plain ``make``, which builds both) write these into ``build/LEVEL/handoff`` from the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +192,13 @@ The Makefile builds these views for each level from its routed database.
    * - SPEF
      - extracted parasitics per corner
    * - SDC
-     - constraints for ``func`` and for ``shift``
+     - the constraints of each mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, and the shard's ``borax_shard_common.sdc`` that both of its modes read), and the flow's own final SDC
+   * - clock latency
+     - mean clock arrival at the registers for each corner (``LEVEL_CORNER.latency``, ps)
+   * - timing reports
+     - ``timing/``: setup and hold in ``func`` and ``shift`` at SS, TT and FF, the worst paths of each group, one corner a session, with ``summary.txt``; for the top also ``flat_timing/``, the same across the hierarchy with the shards' netlists and SPEFs
+   * - manifest
+     - ``manifest.sha``, the SHA-256 of every file above
 
 Timing in the views rests on SRAM Liberty that is typical only, derated by 10% for the slow corner, so every SRAM timing figure in them is an estimate.
 
@@ -229,3 +232,16 @@ SRAM macros
      - selection table at the top
 
 The macros are the kit's abstract SRAMs. Their read takes about 218 ps after the clock before the derate, and every input needs about 50 ps of hold. Every figure in this section is an estimate.
+
+
+Open items
+----------
+
+Neither level is signed off. The sign-off command refuses the locked SRAM power of the 64x64 macro (0.0 mW added to its Liberty power), so its power and static drop checks cannot run at either level, the top's check of the partition's own run sees that run open, and the recorded power figure is not measured. These items stand in ``signoff/pending`` with reasons that start with ``tool:``. The project's own heavy-run check stands in for the power and drop checks, and its figures are those given under Power. Every other check of the sign-off command passes at both levels on the release layouts. The README's status gives the release run and its verdicts.
+
+Other figures that you may want to know:
+
+- Flat timing across the cluster meets hold at FF by 6.4 ps and setup at SS by 29.7 ps, and the top timed on the shard's views reads +10.9 ps and +39.4 ps.
+- The top's drop at the heavy run is 1.772% on VDD and 1.814% on VSS against its 1.9%, worst at a core clock buffer in the north repeater island.
+- The top places at 51.8% of its placeable area against its 52%, with 64 um regions.
+- Mutants that the cluster bench does not catch are listed in the Borax-FC design review, with their reasons.

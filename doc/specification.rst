@@ -387,11 +387,13 @@ Read data appears after the edge that samples the read and is unknown after a cy
 Clocking
 --------
 
-``clk_core`` has one tree in each partition and one at the top. The top's tree drives the four partition clock pins, its own flops and its SRAMs, and balances the partitions' insertion delay from their timing views. SRAM clock pins are taken off the macro tree and hung on the register tree after the tree is built. ``clk_fabric`` has a small tree of its own in the AHB slave.
+``clk_core`` has one tree in each partition and one at the top, built of LVT BUFx8, BUFx12f and BUFx16f buffers that aim at a 50 ps edge at the registers. The shard's tree has five levels. The top's tree drives the four partition clock pins, its own flops and its SRAMs. SRAM clock pins are taken off the tree and hung on a buffer beside the nearest register leaf after the tree is built. ``clk_fabric`` has a small tree of its own in the AHB slave.
+
+The partitions' registers are aligned with the top's. Each partition's timing views carry no derate, and its view stage writes the mean clock arrival at its registers for each corner (169.6, 125.3 and 100.9 ps at SS, TT and FF from the clock pin). After the tree is built, the top puts clock buffers in front of each partition clock pin until that mean plus the pin's arrival meets the top's own mean at SS. Port budgets count from the mean arrival, and flat timing counts every register of the cluster in it, so without this the budgets inside and outside the cluster would count from different points. On the release layout the partitions' registers lie within 15 ps of the top's mean at SS and within 6 ps at FF (``runs/borax_cluster_alignment.rst``).
 
 Clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with ``test_enable`` tied to ``scan_en``. ``scan_en`` is held at 0 by case analysis in ``func`` and is free in ``shift``, where it is timed at 200 MHz. Chains never mix clocks, so no lockup latch is needed.
 
-The RTL ties ``scan_out`` low, and the chains are stitched at the end of global placement, ordered by the placed flops. The placed database that CI holds to the floorplan and scan targets therefore has them. Equivalence between the RTL and a netlist holds ``scan_en`` at 0 and leaves the scan outputs out of the compare on both sides.
+The RTL ties ``scan_out`` low, and the chains are stitched at the end of global placement, ordered by the placed flops and gathered by clock gate, so that a shift hop rarely joins two gated branches. The placed database that CI holds to the floorplan and scan targets therefore has them. Equivalence between the RTL and a netlist holds ``scan_en`` at 0 and leaves the scan outputs out of the compare on both sides.
 
 At both levels the route stage replaces the buffer that ends each chain by an AND gate with ``scan_en``, so every ``scan_out`` is low while ``scan_en`` is low, as in the RTL, and shift is unchanged. The path from ``scan_en`` through those gates is timed in the shift mode only. It takes about 1.5 ns through the scan enable tree and the partitions' gates, so the shift constraints give it two shift periods, on the ground that the tester raises ``scan_en`` a shift cycle before its first strobe of the scan outputs. The scan shift testbench follows that rule and asserts it on every strobe (``a_scan_enable_lead``), and a run that strobes in the first cycle after ``scan_en`` rises fails.
 
@@ -421,7 +423,7 @@ The partition's core is sized from its synthesized cells and SRAMs for 54% utili
    * - abstract read by the top
      - 130.41 x 130.41 um, after the partition flow's row rounding
 
-The routed partition's abstract, which the top now reads, is 129.60 x 129.60 um. Its first passing sign-off (run ``borax_shard_full8``, on the layout of commit ``0a169a0``) has a setup slack of +6.4 ps at SS and a hold slack of +14.0 ps.
+The first placements on that sizing filled 54.57% of the placeable area, so the outline is frozen at 130.41 x 130.41 um (17,006.8 um\ :sup:`2`): a core of 128.25 um on a side (475 rows, 2,375 sites) inside a margin of 1.08 um. The shard then places at 53.92% (``runs/borax_shard_outline.rst``), and the top reads an abstract of that size.
 
 The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic, the tracker and the park buffer sit between the gaps and the port edge.
 
@@ -430,7 +432,7 @@ All partition ports sit on the edge that faces the horizontal channel, the looku
 Top
 ~~~
 
-The top's outline follows from the routed partition's abstract of 129.60 um, two channels and a region width of 64 um, rounded to whole sites and rows. Every copy stands on the 48 nm M5 track grid, on which the partition's pins lie, so the south row stands 6 nm short of the east edge.
+The top's outline follows from the partition's abstract of 130.41 um, the 12 um horizontal channel, the 6 um vertical channels and a region width of 64 um, rounded to whole sites and rows. Every copy stands on the 48 nm M5 track grid, on which the partition's pins lie. The east copy of each row is put on the next track east of its partner plus the channel, so each vertical channel is 6.006 um wide, and the south row ends flush with the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -440,28 +442,28 @@ The top's outline follows from the routed partition's abstract of 129.60 um, two
      - position (um)
      - contents
    * - outline
-     - 329.238 x 271.08
+     - 330.858 x 272.70
      -
    * - north row
-     - y 141.48 to 271.08, from the west edge
-     - ``u_shard0`` (x 0 to 129.60), ``u_shard1`` (x 135.60 to 265.20)
+     - y 142.29 to 272.70, from the west edge
+     - ``u_shard0`` (x 0 to 130.41), ``u_shard1`` (x 136.416 to 266.826)
    * - south row
-     - y 0 to 129.60, ending 6 nm short of the east edge
-     - ``u_shard2`` (x 64.032 to 193.632), ``u_shard3`` (x 199.632 to 329.232)
+     - y 0 to 130.41, ending at the east edge
+     - ``u_shard2`` (x 64.032 to 194.442), ``u_shard3`` (x 200.448 to 330.858)
    * - west region
-     - x 0 to 64.03, y 0 to 129.60
+     - x 0 to 64.032, y 0 to 130.41
      - ingress, hashes, request queues and crossbar
    * - east region
-     - x 265.20 to 329.24, y 141.48 to 221.08, and x 265.20 to 279.24 beside the keep-out
+     - x 266.826 to 330.858, y 142.29 to 222.70, and x 266.826 to 280.858 beside the keep-out
      - response queues and crossbar, egress, insert engine, selection table, AHB slave, registers
    * - keep-out
-     - x 279.24 to 329.24, y 221.08 to 271.08
+     - x 280.858 to 330.858, y 222.70 to 272.70
      - process monitor and thermal sensor
    * - horizontal channel
-     - y 129.60 to 141.48, 11.88 um
-     - routing only, with a repeater island of 24 um centred on the north vertical channel and one of 15 um at x 184.6 to 199.6
+     - y 130.41 to 142.29, 11.88 um
+     - routing only, with a repeater island of 24 um centred on the north vertical channel and one of 15 um at x 185.448 to 200.448
    * - vertical channels
-     - x 129.60 to 135.60 (north), x 193.63 to 199.63 (south), 6 um
+     - x 130.41 to 136.416 (north), x 194.442 to 200.448 (south), 6.006 um
      - placeable
 
 The two rows are offset by the region width. The keep-out takes no cells, no signal routing, and no core bumps or M8 and M9 straps, because the bumps above it feed the monitor's own supply. The horizontal channel has no rows and no straps and carries a hard placement blockage except for the repeater islands. The AHB slave sits in the east region with the selection table, so that the table's read, merge and write and the clock-domain crossing stay in one region.
@@ -474,22 +476,22 @@ Utilization at the top is the top's own cell and SRAM area over its placeable ar
 
    * - area
      - um\ :sup:`2`
-   * - west region, 64.038 x 129.60
-     - 8,299.3
-   * - east region, 64.038 x 79.60 and 14.038 x 50
-     - 5,799.3
-   * - vertical channels, 2 x 6 x 129.60
-     - 1,555.2
+   * - west region, 64.032 x 130.41
+     - 8,350.4
+   * - east region, 64.032 x 80.41 and 14.032 x 50
+     - 5,850.4
+   * - vertical channels, 2 x 6.006 x 130.41
+     - 1,566.5
    * - north repeater island, 24 x 11.88
      - 285.1
    * - south repeater island, 15 x 11.88
      - 178.2
    * - placeable area
-     - 16,117.2
+     - 16,230.6
 
-The utilization script reports the same 16,117.2 um\ :sup:`2` from the outline less the partitions (67,184.6), the keep-out (2,500) and the channel outside its islands (3,448.0). The south island is cut back to 15 um so that its rows and strap vias stay out of the stretch east of it, where the channel is the only way into the east region.
+The utilization script reports the same 16,230.6 um\ :sup:`2` from the outline less the partitions (68,027.1), the keep-out (2,500) and the channel outside its islands (3,467.3). The south island is cut back to 15 um so that its rows and strap vias stay out of the stretch east of it, where the channel is the only way into the east region.
 
-The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. The last placement before routing (SRAM views typical only, wires estimated) reached 51.99%, with a WNS of +70.5 ps at SS. Over the whole outline less the partitions and the keep-out (19,565 um\ :sup:`2`), the same content would be only 43%, which no 2x2 arrangement can improve. When the partition or the top's cell count changes, the region width is changed with it, and each micron adds 259.2 um\ :sup:`2` of placeable area.
+The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. On the 130.41 um partition the placement fills 51.80% (6,768.5 um\ :sup:`2` of cells and 1,638.6 of SRAMs). Each micron of region width adds 260.8 um\ :sup:`2` of placeable area, so 63.76 um would give 52.0%. The locked outline names 64 um regions, so they stay. Over the whole outline less the partitions and the keep-out, the same content would be only 43%, which no 2x2 arrangement can improve.
 
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
@@ -550,9 +552,11 @@ The request crossbar carries 4 x 113 = 452 bits toward the shards (about 460 wit
 Power
 -----
 
-The partition grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are its power pins. The top grid has rails and M5 and M6 straps in its own regions, and an M8 and M9 mesh over everything except the keep-out, joined to the partitions' M7 pins. The mesh straps are 2 um wide, the widest that the rule deck allows, with 1 um between a VDD and a VSS strap, so each net has a strap every 6 um on M8 and on M9. The register files (the park buffer in each shard and the insert queue at the top) have M5 straps of their own at a fifth of the core pitch. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out, aligned so that a column stands just inside the east edge and a row just below the keep-out. Bump pads are 16 um square, so each lies over two or three M9 straps of its net, and each bump is given to sign-off as source points every 2 um along each of those straps under its pad.
+The partition grid has M1 and M2 rails, M5 straps with a VDD and VSS pair every 2.7 um, M6 straps every 5.4 um, and M7 straps every 5.4 um that are its power pins. The partition routes no signal on M7, and its routing fills 16% of the M5 tracks, so the dense straps cost no routing. The top grid has rails and a strap on every layer from M5 to M9 in its own regions and islands, joined only where neighbouring layers' straps cross, so that every via lands inside a strap above and below it: M5 and M6 every 5.4 um, and M7 straps of 0.544 um that alternate VDD and VSS every 5.4 um. The M8 and M9 mesh runs over everything except the keep-out, joined to the partitions' M7 pins. The mesh straps are 2 um wide, the widest that the rule deck allows, with 1 um between a VDD and a VSS strap, so each net has a strap every 6 um on M8 and on M9. The register files (the park buffer in each shard and the insert queue at the top) have straps of their own at a fifth of the core pitch. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out, aligned so that a column stands just inside the east edge and a row just below the keep-out. Bump pads are 16 um square, so each lies over two or three M9 straps of its net, and each bump is a source on each of those straps at points every 2 um under its pad.
 
-The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements take the SRAM models to carry no power and give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64, which is 17.5 mW in each shard and 9.5 mW at the top. The macros' Liberty views do have power tables, and the sign-off power check adds each estimate to its macro's Liberty power. In the heavy run of the shard (run ``borax_shard_full``) the Liberty views give 3.1 mW for each 256x128 and 6.1 mW for the 64x64, so the shard's macros count 36.0 mW against the 17.5 mW estimate, and the top's count 21.7 mW against 9.5 mW (run ``borax_cluster_ir``). The power and drop figures are thus above what the estimates alone would give.
+The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64. The macros' Liberty views already charge 1.345 pJ on each clock edge and 0.129 mW of leakage, about 3.09 mW for a 256x128 or 256x64 macro and 6.05 mW for a 64x64 (two clocks) with every clock running each cycle. The locked limits therefore add only the remainder up to each estimate (0.91 mW for each 256xN macro and nothing for the 64x64), so no macro counts less than its estimate. That holds while every SRAM clock runs each cycle, which the design does, since no SRAM clock is gated.
+
+The sign-off command refuses the locked value of 0.0 mW for the 64x64 macro, so its power and drop checks cannot run at either level. ``scripts/power_ir.sh`` stands in for them (``make power-ir LEVEL=...``). It runs the level's heavy run on the final netlist and dumps the activity of 2,000 core edges of steady traffic, reads it in a session at TT with the routed SPEF, adds the SRAM remainders and, at the top, each partition's own measured power, and solves both rails with the partition's M7 pins or the top's bump points as sources. Its window leaves out reset and, at the top, the table programming, so it reads above an average over the whole run.
 
 The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's power. Static drop is linear in current, so this is 2.4% at the heaviest load itself. The drops of the two levels add, because the partition grid hangs below the top grid, and the 2.4% is shared as follows.
 
@@ -572,7 +576,7 @@ The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's po
      - 2.4%
      - 16.8 mV
 
-Sign-off judges the drop at the heavy run's power, against the shares above. The shard's sign-off (run ``borax_shard_full``) measured 0.43% on VDD and 0.45% on VSS, within its share, with 44.0 mW in the heavy run. The park buffer needed power straps of its own for that. The top drops 2.88% on VDD and 4.36% on VSS with each partition at its own 44.0 mW (run ``borax_cluster_ir``), over its share, and stays open.
+The drop is judged at the heavy run's power against the shares above. On the release layouts the project's check measures 29.36 mW and 0.299% on VDD and 0.323% on VSS in the partition, and 155.18 mW with the four partitions and 1.772% on VDD and 1.814% on VSS at the top (``runs/borax_cluster_grid.rst``). The partition's first grid, with M7 pins and M5 straps half as dense, dropped 0.66% on VDD at the row ends beside its SRAMs and the park buffer.
 
 
 Threshold-voltage mix
@@ -596,22 +600,22 @@ The Borax-FC requirements (Function) give about 22,000 cells for the partition a
      - planned
    * - ``borax_shard``, each copy
      - 15,604
-     - 21,476
+     - 19,987
      - 22,000
    * - ``borax_cluster``, own cells
      - 34,633
-     - 52,332
-     - 16,000
+     - 45,076
+     - 34,633
    * - unique (one shard and the top)
      -
-     - 73,808
-     - 38,000
+     - 65,063
+     - 56,633
    * - total (four shards and the top)
      -
-     - 138,236
-     - 104,000
+     - 125,024
+     - 122,049
 
-The figures come from ``make signoff`` at commit ``34467bc`` (runs ``borax_shard_full`` and ``borax_cluster_full``), on the same shard layout as its first passing sign-off (run ``borax_shard_full8``). Of the top's placed cells 12,233 are hold buffers (instances named hold* in the final netlist). The top is thus more than three times its plan, and the total about a third above it (see `Top cells`_).
+The planned size of the top is corrected from the requirements' estimate to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. Placed cells are counted in each level's final ``cells.rpt`` of the release layouts. Of the top's placed cells 4,213 are hold cells and 1,137 are clock buffers, and of the shard's 2,499 are hold cells (``runs/hold_repair.rst``). The requirements' 104,000 in all is exceeded by the top's own logic, not by the shards.
 
 Tracker size
 ~~~~~~~~~~~~
@@ -718,7 +722,7 @@ Top cells
      - 11,293 flops
      - 34,590
 
-The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 52,332 once placed and routed (``make signoff`` at ``34467bc``). Most of the growth in layout is hold repair (12,233 buffers). The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
+The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 45,076 once placed and routed. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
 
 Scan chains
 ~~~~~~~~~~~
@@ -757,7 +761,7 @@ The split of the 40 core chains between the regions follows the placed flops of 
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the top's reset copies behind a full two-flop synchronizer, with ``TRACKER_ENTRIES`` at 24. Each level's outline, measured as `Floorplan`_ defines it, is frozen with the RTL. The top's outline gives its target of 52%. The shard's was sized for 54% at its first placement and now places at 54.6%, which stays open, since 130.41 um would give 53.9% and needs a new layout of both levels. The outlines are given here for the locked targets, which the specification's owner keeps, and coverage runs in CI from the freeze on.
+The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the top's reset copies behind a full two-flop synchronizer, with ``TRACKER_ENTRIES`` at 24. Each level's outline, measured as `Floorplan`_ defines it, is frozen with the RTL and stands as a goal on ``die_area_um2`` in each level's locked limits. The shard was sized for 54% at its first placement, placed at 54.6%, and was then laid out again at 130.41 um, and the top's outline follows from it. Coverage runs in CI from the freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -769,17 +773,17 @@ The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the 
      - placeable area (um\ :sup:`2`)
      - utilization at placement
    * - ``borax_shard``
-     - 129.60 x 129.60
-     - 16,796.2
-     - 16,241.0
-     - 54.6% (target 54%)
+     - 130.41 x 130.41
+     - 17,006.8
+     - 16,448.1
+     - 53.9% (target 54%)
    * - ``borax_cluster``
-     - 329.238 x 271.08
-     - 89,249.8
-     - 16,117.2
-     - 52.0% (target 52%)
+     - 330.858 x 272.70
+     - 90,225.0
+     - 16,230.6
+     - 51.8% (target 52%)
 
-The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of the freeze commit. After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
+The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of the release. After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
 
 Protocol model
 --------------

@@ -115,3 +115,93 @@ check passed.
 
 Trial layouts were built in scratch folders from the committed flow at each step and
 judged with ``--only ir,routing,electrical``; their figures are not in ``signoff.csv``.
+
+Strap-to-strap grid
+-------------------
+
+The whole sign-off of ``34467bc`` (run ``borax_cluster_full``) left static drop and DRC
+open. Its DRC markers came from the grid itself, in three rules that stock blocks do not
+break:
+
+::
+
+    M6.W.2      368   the M6 of the M5-to-M8 via stacks, 1.9 um tall against 0.64 um
+    V7.M7.EN.1  115   V7 in the 32 nm M7 of those stacks, with no enclosure
+    M6.AUX.3      2   an M6 strap end at u_shard1's corner
+
+The top's regions now have a strap on every layer from M5 to M9, and each pair of
+neighbouring layers is joined only where their straps cross (``flow/borax_cluster/pdn.tcl``).
+M7 straps of 0.544 um alternate VDD and VSS every 5.4 um, so every region and both
+repeater islands hold both rails on M7 and every V7 lands inside a continuous M7 strap.
+The insert queue's grid has M5, M6 and M7 straps of its own at 1.08, 2.16 and 2.16 um.
+The M8 and M9 mesh is unchanged and reaches the keep-out's edge, which the specification
+closes to M8 and M9.
+
+The sign-off command cannot judge the drop at present, since it refuses the locked SRAM
+power (see the specification, Power). The figures below are those of the project's own
+heavy-run check, ``scripts/power_ir.sh``, with the locked SRAM remainders, on both
+layouts. Its activity is a window of steady traffic in the bench's heavy run, and its
+solver is the router's, so its figures are not comparable with the sign-off figures of
+the earlier sections.
+
+The corners of each region and island lie at these distances from the nearest bump of
+each rail (``build/borax_cluster/floorplan/bump_distances.rpt``, written by the bump
+step):
+
+=====================  ====================  ==============  ==============
+place                  corner (um)           VDD             VSS
+=====================  ====================  ==============  ==============
+west region            (0, 0)                26.1            67.8
+west region            (64.0, 0)             44.5            16.2
+west region            (0, 130.4)            27.2            40.2
+west region            (64.0, 130.4)         34.7            18.0
+east region            (266.8, 142.3)        22.5            28.5
+east region            (330.9, 142.3)        29.5            23.7
+east region            (266.8, 222.7)        41.8            9.9
+east region            (330.9, 222.7)        12.4            59.2
+north island           four corners          16.2 to 34.3    21.9 to 33.8
+south island           four corners          25.8 to 36.4    21.2 to 32.9
+=====================  ====================  ==============  ==============
+
+The west region's south-west corner and the east region's corner at the keep-out are
+the farthest from a VSS bump. The checkerboard cannot bring both rails near a die
+corner, and the bump plan is the specification's, so it was kept.
+
+Both levels by the project's heavy-run check, on the layout of ``34467bc`` and on the
+release layout (worst pin of each rail):
+
+===========================  ===================  ===================  ============
+Level and rail               ``34467bc``          release              limit
+===========================  ===================  ===================  ============
+``borax_shard`` VDD          0.523%               0.299%               0.5%
+``borax_shard`` VSS          0.541%               0.323%               0.5%
+``borax_cluster`` VDD        8.514%               1.772%               1.9%
+``borax_cluster`` VSS        10.705%              1.814%               1.9%
+power, cluster               157.97 mW            155.18 mW
+===========================  ===================  ===================  ============
+
+On the old layout the check's solver found the top's worst drops where the sign-off
+command had found them (the east region on VDD, the south island's VSS straps with no
+stack to M8), but about three times as deep. On the release layout the top's worst pin
+on both rails is a clock buffer of the core tree (``clkbuf_2_0__f_clk_core``) in the
+north repeater island at (144.7, 132.0) um, 12.4 and 12.7 mV. The shard's worst pins are
+at the row ends beside its SRAMs, after its own grid was made denser (see the
+specification, Power). Both rails' maps are ``runs/borax_shard_ir_vdd.png``,
+``runs/borax_shard_ir_vss.png``, ``runs/borax_cluster_ir_vdd.png`` and
+``runs/borax_cluster_ir_vss.png``, drawn by ``make ir-maps`` from the check's pin
+voltages.
+
+DRC
+---
+
+The whole sign-off of the top on this grid (``borax_cluster_full`` at ``e42fc66``) ran the
+deck on 191 of the die's 952 windows and found markers only in the 14 rules that stock
+blocks break too. M6.W.2, V7.M7.EN.1 and M6.AUX.3 are gone:
+
+===========  ====================  ====================
+Rule         ``34467bc``           ``e42fc66``
+===========  ====================  ====================
+M6.W.2       368                   0
+V7.M7.EN.1   115                   0
+M6.AUX.3     2                     0
+===========  ====================  ====================
