@@ -298,3 +298,70 @@ The top's reset copies moved behind a full two-flop synchronizer, the top's grid
      - minor
      - The interface counts from the top's edge 3.
      - ``cluster_tb +test=core_reset``
+
+
+Review of the closure
+---------------------
+
+The shard's outline was frozen at 130.41 um, both clock trees, the hold repair and both power grids changed, the partitions were aligned with the top's registers, and the sign-off command was found to refuse the locked SRAM power. A reviewer who made none of these changes read the requirements and a summary of the changed plan with the specification's changed text. It found the outline arithmetic, the channels, the copies' track grid, the reconciliation of the SRAM Liberty power and the split of the drop limit sound. The cases below (R6-1 to R6-10) are the rest of what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R6-1
+     - The sign-off command cannot run its power and ir checks at either level, so neither level can be signed off.
+     - serious
+     - None in the project: the locked SRAM power is the owner's, and the command refuses it. Each item is a ``tool:`` row in ``signoff/pending``, and the project's heavy-run check stands in, as the command's own help asks.
+     - ``make power-ir`` at both levels; README, Status
+   * - R6-2
+     - The top drops 1.814% against its 1.9% share, measured over one window of the heavy run, so the margin is 0.6 mV.
+     - serious
+     - Not changed. The window is steady traffic and so reads above an average over the run. The partitions are loads at their pins in the top's solve, so their own drop is not counted twice. Other windows and corners were not run.
+     - ``make power-ir LEVEL=borax_cluster``; not covered for other windows
+   * - R6-3
+     - The SRAM remainder holds only while every SRAM clock runs each cycle, and an SRAM clock hung beside a gated leaf would break that.
+     - serious
+     - The leaves that SRAM clocks are hung beside are searched from the clock port down to the clock gates only, so no SRAM clock passes a gate. The integration notes say that a gated SRAM clock makes the figures undercount.
+     - ``flow/lib/clock.tcl`` (``register_leaves``); not traced on the netlist
+   * - R6-4
+     - Views without derates, and partitions aligned at SS only, could hide OCV on the partitions' insertion and leave port registers off the mean.
+     - serious
+     - The top derates the view's arcs with its own 5%. Flat timing in both modes at every corner and the top on the views agree within 9.7 ps on setup and 4.5 ps on hold, and sign-off's port skew items pass.
+     - ``scripts/flat_timing.sh``, ``scripts/timing_reports.sh``; ``runs/borax_cluster_alignment.rst``
+   * - R6-5
+     - A hold margin of 1 ps over a measured gap of 0.4 to 0.6 ps may leave negative hold at sign-off, and the hold cell counts disagreed between documents.
+     - moderate
+     - The gap was the worst slack of each level, flow against sign-off, on the layouts of ``34467bc``. The release run's sign-off hold is the judge. The counts now come from the release layouts in every document.
+     - sign-off ``slack`` of the release run; ``runs/hold_repair.rst``
+   * - R6-6
+     - Fewer placed cells could raise the SLVT share over 35%.
+     - moderate
+     - Measured on the release netlists: 2.8% in the shard and 4.1% at the top.
+     - ``make vt-share``
+   * - R6-7
+     - The new shard layout had no sign-off, and the denser M5 straps and M7 pins could cost routing.
+     - moderate
+     - The shard's global route leaves 5 gcell edges over the derated capacity and the router no marker. Its whole sign-off is part of the release run.
+     - release run, ``borax_shard_full``
+   * - R6-8
+     - The SRAM clock buffers moved 3 um toward the leaf could make the SRAM read later against the compare.
+     - moderate
+     - Setup and hold of the release layout are judged at every corner by sign-off.
+     - sign-off ``slack``
+   * - R6-9
+     - The order of reset between the shards and the top depends on the skew of ``rst_core_n`` to each synchronizer.
+     - moderate
+     - Unchanged by the closure: the reset pin is bounded by a maximum delay of one period to every first stage, and the shards enter reset at edge 2 and the top at edge 3 by their synchronizer depths.
+     - sign-off ``exceptions``; ``cluster_tb +test=core_reset``
+   * - R6-10
+     - The size table hid the miss against the requirements' 16,000 and 104,000 cells, and its planned total was wrong.
+     - minor
+     - The Size section gives the measured figures against both the corrected plan and the requirements' own, and the planned total is 122,633.
+     - specification, Size
+

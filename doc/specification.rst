@@ -600,22 +600,22 @@ The Borax-FC requirements (Function) give about 22,000 cells for the partition a
      - planned
    * - ``borax_shard``, each copy
      - 15,604
-     - 19,987
+     - 20,085
      - 22,000
    * - ``borax_cluster``, own cells
      - 34,633
-     - 45,076
+     - 43,792
      - 34,633
    * - unique (one shard and the top)
      -
-     - 65,063
+     - 63,877
      - 56,633
    * - total (four shards and the top)
      -
-     - 125,024
-     - 122,049
+     - 124,132
+     - 122,633
 
-The planned size of the top is corrected from the requirements' estimate to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. Placed cells are counted in each level's final ``cells.rpt`` of the release layouts. Of the top's placed cells 4,213 are hold cells and 1,137 are clock buffers, and of the shard's 2,499 are hold cells (``runs/hold_repair.rst``). The requirements' 104,000 in all is exceeded by the top's own logic, not by the shards.
+The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. Against the requirements' own figures, the top's placed cells are 2.7 times its 16,000, and the cluster's 124,132 are 19% above about 104,000; the shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt`` of the release layouts. Of the top's placed cells 2,743 are hold cells and 1,159 are clock buffers, and of the shard's 2,665 are hold cells (``runs/hold_repair.rst``).
 
 Tracker size
 ~~~~~~~~~~~~
@@ -722,7 +722,7 @@ Top cells
      - 11,293 flops
      - 34,590
 
-The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 45,076 once placed and routed. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
+The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 43,792 once placed and routed. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
 
 Scan chains
 ~~~~~~~~~~~

@@ -69,6 +69,10 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 14    ``64e9514``  sign-off ``borax_shard_full6``      +5.4   0    +12.4  0         0, 0   3,390
 15    ``0a169a0``  sign-off ``borax_shard_full8``      +6.4   0    +14.0  0         0, 0   3,447
 16    ``34467bc``  whole sign-off, ``make signoff``    +6.4   0    +14.0  0         0, 0   3,447
+17    ``85a85f3``  ECO and final, 130.41 um outline    +16.9  0    +10.7  n/a       0      n/a
+18    ``e42fc66``  sign-off ``borax_shard_full``       +14.0  0    +11.4  n/a       0, 0   3,318
+19    ``3cab7e6``  ECO and final, denser M5 and M7     +14.1  0    +11.7  5         0      3,331
+20    RELEASE_S    whole sign-off, ``make signoff``    S_SETUP  0    S_HOLD  5         0, 0   S_AREA
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -110,6 +114,12 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 13    ``77d99e7``  ECO and final, grid and strap ends  +8.7     0       +12.0  33        1      n/a
 14    ``77d99e7``  sign-off ``borax_cluster_ir``       n/a      n/a     n/a    n/a       n/a    n/a
 15    ``34467bc``  whole sign-off, ``make signoff``    +12.0    0       +11.4  n/a       485    8,012
+16    ``85a85f3``  ECO and final, new grid and hold    +5.7     0       +12.2  141       1      n/a
+17    ``a686542``  ECO and final, channel pins clear   +5.2     0       +12.4  188       0      n/a
+18    ``6da9a04``  ECO and final, partitions aligned   +10.1    0       +12.4  188       0      7,381
+19    ``e42fc66``  sign-off ``borax_cluster_full``     +12.1    0       +11.6  n/a       0, 0   7,381
+20    ``3cab7e6``  ECO and final on the denser shard   +34.1    0       +10.9  173       0      7,305
+21    RELEASE_T    whole sign-off, ``make signoff``    T_SETUP    0       T_HOLD  173       0, 0   T_AREA
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -122,6 +132,15 @@ clean checkout, whose DRC count is of the rules that stock blocks do not break, 
 of the 924 windows; its open items are in ``signoff/pending`` and
 ``borax_cluster_signoff.rst``.
 
+Runs 16 to 21 (and the shard's 17 to 20) are the closure of the first full pass: the
+shard at its frozen 130.41 um outline, hold repair cut at its causes
+(``hold_repair.rst``), the strap-to-strap grid at the top (``borax_cluster_grid.rst``),
+the partitions aligned with the top's registers (``borax_cluster_alignment.rst``) and
+the shard's denser M5 and M7 straps. From run 18 on, the sign-off command cannot run its
+power and ir checks (the locked SRAM power is refused), and the project's heavy-run
+check stands in; DRC counts are markers beyond a stock block's rules. The hold figures of
+runs 16 to 18 and 20 are the flow's own on extracted wires.
+
 Records
 -------
 
@@ -132,5 +151,8 @@ Record                                 Subject
 ``borax_shard_clock.rst``              SRAM clock pins on siblings of leaf buffers
 ``borax_shard_route.rst``              congestion, port buffers, scan output gates
 ``borax_shard_signoff.rst``            full sign-off, remaining failures
-``borax_cluster_grid.rst``             the top's grid, bumps, strap ends and drop
+``borax_cluster_grid.rst``             the top's grid, bumps, strap ends, drop and DRC
+``borax_shard_outline.rst``            the shard's frozen outline for 54%
+``hold_repair.rst``                    hold repair volume at both levels
+``borax_cluster_alignment.rst``        partitions aligned with the top's registers
 =====================================  ============================================

@@ -66,5 +66,12 @@ flat figure being a path inside a partition, as it is in the partition alone). T
 views' figures are those of ``scripts/timing_reports.sh`` and the flat ones those of
 ``scripts/flat_timing.sh``, both built by ``make handoff LEVEL=borax_cluster``.
 
-The alignment costs hold cells at the top: 4,213 against 3,697 on the layout before it
+The alignment cost hold cells at the top: 4,213 against 3,697 on the layout before it
 (``hold_repair.rst``).
+
+On the release layout, whose partition has the denser grid, the partitions' registers
+lie 0 to 7 ps after the top's mean of 453.1 ps at SS and 9 ps before to 6 ps after its
+mean of 289.2 ps at FF. There the top on the partition's views reads setup +39.4 ps at
+SS and hold +10.9 ps at FF, and flat timing +29.7 and +6.4 ps, so the two agree within
+9.7 ps on setup and 4.5 ps on hold. The worst flat hold is a scan input of the top,
+``scan_in[103]``, into a flop of ``u_shard3`` in function mode, at FF.
