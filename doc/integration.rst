@@ -114,6 +114,21 @@ The tables below are generated from the routed layout of each level (``scripts/i
    :start-after: .. begin outlines
    :end-before: .. end outlines
 
+The shard's own pins, which the top joins inside the block, are listed for a flat or
+partial integration and for reviews of the top's channel:
+
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin edges of borax_shard
+   :end-before: .. end edges of borax_shard
+
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin pins of borax_shard
+   :end-before: .. end pins of borax_shard
+
+.. include:: generated/integration_tables.rst
+   :start-after: .. begin supply pins of borax_shard
+   :end-before: .. end supply pins of borax_shard
+
 The north-west shard occupies the west edge above y 142.29, and the south row of shards occupies the south edge east of x 64.03 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The scan ports of the east region's chains, of the fabric chain and of the two east shards (``u_shard1`` and ``u_shard3``) sit on the east edge in the 16 um just above the horizontal channel, because from the south edge they could reach the east region only through the channel. The south pins use M3 and M5, and the east and west pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, below the keep-out. Your scan routing must reach both the south edge and the foot of the east edge.
 
 A 50 x 50 um keep-out at the north-east corner (x 280.858 to 330.858, y 222.70 to 272.70) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.

@@ -141,6 +141,13 @@ power and ir checks (the locked SRAM power is refused), and the project's heavy-
 check stands in; DRC counts are markers beyond a stock block's rules. The hold figures of
 runs 16 to 18 and 20 are the flow's own on extracted wires.
 
+The repeated code of the flow (the overflow check of the route and ECO stages, the SRAM
+clock-pin handling of both levels' trees, the top's copy of the message hook) was merged
+in ``85a85f3`` together with the hold changes, so no run shows the merge alone. One
+merge changed behaviour: the shard now picks the leaf beside which an SRAM is clocked
+among leaves that drive registers, not clock gates, as the top already did. Every layout
+after it was built with the merged code.
+
 Records
 -------
 
