@@ -72,7 +72,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 17    ``85a85f3``  ECO and final, 130.41 um outline    +16.9  0    +10.7  n/a       0      n/a
 18    ``e42fc66``  sign-off ``borax_shard_full``       +14.0  0    +11.4  n/a       0, 0   3,318
 19    ``3cab7e6``  ECO and final, denser M5 and M7     +14.1  0    +11.7  5         0      3,331
-20    RELEASE_S    whole sign-off, ``make signoff``    S_SETUP  0    S_HOLD  5         0, 0   S_AREA
+20    ``40c43ed``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -119,7 +119,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 18    ``6da9a04``  ECO and final, partitions aligned   +10.1    0       +12.4  188       0      7,381
 19    ``e42fc66``  sign-off ``borax_cluster_full``     +12.1    0       +11.6  n/a       0, 0   7,381
 20    ``3cab7e6``  ECO and final on the denser shard   +34.1    0       +10.9  173       0      7,305
-21    RELEASE_T    whole sign-off, ``make signoff``    T_SETUP    0       T_HOLD  173       0, 0   T_AREA
+21    ``40c43ed``  whole sign-off, ``make signoff``    +42.3    0       +11.1  173       0, 0   7,305
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
