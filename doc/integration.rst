@@ -252,11 +252,11 @@ The macros are the kit's abstract SRAMs. Their read takes about 218 ps after the
 Open items
 ----------
 
-Neither level is signed off. The sign-off command refuses the locked SRAM power of the 64x64 macro (0.0 mW added to its Liberty power), so its power and static drop checks cannot run at either level, the top's check of the partition's own run sees that run open, and the recorded power figure is not measured. These items stand in ``signoff/pending`` with reasons that start with ``tool:``. The project's own heavy-run check stands in for the power and drop checks, and its figures are those given under Power. Every other check of the sign-off command passes at both levels on the release layouts. The README's status gives the release run and its verdicts.
+Neither level is signed off. The sign-off command refuses the locked SRAM power of the 64x64 macro (0.0 mW added to its Liberty power), so its power and static drop checks cannot run at either level, and the top's check of the partition's own run sees that run open. These items stand in ``signoff/pending`` with reasons that start with ``tool:``. The project's own heavy-run check stands in for the power and drop checks, and its figures are those given under Power. Every other check of the sign-off command passes at both levels on the release layouts. The README's status gives the release run and its verdicts.
 
 Other figures that you may want to know:
 
-- Flat timing across the cluster meets hold at FF by 6.4 ps and setup at SS by 29.7 ps, and the top timed on the shard's views reads +10.9 ps and +39.4 ps.
+- Flat timing across the cluster meets hold at FF by 6.4 ps and setup at SS by 29.7 ps. The top timed on the shard's views reads +10.9 ps and +39.4 ps in the hand-off reports, and sign-off +11.1 ps and +42.3 ps.
 - The top's drop at the heavy run is 1.772% on VDD and 1.814% on VSS against its 1.9%, worst at a core clock buffer in the north repeater island.
 - The top places at 51.8% of its placeable area against its 52%, with 64 um regions.
 - Mutants that the cluster bench does not catch are listed in the Borax-FC design review, with their reasons.
