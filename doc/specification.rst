@@ -491,7 +491,7 @@ Utilization at the top is the top's own cell and SRAM area over its placeable ar
 
 The utilization script reports the same 16,230.6 um\ :sup:`2` from the outline less the partitions (68,027.1), the keep-out (2,500) and the channel outside its islands (3,467.3). The south island is cut back to 15 um so that its rows and strap vias stay out of the stretch east of it, where the channel is the only way into the east region.
 
-The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. On the 130.41 um partition the placement fills 51.80% (6,768.5 um\ :sup:`2` of cells and 1,638.6 of SRAMs). Each micron of region width adds 260.8 um\ :sup:`2` of placeable area, so 63.76 um would give 52.0%. The locked outline names 64 um regions, so they stay. Over the whole outline less the partitions and the keep-out, the same content would be only 43%, which no 2x2 arrangement can improve.
+The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. On the 130.41 um partition the release placement fills 51.77% (6,763.6 um\ :sup:`2` of cells and 1,638.6 of SRAMs). Each micron of region width adds 260.8 um\ :sup:`2` of placeable area, so 63.72 um would give 52.0%. The locked outline names 64 um regions, so they stay. Over the whole outline less the partitions and the keep-out, the same content would be only 43%, which no 2x2 arrangement can improve.
 
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~

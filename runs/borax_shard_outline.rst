@@ -18,8 +18,8 @@ SRAMs stand on the north edge in mirrored pairs, the park buffer near the port e
 and every port on the south edge.
 
 The top's region width stays 64 um. With the larger partitions the top's die is
-330.858 x 272.7 um (90,225.0 um2, goal at most 90,226), and placement fills 51.80% of
-its placeable area, where 63.7 um regions would give 52.0%. The locked outline names
+330.858 x 272.7 um (90,225.0 um2, goal at most 90,226), and placement fills 51.77% of
+its placeable area, where 63.72 um regions would give 52.0%. The locked outline names
 64 um regions, so they were kept.
 
 ========================================  ===================  ===================
