@@ -20,10 +20,10 @@ top_layer = "M6"
 # on each clock edge and 0.129 mW of leakage, which is 3.09 mW for a
 # 256x128 and 6.05 mW for a 64x64 (two clocks) at 1.1 GHz with every clock
 # running each cycle. Only the remainder up to the estimate is added, so no
-# macro counts less than its estimate, and the 64x64 gets nothing more.
+# macro counts less than its estimate. The 64x64 is not listed: its Liberty
+# alone exceeds its estimate, and a listed macro needs a power above zero.
 [power.macro_mw]
 fakeram_256x128 = 0.91
-fakeregfile_64x64 = 0.0
 
 # core clock, 1.1 GHz functional
 [[timing.clock]]
