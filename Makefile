@@ -49,10 +49,12 @@ final: $(BUILD)/final/done
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the content or the tools change, so a
-# file's date alone never redoes a stage.
+# file's date, or the folder that the checkout or the build stands in, never
+# redoes a stage. Only the content goes in, in the order of the list.
 define stage_hash
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $@.new
+	@{ echo '$(TOOL_VERSIONS)'; for file in $(2); do sha256sum < $$file || exit 1; done; } > $@.list
+	@sha256sum < $@.list > $@.new && rm $@.list
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(1) changed"; fi
 endef
 
@@ -150,14 +152,15 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/done scripts/merge_gds.py $(foreach le
 
 # Timing reports of the routed level in every mode and corner, over the
 # partitions' own views
+TIMING_SCRIPTS := scripts/lib/read_constraints.tcl scripts/router_settings.sh
 $(TIMING_REPORTS): $(BUILD)/final/done $(foreach level,$(GDS_PARTITIONS),build/$(level)/views/done) \
-		scripts/timing_reports.sh scripts/timing_reports.tcl $(LEVEL_SETTINGS) $(CONSTRAINTS) \
+		scripts/timing_reports.sh scripts/timing_reports.tcl $(TIMING_SCRIPTS) $(LEVEL_SETTINGS) $(CONSTRAINTS) \
 		$(wildcard $(PNR_HOOKS)/*.tcl) tools/tools.mk
 	scripts/timing_reports.sh $(LEVEL) $(@D)
 
 # Flat timing of the top with the partitions' netlists and SPEFs
 $(BUILD)/handoff/flat_timing/report.txt: $(BUILD)/final/done $(foreach level,$(GDS_PARTITIONS),build/$(level)/final/done) \
-		scripts/flat_timing.sh scripts/flat_timing.tcl $(CONSTRAINTS) tools/tools.mk
+		scripts/flat_timing.sh scripts/flat_timing.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) tools/tools.mk
 	PNR="$(PNR)" FLOW_HOOKS=$(PNR_HOOKS) FLAT_TIMING_BUILD=$(@D) scripts/flat_timing.sh
 
 # Picture of a stage's layout, drawn by OpenROAD from the DEF

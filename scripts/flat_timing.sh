@@ -27,8 +27,7 @@ done
 
 # Router command and hook folder, from the tool layer where make gave none
 if [[ -z ${PNR:-} || -z ${FLOW_HOOKS:-} ]]; then
-  settings=$(printf 'include tools/tools.mk\nshow:\n\t@echo "$(PNR)"\n\t@echo "$(PNR_HOOKS)"\n' \
-    | make -s --no-print-directory -f - show LEVEL=$top) || fail "no router command from tools/tools.mk"
+  settings=$(scripts/router_settings.sh $top) || fail "no router command from tools/tools.mk"
   PNR=${PNR:-$(sed -n 1p <<< "$settings")}
   FLOW_HOOKS=${FLOW_HOOKS:-$(sed -n 2p <<< "$settings")}
 fi

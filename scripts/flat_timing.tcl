@@ -96,31 +96,8 @@ foreach instance $instances {
 }
 
 # Read the mode's constraints behind the built tree
-# A name that matches nothing stops the session. The tool layer's hook gives
-# the messages that mark one.
-set ::clock_tree_built 1
-set hook [file join $::env(FLOW_HOOKS) messages.tcl]
-if {![file isfile $hook]} {
-    fail "no message hook $hook"
-}
-source $hook
-if {![info exists sdc_fault_patterns]} {
-    fail "no message patterns to judge the constraints by"
-}
-foreach sdc $::env(FLAT_SDC) {
-    if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
-        fail "constraints $sdc not read: $message"
-    }
-    puts -nonewline $text
-    foreach line [split $text \n] {
-        foreach pattern $sdc_fault_patterns {
-            if {[regexp -- $pattern $line]} {
-                fail "constraint matches nothing in $sdc: $line"
-            }
-        }
-    }
-}
-set_propagated_clock [all_clocks]
+source scripts/lib/read_constraints.tcl
+read_constraints $::env(FLAT_SDC)
 
 # Apply the specification's clock uncertainties
 # Each entry is a clock pattern with its hold and setup uncertainty in ps, and

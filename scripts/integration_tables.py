@@ -321,6 +321,15 @@ def make_variables(makefile, recipe, *settings):
     return lines
 
 
+def router_settings(level, threads):
+    """The router command with pinned threads, and the hook folder, from the tool layer."""
+    result = subprocess.run(["scripts/router_settings.sh", level, str(threads)], capture_output=True, text=True, cwd=ROOT)
+    lines = result.stdout.splitlines()
+    if result.returncode or len(lines) != 2:
+        raise Failure(f"no router settings: {result.stderr.strip() or result.stdout.strip()}")
+    return lines
+
+
 def run_session(level, corner, inputs, work, pnr, hooks, timeout):
     """Time one corner of one level, and read back its figures and the constraints as read."""
     folder = work / f"{level}_{corner}"
@@ -656,11 +665,8 @@ def main():
     # Time each corner of each level in a session of its own
     figures, constraints = {}, {}
     for level in levels:
-        if "PNR" in os.environ:
-            pnr, hooks = os.environ["PNR"], make_variables("tools/tools.mk", '\t@echo "$(PNR_HOOKS)"\n', f"LEVEL={level}")[0]
-        else:
-            pnr, hooks = make_variables("tools/tools.mk", '\t@echo "$(PNR)"\n\t@echo "$(PNR_HOOKS)"\n',
-                                        f"LEVEL={level}", f"THREADS={arguments.threads}")
+        pnr, hooks = router_settings(level, arguments.threads)
+        pnr = os.environ.get("PNR", pnr)
         for corner in CORNERS:
             say(f"{level} {corner}: timing with {inputs[level]['spef']}")
             figures[level, corner], constraints[level, corner] = run_session(

@@ -55,27 +55,8 @@ if {[catch {read_spef $::env(TABLES_SPEF)} message]} {
 }
 
 # Read the main mode's constraints behind the built tree
-# A name that matches nothing stops the session. The tool layer's hook gives
-# the messages that mark one.
-set ::clock_tree_built 1
-source $hook
-if {![info exists sdc_fault_patterns]} {
-    fail "no message patterns to judge the constraints by"
-}
-foreach sdc $::env(TABLES_SDC) {
-    if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
-        fail "constraints $sdc not read: $message"
-    }
-    puts -nonewline $text
-    foreach line [split $text \n] {
-        foreach pattern $sdc_fault_patterns {
-            if {[regexp -- $pattern $line]} {
-                fail "constraint matches nothing in $sdc: $line"
-            }
-        }
-    }
-}
-set_propagated_clock [all_clocks]
+source scripts/lib/read_constraints.tcl
+read_constraints $::env(TABLES_SDC)
 write_sdc -no_timestamp $::env(TABLES_CONSTRAINTS)
 
 # Find the session's time unit in picoseconds

@@ -44,8 +44,7 @@ parallel=2
 session_limit=1800
 
 # Take the router command and hook folder from the tool layer, with the threads pinned
-settings=$(printf 'include tools/tools.mk\nshow:\n\t@echo "$(PNR)"\n\t@echo "$(PNR_HOOKS)"\n' \
-  | make -s --no-print-directory -f - show LEVEL="$level" THREADS=$threads) || fail "no router command from tools/tools.mk"
+settings=$(scripts/router_settings.sh "$level" $threads) || fail "no router command from tools/tools.mk"
 PNR=$(sed -n 1p <<< "$settings")
 FLOW_HOOKS=$(sed -n 2p <<< "$settings")
 [[ -n $PNR && -n $FLOW_HOOKS ]] || fail "no router command or hook folder in tools/tools.mk"

@@ -113,25 +113,9 @@ if {[llength $loaded] || [llength $partial]} {
 puts "timing_reports: every loaded net has parasitics, [llength $unannotated] drivers without a load"
 
 # Read the mode's constraints behind the built tree
-# A name that matches nothing stops the session. Scan enable keeps the case
-# that the mode gives it.
-set ::clock_tree_built 1
-source $hook
-if {![info exists sdc_fault_patterns]} {
-    fail "no message patterns to judge the constraints by"
-}
-if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
-    fail "constraints $sdc not read: $message"
-}
-puts -nonewline $text
-foreach line [split $text \n] {
-    foreach pattern $sdc_fault_patterns {
-        if {[regexp -- $pattern $line]} {
-            fail "constraint matches nothing in $sdc: $line"
-        }
-    }
-}
-set_propagated_clock [all_clocks]
+# Scan enable keeps the case that the mode gives it.
+source scripts/lib/read_constraints.tcl
+read_constraints [list $sdc]
 if {![llength [all_clocks]]} {
     fail "no clock in $sdc"
 }
