@@ -31,7 +31,7 @@ PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 
 .PHONY: model all synth floorplan global_place place clock views early equiv utilization check-floorplan \
 	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE \
-	route eco final gds picture handoff signoff signoff-level integration-tables power-ir
+	route eco final gds picture handoff signoff signoff-level integration-tables ir-budget
 
 # Partitions first, since the top reads their views
 all:
@@ -208,16 +208,17 @@ four-state:
 vt-share:
 	scripts/vt_share.py $(LEVEL)
 
-# IR maps of both rails, from the level's last heavy-run power and drop
-# check (or a sign-off run's folder, given as IR_RUN)
-IR_RUN ?= build/$(LEVEL)/power_ir
+# IR maps of both rails at 1.25 times the heavy run's load, from the
+# voltages of the level's sign-off run (or another run's folder, as IR_RUN)
+IR_RUN ?= build/signoff/$(LEVEL)_full
+IR_SCALE := 1.25
 ir-maps:
 	@units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4; exit}' $(BUILD)/final/$(TOP).def); \
 	size=$$(awk -v units=$$units '/^DIEAREA/ {print $$7 / units, $$8 / units; exit}' $(BUILD)/final/$(TOP).def); \
 	[ -n "$$size" ] || { echo "ir-maps: no DIEAREA in $(BUILD)/final/$(TOP).def"; exit 1; }; \
 	set -- $$size; \
-	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --supply 0.7 --width $$1 --height $$2 --out runs/$(LEVEL)_ir_vdd.png && \
-	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --supply 0 --width $$1 --height $$2 --out runs/$(LEVEL)_ir_vss.png
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --supply 0.7 --scale $(IR_SCALE) --width $$1 --height $$2 --out runs/$(LEVEL)_ir_vdd.png && \
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --supply 0 --scale $(IR_SCALE) --width $$1 --height $$2 --out runs/$(LEVEL)_ir_vss.png
 
 # Flat timing of the routed top with the partitions' netlists and SPEFs
 flat-timing:
@@ -248,7 +249,8 @@ clean-level:
 integration-tables:
 	scripts/integration_tables.py
 
-# Power and static IR drop at the heavy run, in place of the sign-off
-# command's power and ir checks, which refuse the locked SRAM power
-power-ir:
-	SIM="$(SIM)" scripts/power_ir.sh $(LEVEL)
+# Static drop of every level added, at 1.25 times the load, from each
+# level's sign-off run
+IR_BUDGET_RUNS ?= $(foreach level,$(PARTITIONS) $(TOP_LEVEL),build/signoff/$(level)_full)
+ir-budget:
+	scripts/ir_budget.py $(addsuffix /report.json,$(IR_BUDGET_RUNS)) --scale $(IR_SCALE) --limit 3 --out build/signoff/ir_budget.txt

@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="ir/NET.voltage.csv")
     parser.add_argument("--supply", type=float, required=True, help="nominal voltage of the net, 0 for a ground")
+    parser.add_argument("--scale", type=float, default=1.0, help="load factor: static drop scales with the current")
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--bin", type=float, default=1.0, help="square of the die that one cell of the map covers, in um")
@@ -52,11 +53,11 @@ def main():
                 continue
             xs.append(float(row["X location"]))
             ys.append(float(row["Y location"]))
-            drops.append(abs(args.supply - float(row["Voltage"])))
+            drops.append(args.scale * abs(args.supply - float(row["Voltage"])))
     if not drops:
         sys.exit(f"ir_map: no M1 pins in {args.table}")
     xs, ys, drops = numpy.array(xs), numpy.array(ys), numpy.array(drops)
-    print(f"ir_map: {len(drops)} pins, worst drop {1000 * drops.max():.2f} mV at "
+    print(f"ir_map: {len(drops)} pins at {args.scale} times the load, worst drop {1000 * drops.max():.2f} mV at "
           f"({xs[drops.argmax()]:.1f}, {ys[drops.argmax()]:.1f}) um")
 
     # Take the worst drop in each bin, north up

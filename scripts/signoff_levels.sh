@@ -70,13 +70,17 @@ for level in "${levels[@]}"; do
   check "$level" slvt-share make --no-print-directory vt-share LEVEL="$level"
   check "$level" utilization make --no-print-directory utilization LEVEL="$level" CHECK_STAGE=place
   check "$level" floorplan make --no-print-directory check-floorplan LEVEL="$level" CHECK_STAGE=place
-  check "$level" power-ir make --no-print-directory power-ir LEVEL="$level"
   if [[ $partitions != *" $level "* ]]; then
     check "$level" flat-timing make --no-print-directory flat-timing LEVEL="$level"
     check "$level" bad-inputs tests/cases/run_bad_routed.sh
     check "$level" handoff make --no-print-directory handoff LEVEL="$level"
   fi
 done
+
+# Drop of the levels added, from their sign-off runs
+if [[ ${#levels[@]} -gt 1 ]]; then
+  check all ir-budget make --no-print-directory ir-budget
+fi
 
 echo "signoff_levels: verdicts in $verdicts"
 cat "$verdicts"

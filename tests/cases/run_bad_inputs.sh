@@ -50,6 +50,38 @@ awk 'NR == 40000 { print "  stray words;" } { print }' "$netlist" > "$work/unpar
 expect_fail vt_share_slvt python3 scripts/vt_share.py borax_shard "$work/slvt.v"
 expect_fail vt_share_unparsed python3 scripts/vt_share.py borax_shard "$work/unparsed.v"
 
+# Utilization band moved off the placed shard's 53.9%
+sed -E 's/^set utilization_band\(place\) .*/set utilization_band(place) {0.545 0.555}/' flow/borax_shard/targets.tcl > "$work/targets.tcl"
+grep -q '0.545 0.555' "$work/targets.tcl" || { echo "no utilization band in flow/borax_shard/targets.tcl"; echo "BAD INPUTS FAIL"; exit 1; }
+expect_fail utilization_band make --no-print-directory check-floorplan LEVEL=borax_shard CHECK_STAGE=place CHECK_TARGETS="$work/targets.tcl"
+
+# Drops that add to more than the limit at 1.25 times, one that is not read, and one rail missing
+drop_report() {
+  python3 - "$@" <<'PYTHON'
+import json, sys
+path, name, vdd, vss = sys.argv[1:5]
+items = [{"name": "drop/VDD", "status": "pass", "text": vdd}]
+if vss != "none":
+    items.append({"name": "drop/VSS", "status": "pass", "text": vss})
+json.dump({"name": name, "checks": {"ir": {"status": "pass", "items": items}}}, open(path, "w"))
+PYTHON
+}
+drop_report "$work/shard_ok.json" borax_shard "0.322 % (at most 0.5), 2.25 mV at u_park.u_macro (79.51, 22.848)" "0.313 % (at most 0.5), 2.19 mV at u_park.u_macro (79.51, 22.848)"
+drop_report "$work/top_high.json" borax_cluster "2.2 % (at most 1.9), 15.4 mV at x (1, 1)" "1.5 % (at most 1.9), 10.5 mV at x (1, 1)"
+drop_report "$work/top_words.json" borax_cluster "about 1.5 percent" "1.5 % (at most 1.9), 10.5 mV at x (1, 1)"
+drop_report "$work/top_one_rail.json" borax_cluster "1.5 % (at most 1.9), 10.5 mV at x (1, 1)" none
+drop_report "$work/top_ok.json" borax_cluster "1.772 % (at most 1.9), 12.4 mV at x (1, 1)" "1.814 % (at most 1.9), 12.7 mV at x (1, 1)"
+echo "== good input: ir_budget"
+if ! python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/top_ok.json" > "$work/ir_budget_good.log" 2>&1; then
+  tail -n 3 "$work/ir_budget_good.log"
+  echo "-- ir_budget: failed on drops within the limit"
+  missed=$((missed + 1))
+fi
+expect_fail ir_budget_over python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/top_high.json"
+expect_fail ir_budget_unparsed python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/top_words.json"
+expect_fail ir_budget_rail_missing python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/top_one_rail.json"
+expect_fail ir_budget_report_missing python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/none.json"
+
 if [[ $missed -ne 0 ]]; then
   echo "BAD INPUTS FAIL: $missed checks passed a bad input"
   exit 1
