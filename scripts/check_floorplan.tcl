@@ -49,9 +49,9 @@ if {![info exists utilization_band($stage)]} {
     fail "$targets gives no utilization band for $stage"
 }
 lassign $utilization_band($stage) low high
-puts [format "check: utilization %.2f %% (band %.0f to %.0f %%)" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
+puts [format "check: utilization %.2f %% (band %.1f to %.1f %%)" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
 if {$value < $low || $value > $high} {
-    miss [format "utilization %.2f %% lies outside %.0f to %.0f %%" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
+    miss [format "utilization %.2f %% lies outside %.1f to %.1f %%" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
 }
 
 # Keep-outs hold no cells

@@ -66,6 +66,8 @@ foreach {x0 y0 x1 y1} [lmap value $channel_boxes {dbu $value}] {
 # hold buffers at their pins, and the insert queue sits below the first.
 set east_x0 [expr {[lindex $north_x 1] + $shard_width}]
 set east_y1 [expr {$die_height - $keepout_size}]
+
+cap_strip_density
 set tables [lsort [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {get_full_name $inst}]]
 set queue [lmap inst [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {get_full_name $inst}]
 if {[llength $tables] != 2 || [llength $queue] != 1} {

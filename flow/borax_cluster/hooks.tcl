@@ -175,13 +175,34 @@ proc place_ties {} {
     puts "regions: $moved tie cells moved onto the pins they tie"
 }
 
+# Cap the cell density of the strip between the keep-out and the north-east
+# copy for global placement. Its logic reaches the rest of the east region
+# only over the first table SRAM, on M5 and M7. With 63.72 um regions the
+# strip is 13.7 um wide, and global routing left 237 gcell edges over
+# capacity, 85 more than with 64 um regions, over the table's top 8 um.
+proc cap_strip_density {} {
+    create_blockage -region $::strip_box -max_density $::strip_max_density
+}
+
+# Drop the partial blockages, which serve global placement only
+proc remove_partial_blockages {} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+
 # Bring tie cells and repair buffers into their regions before
-# timing-driven placement, and again before each legalization
+# timing-driven placement, and again before each legalization, and keep
+# the strip's cap for timing-driven placement
 proc after_repair {} {
     place_ties
     join_regions
+    cap_strip_density
 }
 
 proc before_legalize {} {
+    remove_partial_blockages
     join_regions
 }

@@ -38,7 +38,7 @@ if {[file exists $shard_lef]} {
 }
 set site_width 0.054
 set row_height 0.27
-set region_width 64.0
+set region_width 63.72
 set keepout_size 50.0
 set vertical_channel 6.0
 set channel_limit 12.0
@@ -63,6 +63,8 @@ set ground_nets VSS
 # the east side of its vertical channel, because its rows and strap vias
 # cut the tracks where the channel is the only way into the east region.
 set keep_out_boxes [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
+set strip_box [list [expr {2 * $shard_width + $vertical_channel}] [expr {$die_height - $keepout_size}] \
+    [lindex $keep_out_boxes 0] $die_height]
 set south_top $shard_height
 set north_bottom [expr {$die_height - $shard_height}]
 set north_mouth [expr {$shard_width + $vertical_channel / 2.0}]
@@ -174,6 +176,9 @@ set partition_clock_step 15.0
 # Placement
 set target_utilization 0.52
 set place_density 0.60
+# Highest cell density in percent of the strip beside the keep-out, in
+# global placement
+set strip_max_density 30
 set setup_margin 0.0
 # Hold margin of the repairs, in ps: the gap between the flow's hold on
 # extracted wires and sign-off's, rounded up. The layout signed off at

@@ -1,8 +1,8 @@
 # Borax cluster floorplan and scan targets
 
-# Utilization over the placeable area, at the floorplan and once placed
-set utilization_band(floorplan) {0.46 0.53}
-set utilization_band(place) {0.50 0.56}
+# Utilization over the placeable area once placed: the specification's 52%
+# within half a point
+set utilization_band(place) {0.515 0.525}
 
 # Keep-out at the north-east corner
 set target_keep_outs $keep_out_boxes

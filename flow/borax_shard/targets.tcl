@@ -1,9 +1,8 @@
 # Borax shard floorplan and scan targets
 
-# Utilization over the placeable area at each stage, growing with repair
-set utilization_band(floorplan) {0.53 0.55}
-set utilization_band(place) {0.53 0.62}
-set utilization_band(clock) {0.53 0.65}
+# Utilization over the placeable area once placed: the specification's 54%
+# within half a point
+set utilization_band(place) {0.535 0.545}
 
 # Areas that take no cells, as boxes in microns
 set target_keep_outs {}
