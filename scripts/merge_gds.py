@@ -80,6 +80,9 @@ def main():
 
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+
+    # Leave the write time out, so that the same layout gives the same file
+    writer.gds2_write_timestamps = False
     merged.write(args.out, writer)
     print(f"merge_gds: wrote {args.out}, database unit {merged.dbu:g} um")
 
