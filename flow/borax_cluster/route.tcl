@@ -16,12 +16,12 @@ foreach box $region_boxes {
 }
 
 # Allow gcell edges over the capacity that these cuts leave
-# Global routing leaves about 120 to 180 edges 1 to 3 wires over it, most
-# where gcells straddle the pin edges of the table SRAMs or lie over them
-# on M6, and the router finds free tracks on every one. The detailed router
-# routed them. Smaller cuts, and none at all between the SRAMs, left 180 to
-# 210.
-set overflow_edges_allowed 200
+# Global routing leaves about 50 edges 1 to 3 wires over it, where gcells
+# straddle the pin edges of the table SRAMs or lie over them, and the
+# router finds free tracks on every one. Before the strip beside the
+# keep-out was capped, it left 120 to 240, and the detailed router routed
+# 173 of them.
+set overflow_edges_allowed 100
 
 # Fill the rows with plain fillers once routed
 # The decap cells have M1 obstructions, which would sit on the router's pin
