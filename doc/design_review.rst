@@ -365,3 +365,91 @@ The shard's outline was frozen at 130.41 um, both clock trees, the hold repair a
      - The Size section gives the measured figures against both the corrected plan and the requirements' own, and the planned total is 122,633.
      - specification, Size
 
+
+
+Review of the narrower top
+--------------------------
+
+The top's regions were narrowed from 64 to 63.72 um so that it places at 52%, the strip beside the keep-out was capped at 30% cell density in global placement, the floorplan check's bands were tightened to each level's target within half a point, and the sign-off command took over the judgement of power and drop. A reviewer who made none of these changes read the requirements and the changed plan. It found the outline, the channels, the area table, the utilization figures and the split of the drop limit sound. The cases below (R7-1 to R7-10) are the rest of what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R7-1
+     - One adder of 0.91 mW brings an SRAM to 4 mW only if its own model gives 3.09 mW in the heavy run. The table SRAMs are read far less often than the way SRAMs and could count less than their estimate.
+     - serious
+     - None needed. The SRAM views charge their energy on every clock edge, read or not. In the heavy run each table SRAM draws 3.093 and 3.099 mW and each way SRAM 3.091 to 3.109 mW of its own, so each counts at least 4.0 mW with the adder. The 64x64 draws 6.05 mW, over its 1.5 mW.
+     - sign-off ``power`` (``power/instances.tsv`` of each level)
+   * - R7-2
+     - The top's analysis spreads each partition's current over its supply pins, and the partition's own analysis holds those pins ideal, so the two worst drops added may understate the drop at a partition cell under a busy pin.
+     - moderate
+     - None in the layout. The requirements add the levels' drops, and the project's sum at 1.25 times the load keeps the margin given in the README. A flat analysis of the cluster with all four partition grids was not run.
+     - ``scripts/ir_budget.py``; open, listed in the integration notes
+   * - R7-3
+     - The heavy run and the 1.25 times figures are not pinned down: the throughput run uses 1 in 16 new flows, and the maps could be drawn at the plain load.
+     - moderate
+     - Both configurations name ``test=heavy`` (1 lookup in 8 from a new flow) as the power workload. Static drop is linear in current, so the maps scale the command's own node voltages by 1.25, and the sum of the levels is scaled the same way.
+     - sign-off ``power``; ``make ir-maps``
+   * - R7-4
+     - Nothing keeps the strip at 30% once the blockage is removed, so the tree, the repairs and the ECO could fill it again.
+     - moderate
+     - Measured on the routed layout: the strip holds 580 cells at 18% density, against 1,775 at 51% before. The route and ECO stages' overflow check (at most 100 edges) and the router's markers would show a refilled strip.
+     - ``runs/borax_cluster_outline.rst``; sign-off ``routing``, ``drc``
+   * - R7-5
+     - The 51.95% counts the capped strip as fully placeable. Without the strip the rest of the top fills 53.5% at placement.
+     - moderate
+     - Kept as specified. Utilization is the level's own area over the outline less the partitions, the keep-out and the channel, and the cap only guides global placement: every row of the strip stays placeable, and 533 cells stand in it once placed. The 53.5% is given in the specification beside the 51.95%.
+     - floorplan check at placement
+   * - R7-6
+     - CI checks utilization on a database without repair buffers, so the 51.95% and the new bands may not meet in CI.
+     - moderate
+     - CI places the shard through repair and legalization and checks its 53.92% against 53.5 to 54.5%. The top's check reads its placement stage, repair buffers included, in ``make signoff``.
+     - CI ``floorplan and scan targets``; ``make signoff``
+   * - R7-7
+     - 1,630 cells at an average of 0.42 um\ :sup:`2` would fill the whole strip, so the sentence that it was filled like the rest of the region looks wrong.
+     - minor
+     - The average placed cell is about 0.16 um\ :sup:`2`. The strip held 335 um\ :sup:`2` of cells, 49% of its area, as the rest of the region did.
+     - ``runs/borax_cluster_outline.rst``
+   * - R7-8
+     - The north row stands at y 142.29, an odd row of the top, so its rails could meet the partitions' with the wrong polarity along the vertical channel.
+     - moderate
+     - Unchanged by the narrowing. The top's rows stop 0.1 um short of the partitions, and DRC and LVS of the whole top pass with the partitions' GDS.
+     - sign-off ``drc``, ``lvs``
+   * - R7-9
+     - The text put the south row on the last track west of 63.72 um (63.696), while the table gives 63.744. The 18 nm east of the south row holds no site but counts as placeable, and the south island runs 18 nm past its channel.
+     - minor
+     - The text now gives the rule that the floorplan uses (the last track at or west of 63.768 um) and says that the 18 nm strip counts 2.3 um\ :sup:`2` in the script and that the island ends 18 nm east of the channel.
+     - specification, Top
+   * - R7-10
+     - The keep-out moved 0.27 um west, so a core bump could now overlap it.
+     - minor
+     - The bump array is aligned to the east edge and to the keep-out's south edge, and no core bump is placed over the keep-out, so the array moved with it. The bump sources that sign-off reads came out the same.
+     - ``flow/borax_cluster/bumps.tcl``; bump-sources check of ``make signoff``
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check draws its mutants from the RTL and runs every bench against each. A survivor gets a test that catches it, except where the mutant changes nothing at the ports in any legal sequence. Those are listed here, with the reasoning and the sequence that was worked through. The numbers are the command's, from the draw of the release RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 38 24
+
+   * - mutant
+     - change
+     - why no port shows it
+     - sequence worked through
+   * - shard 7
+     - In ``g_install_way[5]``, bit 2 of the saturated rank is stuck at 0 in ``(age == '1) ? age : age + 1'b1``, so way 5 aged at rank 7 would fall to rank 3.
+     - The saturated arm is taken only when way 5 is valid, at rank 7, and not the victim. The valid ways of a set always hold distinct ranks 0 to *n* − 1 (Borax-FC interface, State read by assertions), so a valid way at rank 7 means that all eight ways are valid and that way 5 alone is at rank 7. It is then the victim, and its aged rank is never written.
+     - ``shard_tb +test=same_set``: 24 installs into one empty set, one at a time, with the eight newest flows looked up after each. Rank 7 walks through every way twice. A probe on every install write of all eleven runs saw way 5 aged from 6 to 7 and replaced at rank 7, and never aged at rank 7. The bench passes on the mutant, and the SRAM words match the unmutated run's.
+   * - shard 15
+     - ``way_entry[511]``, the valid bit of way 0, is stuck at 0 in the oldest-way vector of the victim choice, so way 0 never counts as the valid way at rank 7.
+     - A victim comes from the invalid ways while the set has one, and the oldest-way vector is not used. In a full set exactly one way is at rank 7. Where that is way 0, the mutated vector is all zero and the fallback picks way 0, the same way. Where it is another way, way 0's term was already zero. The victim and the words written are the same in every reachable state.
+     - As for shard 7, with six installs that replaced way 0 at rank 7. A copy of the RTL in which way 7 is never the oldest fails ``same_set`` at once ("1 of the 8 flows held in set 167 missed"), so the bench does see a wrong victim.

@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 330.858 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -129,9 +129,9 @@ partial integration and for reviews of the top's channel:
    :start-after: .. begin supply pins of borax_shard
    :end-before: .. end supply pins of borax_shard
 
-The north-west shard occupies the west edge above y 142.29, and the south row of shards occupies the south edge east of x 64.03 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The scan ports of the east region's chains, of the fabric chain and of the two east shards (``u_shard1`` and ``u_shard3``) sit on the east edge in the 16 um just above the horizontal channel, because from the south edge they could reach the east region only through the channel. The south pins use M3 and M5, and the east and west pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, below the keep-out. Your scan routing must reach both the south edge and the foot of the east edge.
+The north-west shard occupies the west edge above y 142.29, and the south row of shards occupies the south edge from x 63.74 to 330.57 except for the 6 um foot of the vertical channel between them, so the top's pins sit only on its own regions' edges. The scan ports of the east region's chains, of the fabric chain and of the two east shards (``u_shard1`` and ``u_shard3``) sit on the east edge in the 16 um just above the horizontal channel, because from the south edge they could reach the east region only through the channel. The south pins use M3 and M5, and the east and west pins M4 and M6. Place the pipe parser against the west edge and the queue manager against the east edge, below the keep-out. Your scan routing must reach both the south edge and the foot of the east edge.
 
-A 50 x 50 um keep-out at the north-east corner (x 280.858 to 330.858, y 222.70 to 272.70) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
+A 50 x 50 um keep-out at the north-east corner (x 280.588 to 330.588, y 222.70 to 272.70) is left for the cluster's process monitor and thermal sensor. It holds no Borax-FC cells, no signal routing, and no core bumps or M8 and M9 straps. The bumps above it feed the monitor's own supply, which you bring in there.
 
 Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards route signals on M1 to M6 and use M7 straps as power pins.
 
@@ -139,7 +139,7 @@ Borax-FC routes signals on M1 to M7. M8 and M9 carry its power mesh. The shards 
 Power
 -----
 
-The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline the array starts at (21.858, 14.20) um with a VDD bump, so that a column stands just inside the east edge and a row just below the keep-out, and 21 VDD and 20 VSS bumps of 16 um fall on the block. The block's supply pins are its M9 straps under those bumps. Each bump is a source on the M9 straps under its pad, so the drop figures hold only for bumps at those places. Tell the block owner if the array moves.
+The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch across the block, with no core bump over the keep-out. On the present outline the array starts at (21.588, 14.20) um with a VDD bump, so that a column stands just inside the east edge and a row just below the keep-out, and 21 VDD and 20 VSS bumps of 16 um fall on the block. The block's supply pins are its M9 straps under those bumps. Each bump is a source on the M9 straps under its pad, so the drop figures hold only for bumps at those places. Tell the block owner if the array moves.
 
 .. include:: generated/integration_tables.rst
    :start-after: .. begin bumps of borax_cluster

@@ -432,7 +432,7 @@ All partition ports sit on the edge that faces the horizontal channel, the looku
 Top
 ~~~
 
-The top's outline follows from the partition's abstract of 130.41 um, the 12 um horizontal channel, the 6 um vertical channels and a region width of 64 um, rounded to whole sites and rows. Every copy stands on the 48 nm M5 track grid, on which the partition's pins lie. The east copy of each row is put on the next track east of its partner plus the channel, so each vertical channel is 6.006 um wide, and the south row ends flush with the east edge.
+The top's outline follows from the partition's abstract of 130.41 um, the 12 um horizontal channel, the 6 um vertical channels and a region width of 63.72 um, rounded up to whole sites and down to whole rows. Every copy stands on the 48 nm M5 track grid, on which the partition's pins lie. The east copy of each row is put on the next track east of its partner plus the channel, so each vertical channel is 6.006 um wide. The south row starts on the last track at or west of the outline's width less two partitions and a channel (63.768 um), at 63.744 um, so it ends 18 nm short of the east edge. The utilization script counts that 18 nm strip, which holds no site, as placeable (2.3 um\ :sup:`2`), and the south island ends 18 nm east of the south vertical channel.
 
 .. list-table::
    :header-rows: 1
@@ -442,28 +442,28 @@ The top's outline follows from the partition's abstract of 130.41 um, the 12 um 
      - position (um)
      - contents
    * - outline
-     - 330.858 x 272.70
+     - 330.588 x 272.70
      -
    * - north row
      - y 142.29 to 272.70, from the west edge
      - ``u_shard0`` (x 0 to 130.41), ``u_shard1`` (x 136.416 to 266.826)
    * - south row
      - y 0 to 130.41, ending at the east edge
-     - ``u_shard2`` (x 64.032 to 194.442), ``u_shard3`` (x 200.448 to 330.858)
+     - ``u_shard2`` (x 63.744 to 194.154), ``u_shard3`` (x 200.160 to 330.570)
    * - west region
-     - x 0 to 64.032, y 0 to 130.41
+     - x 0 to 63.744, y 0 to 130.41
      - ingress, hashes, request queues and crossbar
    * - east region
-     - x 266.826 to 330.858, y 142.29 to 222.70, and x 266.826 to 280.858 beside the keep-out
+     - x 266.826 to 330.588, y 142.29 to 222.70, and x 266.826 to 280.588 beside the keep-out
      - response queues and crossbar, egress, insert engine, selection table, AHB slave, registers
    * - keep-out
-     - x 280.858 to 330.858, y 222.70 to 272.70
+     - x 280.588 to 330.588, y 222.70 to 272.70
      - process monitor and thermal sensor
    * - horizontal channel
      - y 130.41 to 142.29, 11.88 um
-     - routing only, with a repeater island of 24 um centred on the north vertical channel and one of 15 um at x 185.448 to 200.448
+     - routing only, with a repeater island of 24 um centred on the north vertical channel and one of 15 um at x 185.178 to 200.178
    * - vertical channels
-     - x 130.41 to 136.416 (north), x 194.442 to 200.448 (south), 6.006 um
+     - x 130.41 to 136.416 (north), x 194.154 to 200.160 (south), 6.006 um
      - placeable
 
 The two rows are offset by the region width. The keep-out takes no cells, no signal routing, and no core bumps or M8 and M9 straps, because the bumps above it feed the monitor's own supply. The horizontal channel has no rows and no straps and carries a hard placement blockage except for the repeater islands. The AHB slave sits in the east region with the selection table, so that the table's read, merge and write and the clock-domain crossing stay in one region.
@@ -476,22 +476,26 @@ Utilization at the top is the top's own cell and SRAM area over its placeable ar
 
    * - area
      - um\ :sup:`2`
-   * - west region, 64.032 x 130.41
-     - 8,350.4
-   * - east region, 64.032 x 80.41 and 14.032 x 50
-     - 5,850.4
+   * - west region, 63.744 x 130.41
+     - 8,312.9
+   * - east region, 63.762 x 80.41 and 13.762 x 50
+     - 5,815.2
    * - vertical channels, 2 x 6.006 x 130.41
      - 1,566.5
    * - north repeater island, 24 x 11.88
      - 285.1
    * - south repeater island, 15 x 11.88
      - 178.2
+   * - east of the south row, 0.018 x 130.41
+     - 2.3
    * - placeable area
-     - 16,230.6
+     - 16,160.2
 
-The utilization script reports the same 16,230.6 um\ :sup:`2` from the outline less the partitions (68,027.1), the keep-out (2,500) and the channel outside its islands (3,467.3). The south island is cut back to 15 um so that its rows and strap vias stay out of the stretch east of it, where the channel is the only way into the east region.
+The utilization script reports the same 16,160.2 um\ :sup:`2` from the outline less the partitions (68,027.1), the keep-out (2,500) and the channel outside its islands (3,464.1). The south island is cut back to 15 um so that its rows and strap vias stay out of the stretch east of it, where the channel is the only way into the east region.
 
-The region width was set at the first placement so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill about 52% of the placeable area. On the 130.41 um partition the release placement fills 51.77% (6,763.6 um\ :sup:`2` of cells and 1,638.6 of SRAMs). Each micron of region width adds 260.8 um\ :sup:`2` of placeable area, so 63.72 um would give 52.0%. The locked outline names 64 um regions, so they stay. Over the whole outline less the partitions and the keep-out, the same content would be only 43%, which no 2x2 arrangement can improve.
+The region width is set so that the top's cells, with scan flops and repair buffers, and its three SRAMs fill 52% of the placeable area. On 64 um regions the placement of release 1.0 filled 51.77% (6,763.6 um\ :sup:`2` of cells and 1,638.6 of SRAMs, over 16,230.6). Each micron of region width adds 260.8 um\ :sup:`2` of placeable area, so 8,402.2 um\ :sup:`2` at 52% needs 72.5 um\ :sup:`2` less, and 64 − 72.5 / 260.8 gives 63.72 um. Rounded up to whole sites, that outline places at 51.95% (6,756.5 um\ :sup:`2` of cells and 1,638.6 of SRAMs, ``runs/borax_cluster_outline.rst``). Over the whole outline less the partitions and the keep-out, the same content would be only 43%, which no 2x2 arrangement can improve.
+
+The strip of the east region beside the keep-out, 13.762 um wide, reaches the rest of the region only over the first table SRAM, on M5 and M7. Global placement keeps that strip below 30% cell density. Filled like the rest of the region, it held about 1,630 cells (49% of its area), and their nets overflowed the vertical tracks over the table's top 8 um. Once placed it holds 533 cells (115.2 um\ :sup:`2`), so the rest of the placeable area fills 53.5%. The utilization above still counts the whole strip, since every row of it stays placeable.
 
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
