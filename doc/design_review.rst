@@ -435,7 +435,7 @@ The top's regions were narrowed from 64 to 63.72 um so that it places at 52%, th
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check draws its mutants from the RTL and runs every bench against each. A survivor gets a test that catches it, except where the mutant changes nothing at the ports in any legal sequence. Those are listed here, with the reasoning and the sequence that was worked through. The numbers are the command's, from the draw of the release RTL.
+The sign-off command's mutant check draws its mutants from the RTL and runs every bench against each. A survivor gets a test that catches it, except where the mutant changes nothing at the ports in any legal sequence. Those are listed here, with the reasoning and the sequence that was worked through. The numbers are the command's, from the draw of the release RTL. Of the top's survivors of release 1.0, mutant 9 (a bit of the park buffer's next pointer at slot 63 of shard 1) is now caught by ``cluster_tb +test=park_wrap``, 17 (pipe 0's east-edge register loading only while ready is high) by ``backpressure``, and 99 (the request arbiter of shard 2 moving its place in idle cycles) by ``same_flow_pipes``. The ``park_wrap`` run depends on timing: it reaches slot 63 followed by a slot with bit 2 set in 5 of its 8 trials, because the shard hands out the lowest free slot, which the documents do not state. A change of the drain's or the insert engine's timing could leave mutant 9 uncaught without any run failing.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +453,11 @@ The sign-off command's mutant check draws its mutants from the RTL and runs ever
      - ``way_entry[511]``, the valid bit of way 0, is stuck at 0 in the oldest-way vector of the victim choice, so way 0 never counts as the valid way at rank 7.
      - A victim comes from the invalid ways while the set has one, and the oldest-way vector is not used. In a full set exactly one way is at rank 7. Where that is way 0, the mutated vector is all zero and the fallback picks way 0, the same way. Where it is another way, way 0's term was already zero. The victim and the words written are the same in every reachable state.
      - As for shard 7, with six installs that replaced way 0 at rank 7. A copy of the RTL in which way 7 is never the oldest fails ``same_set`` at once ("1 of the 8 flows held in set 167 missed"), so the bench does see a wrong victim.
+   * - top 19
+     - Shard 0's park register file writes on the falling edge of its write clock.
+     - The write enable, address and data come from flops that change on the rising edge, so the falling edge stores the same word half a cycle early. The only reader is the drain at the rising edge, so a port could differ only if the drain read the slot that the decision stage writes in the same cycle. The specification rules that out: a slot that the drain frees becomes free at the next edge, and the design never reads a word in the cycle in which it is written.
+     - The full buffer, whose next slot is the one that the drain frees, written one edge after its read at the earliest, and a join in the cycle of the last drain pop, read one cycle after its write at the earliest. A monitor on all four shards counted no cycle with a park write and a drain read of one slot in any of the 13 runs.
+   * - top 96
+     - In shard 2, the core reset fails to return tracker entry 22 to free from the one assignment that moves it from retiring to draining when a lookup joins it. Every other assignment of the entry keeps its reset.
+     - The assignment acts only if, at the first edge of a core reset, entry 22 is retiring with a join in the decision stage. The entry is then draining for one edge, but at the next reset edge the decision stage is clear and the entry returns to free. Every reset is held low for at least 4 edges (Borax-FC interface, Reset behaviour), so the entry is free when the reset ends, and nothing that the one draining edge touches outlasts the reset.
+     - Twelve core resets of shard 2 with 22 flows waiting and a 23rd joined every third cycle, which met the case at 4 of the 12 resets. The mutant passes with resets of 4 and of 2 edges, and fails only with a reset of one edge, which the interface does not allow. The unmutated design passes with one-edge resets too.

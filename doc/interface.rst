@@ -229,7 +229,7 @@ Order
 
 Responses of one flow that entered on one pipe leave that pipe's east edge in the order in which the pipe's lookups were accepted at the west edge. Responses of different flows can leave in any order, because a hit can pass a miss that waits for its install, and lookups to different shards are independent.
 
-When two pipes send lookups of one flow, the owner shard serves them in the order in which it accepts them from the request crossbar. That order, and the order between the two pipes' east edges, is free. Within each pipe the rule above still holds.
+When two pipes send lookups of one flow, the owner shard serves them in the order in which it accepts them from the request crossbar. The crossbar takes the lookups that wait for one shard in round-robin order of the pipes, starting with the pipe after the one that it took last, and it keeps that place through cycles in which no lookup waits. So lookups of one flow that wait together are served in that order, and without other contention each leaves its own east edge one edge after the one served before it. Where other traffic delays a response, the order between the pipes' east edges is free. Within each pipe the rule above still holds.
 
 Cluster latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +238,7 @@ Hit latency is the number of edges from the handshake that accepts a lookup at t
 
 With all four pipes offering a lookup each cycle, uniform hashes, 1 lookup in 16 from a new flow, all ``pipeP_rsp_ready`` high, and the cache warmed with the other flows, the cluster must accept at least 3.0 lookups per cycle at the west edge, summed over the four pipes and averaged over the measured window. ``cluster_tb +test=throughput`` prints this figure as ``FIGURE sustained_lookups_per_cycle``.
 
-A pipe whose ``pipeP_rsp_ready`` stays low stops that pipe's responses. Because each shard answers in order, a shard whose oldest response is for that pipe stops taking lookups from every pipe. In time ``pipeP_req_ready`` can fall on every pipe until the response ready rises again. Nothing is lost or reordered.
+The east-edge register of a pipe loads a response whenever it is empty, whatever ``pipeP_rsp_ready``, so a response that reaches it while ready is low is offered with ``pipeP_rsp_valid`` high and transfers at the first edge at which ready is high. A pipe whose ``pipeP_rsp_ready`` stays low stops that pipe's responses. Because each shard answers in order, a shard whose oldest response is for that pipe stops taking lookups from every pipe. In time ``pipeP_req_ready`` can fall on every pipe until the response ready rises again. Nothing is lost or reordered.
 
 
 Selection table and registers
@@ -524,7 +524,7 @@ Where requests meet
    * - case
      - outcome
    * - two pipes send one flow
-     - The owner shard serves the lookups in its acceptance order, and all get the same backend. The order between pipes at the east edge is free, and each pipe keeps its own order.
+     - The owner shard serves the lookups in its acceptance order, which is the request crossbar's round-robin order (see `Order`_), and all get the same backend. Each pipe keeps its own order, and the order between pipes at the east edge is free once other traffic delays a response.
    * - a lookup of a flow during its miss, install or drain
      - It joins the flow's list and leaves after the lookups of the flow accepted before it, with the installed backend.
    * - a join in the cycle of the last drain pop

@@ -41,9 +41,9 @@ Data flow
 A lookup goes through the top and one shard as follows.
 
 #. **Ingress.** Each pipe's request is registered at the west edge. The flow hash maps the 104-bit key to 48 bits in one stage. Hash bit *i* is the parity of the key bits selected by ``HASH_MASK[i]``. The 48 masks of 16 to 24 key bits are linearly independent, so uniform keys give uniform hashes. Bits 47:46 pick the owner shard, 45:38 the set and 37:0 the signature, and the signature's low 11 bits are the flow's selection-table slot.
-#. **Request crossbar.** Each pipe writes the lookup into one of four queues, one per shard, so a busy shard does not block lookups to the others. There are 16 queues of 3 entries (see `Throughput`_). Each shard has a round-robin arbiter over its four queues and a registered output that drives the partition's request port.
+#. **Request crossbar.** Each pipe writes the lookup into one of four queues, one per shard, so a busy shard does not block lookups to the others. There are 16 queues of 3 entries (see `Throughput`_). Each shard has a round-robin arbiter over its four queues and a registered output that drives the partition's request port. The arbiter starts with the pipe after the one it took last and keeps that place through idle cycles.
 #. **Shard.** The shard looks the flow up, answers a hit, or parks a miss until the flow is installed (see `Shard microarchitecture`_).
-#. **Response crossbar.** Each shard's response goes into one of four queues by destination pipe, of 2 entries each. The top drives ``lkup_rsp_ready[3:0]`` from flops, bit *p* high only while queue *p* has room for a response already in flight. Each pipe has a round-robin arbiter over the four shards and a registered output at the east edge.
+#. **Response crossbar.** Each shard's response goes into one of four queues by destination pipe, of 2 entries each. The top drives ``lkup_rsp_ready[3:0]`` from flops, bit *p* high only while queue *p* has room for a response already in flight. Each pipe has a round-robin arbiter over the four shards and a registered output at the east edge. That register loads a response whenever it is empty, whatever ``pipeP_rsp_ready``, so a response is offered while ready is low.
 #. **Insert engine.** A shard reports each new flow on its ``newflow`` port as {tag, slot}. The engine queues it, reads the backend from the selection table at that slot, and sends ``install`` {tag, backend} to the owner shard (see `Insert engine`_).
 #. **AHB slave.** A 32-bit AHB-Lite port on ``clk_fabric`` reads and writes the selection table and a few registers (see `AHB crossing`_).
 
@@ -847,13 +847,15 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=fabric_reset``
      - fabric reset alone in the middle of table writes and reads, an access in the first cycle after it, then readback
    * - ``cluster_tb +test=backpressure``
-     - pipe response ready low for a long time
+     - pipe response ready low for a long time, and each pipe's hit offered while its ready is held low and sent within 2 edges of its release
    * - ``cluster_tb +test=same_flow_pipes``
-     - two pipes sending one flow
+     - two pipes sending one flow, and for each shard the round-robin order of two pipes that offer one flow together after a third was taken
    * - ``cluster_tb +test=park_full``
      - one shard's new flows hold the insert credits while the other shards fill their park buffers to 64 slots from changing pipes
    * - ``cluster_tb +test=retire_join``
      - lookups that join a tracker entry in the cycles in which it retires, in every shard
+   * - ``cluster_tb +test=park_wrap``
+     - shard 1's park buffer filled by one flow behind sixteen flows that hold the insert credits, so that its list runs through the last slot, at eight loads of the insert queue
    * - ``cluster_tb +test=random +seed=1``
      - random traffic
 
@@ -872,9 +874,9 @@ The project's own checks cover what the benches and sign-off do not. Each prints
    * - ``make vt-share``
      - SLVT share of the standard cells, at most 35% (see `Threshold-voltage mix`_)
    * - ``make utilization``
-     - utilization over the placeable area, within the level's band at each stage
+     - reports utilization over the placeable area at a stage
    * - ``make check-floorplan``
-     - floorplan and scan targets: pin sides and order, SRAM rows and orientations, keep-outs, chain count and the 300-flop limit
+     - floorplan and scan targets once placed: utilization within half a point of the level's target, pin sides and order, SRAM rows and orientations, keep-outs, chain count and the 300-flop limit
    * - ``scripts/run_tracker_sizes.sh``
      - ``cluster_tb`` runs ``cold`` and ``throughput`` at 16, 24 and 8 tracker entries
 

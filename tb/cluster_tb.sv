@@ -185,6 +185,15 @@ module cluster_tb;
   longint       accepted_total;
   longint       lookups_since_reset;
 
+  // edges of single lookups, for the directed timing checks
+  bit           record_edges;
+  int           last_accepted_id [PIPES];
+  longint       accepted_at [int];
+  longint       responded_at [int];
+
+  // core edge until which the insert-queue load sends no new flows
+  longint       insert_load_pause_end;
+
   // pipe responses
   bit           rsp_hold [PIPES];
   int           rsp_ready_percent;
@@ -520,6 +529,9 @@ module cluster_tb;
       end
       if (taken && core_judged) begin
         model.respond(p, rsp_desc[p], rsp_backend[p], cycle, $realtime);
+        if (record_edges) begin
+          responded_at[int'(rsp_desc[p][REQUEST_ID_BITS-1:0])] = cycle;
+        end
       end
       if (rsp_valid[p] === 1'b1 && !taken) begin
         model.bump("response_wait_cycles");
@@ -534,6 +546,10 @@ module cluster_tb;
         lookup_item_t item;
         item = pipe_queue[p].pop_front();
         void'(model.accept(model.flows[item.flow], p, req_desc[p], cycle, $realtime));
+        last_accepted_id[p] = int'(req_desc[p][REQUEST_ID_BITS-1:0]);
+        if (record_edges) begin
+          accepted_at[last_accepted_id[p]] = cycle;
+        end
         presented[p] = 0;
         accepted_total++;
         lookups_since_reset++;
@@ -1352,7 +1368,7 @@ module cluster_tb;
     int set;
     set = int'(rng.below(256));
     while (!stop) begin
-      while (pipe_queue[pipe].size() >= 3 && !stop) begin
+      while ((pipe_queue[pipe].size() >= 3 || cycle < insert_load_pause_end) && !stop) begin
         @(posedge clk_core);
       end
       if (!stop) begin
@@ -1480,6 +1496,84 @@ module cluster_tb;
       wait_idle(5000);
       wait_cycles(20);
     end
+    check_idle_registers();
+  endtask
+
+  // Fill shard 1's park buffer with one flow whose newflow waits for an insert credit, so that its list
+  // runs through the last free slot and on to a slot that a drain frees. Sixteen flows of one lookup take
+  // the shard's credits, the first of them with a few more lookups, and the flow's lookups take their slots
+  // again as they are answered, once no more than the last four of them wait. Each trial loads the insert
+  // queue from other shards in another way, so that the last slot is taken at another point of the drains.
+  task automatic test_park_wrap();
+    // trials: loading shards (one bit each), edges of load before the fill, edges of pause, extra lookups
+    int loaded [8] = '{9, 9, 13, 13, 13, 13, 9, 9};
+    int warm_edges [8] = '{150, 200, 360, 400, 500, 550, 300, 250};
+    int pause_edges [8] = '{40, 40, 0, 0, 0, 0, 40, 35};
+    int extra [8] = '{4, 4, 4, 4, 4, 4, 5, 6};
+    for (int trial = 0; trial < 8; trial++) begin
+      bit stop;
+      flow_rec holders [$];
+      flow_rec flow;
+      stop = 0;
+      fork
+        begin
+          if (loaded[trial] & 1) load_insert_queue(0, 0, stop);
+        end
+        begin
+          if (loaded[trial] & 4) load_insert_queue(2, 2, stop);
+        end
+        begin
+          if (loaded[trial] & 8) load_insert_queue(3, 3, stop);
+        end
+
+        // Write the table meanwhile, since the bus goes first at the table
+        begin
+          bit error;
+          while (!stop) begin
+            ahb_write(4 * spare_words[rng.below(spare_words.size())], 32'(rng.next()), error);
+          end
+        end
+
+        begin
+          int sent;
+          wait_cycles(warm_edges[trial]);
+          note($sformatf("park buffer of shard 1 filled by one flow, trial %0d", trial));
+
+          // Take the credits while the other shards send no new flows
+          insert_load_pause_end = cycle + pause_edges[trial];
+          for (int i = 0; i < 16; i++) begin
+            holders.push_back(make_flow(1, -1, -1));
+            send(holders[i], 1, 0);
+          end
+          for (int i = 0; i < extra[trial]; i++) begin
+            send(holders[0], 1, 0);
+          end
+
+          // Park the flow, one lookup more for each of theirs answered
+          flow = make_flow(1, -1, -1);
+          sent = 0;
+          while (sent < PARK_SLOTS + 8) begin
+            int waiting;
+            waiting = 0;
+            foreach (holders[i]) begin
+              waiting += holders[i].outstanding;
+            end
+            if (waiting <= 4 || sent < PARK_SLOTS - 1 - waiting) begin
+              send(flow, 1, 0);
+              sent++;
+            end else begin
+              @(posedge clk_core);
+            end
+          end
+          while (flow.outstanding != 0 || pipe_queue[1].size() != 0) begin
+            @(posedge clk_core);
+          end
+          stop = 1;
+        end
+      join
+      wait_idle(5000);
+    end
+    model.require("max_parked_in_one_shard", PARK_SLOTS);
     check_idle_registers();
   endtask
 
@@ -1872,9 +1966,56 @@ module cluster_tb;
     traffic(600, 1, 8, 0);
     rsp_ready_percent = 100;
     wait_idle(5000);
+
+    offer_while_held();
     model.require("all_pipes_blocked_cycles", 100);
     model.require("response_wait_cycles", 1000);
+    model.require("responses_offered_while_held", PIPES);
     check_idle_registers();
+  endtask
+
+  // Hold each pipe's response ready low while a hit comes back. The east-edge register is loaded
+  // while it is empty whatever the ready, so the hit is offered during the hold and moves at the first
+  // edge with ready high.
+  task automatic offer_while_held();
+    record_edges = 1;
+    for (int p = 0; p < PIPES; p++) begin
+      flow_rec flow;
+      int id;
+      longint release_edge;
+
+      // Install a new flow, so that its next lookup hits
+      flow = make_flow(-1, -1, -1);
+      send(flow, p, 0);
+      wait_idle(2000);
+      wait_cycles(8);
+
+      // Look it up with the response ready held low
+      note($sformatf("hit on pipe %0d with its response ready held low", p));
+      rsp_hold[p] = 1;
+      wait_cycles(2);
+      send(flow, p, 0);
+      while (pipe_queue[p].size() != 0 || presented[p]) begin
+        @(posedge clk_core);
+      end
+      id = last_accepted_id[p];
+      wait_cycles(LATENCY_LIMIT + 8);
+      if (rsp_valid[p] !== 1'b1) begin
+        model.error($sformatf("pipe %0d offers no response %0d edges after a hit was accepted with its response ready low",
+                              p, cycle - accepted_at[id]));
+      end
+
+      // Release the ready, and the response must move at the next edges
+      rsp_hold[p] = 0;
+      release_edge = cycle;
+      wait_idle(100);
+      if (!responded_at.exists(id) || responded_at[id] > release_edge + 2) begin
+        model.error($sformatf("pipe %0d response left %0d edges after its ready was released, expected at most 2", p,
+                              responded_at.exists(id) ? responded_at[id] - release_edge : -1));
+      end
+      model.bump("responses_offered_while_held");
+    end
+    record_edges = 0;
   endtask
 
   task automatic test_same_flow_pipes();
@@ -1910,9 +2051,70 @@ module cluster_tb;
       end
     end
     wait_idle(5000);
+
+    check_round_robin();
     model.require("joins", 60);
     model.require("hits", 400);
+    model.require("round_robin_checks", 2 * PIPES * SHARDS);
     check_idle_registers();
+  endtask
+
+  // Offer one flow from two pipes at the same edge, after a third lookup of it from another pipe. The
+  // owner shard's arbiter is round robin, so it takes first the pipe that follows the last one it took,
+  // and that pipe's hit leaves its east edge one edge before the other.
+  task automatic check_round_robin();
+    int pairs [2][2];
+    pairs = '{'{0, 3}, '{1, 2}};
+    record_edges = 1;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      flow_rec flow;
+      note($sformatf("round robin between pipes at shard %0d", shard));
+      flow = make_flow(shard, -1, -1);
+      send(flow, 0, 0);
+      wait_idle(2000);
+      for (int last = 0; last < PIPES; last++) begin
+        for (int k = 0; k < 2; k++) begin
+          int id [PIPES];
+          int first;
+          int second;
+          longint start;
+
+          // Make the shard take a lookup from the last pipe alone
+          send(flow, last, 0);
+          wait_idle(200);
+          wait_cycles(3);
+
+          // Offer the pair at one edge
+          start = cycle + 2;
+          send(flow, pairs[k][0], start);
+          send(flow, pairs[k][1], start);
+          wait_idle(200);
+          foreach (id[p]) begin
+            id[p] = last_accepted_id[p];
+          end
+          if (accepted_at[id[pairs[k][0]]] != accepted_at[id[pairs[k][1]]]) begin
+            model.error($sformatf("pipes %0d and %0d were not accepted at one edge", pairs[k][0], pairs[k][1]));
+          end
+
+          // Find the pipe that follows the last one
+          first = pairs[k][0];
+          for (int step = 1; step <= PIPES; step++) begin
+            if ((last + step) % PIPES == pairs[k][0] || (last + step) % PIPES == pairs[k][1]) begin
+              first = (last + step) % PIPES;
+              break;
+            end
+          end
+          second = (first == pairs[k][0]) ? pairs[k][1] : pairs[k][0];
+          if (!responded_at.exists(id[first]) || !responded_at.exists(id[second])
+              || responded_at[id[first]] >= responded_at[id[second]]) begin
+            model.error($sformatf("shard %0d took pipe %0d at or after pipe %0d, but pipe %0d follows pipe %0d, the last taken",
+                                  shard, first, second, first, last));
+          end
+          model.bump("round_robin_checks");
+        end
+      end
+    end
+    record_edges = 0;
   endtask
 
   task automatic test_random();
@@ -2022,6 +2224,8 @@ module cluster_tb;
     fabric_last_high = 1;
     fabric_judged = 0;
     expect_idle_registers = 0;
+    record_edges = 0;
+    insert_load_pause_end = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "latency";
@@ -2071,6 +2275,7 @@ module cluster_tb;
       "random":          test_random();
       "park_full":       test_park_full();
       "retire_join":     test_retire_join();
+      "park_wrap":       test_park_wrap();
       default:           model.error($sformatf("unknown test %s", test_name));
     endcase
 
