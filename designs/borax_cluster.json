@@ -65,7 +65,6 @@
       "+test=same_flow_pipes",
       "+test=park_full",
       "+test=retire_join",
-      "+test=park_wrap",
       "+test=random +seed=1"
     ]
   },

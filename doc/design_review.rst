@@ -317,13 +317,13 @@ The shard's outline was frozen at 130.41 um, both clock trees, the hold repair a
    * - R6-1
      - The sign-off command cannot run its power and ir checks at either level, so neither level can be signed off.
      - serious
-     - None in the project: the locked SRAM power is the owner's, and the command refuses it. Each item is a ``tool:`` row in ``signoff/pending``, and the project's heavy-run check stands in, as the command's own help asks.
-     - ``make power-ir`` at both levels; README, Status
+     - None in the project: the locked SRAM power is the owner's. The corrected locked limits leave the 64x64 out of the SRAM power, and the command now runs both checks at both levels, so the own heavy-run check that stood in is retired.
+     - sign-off ``power`` and ``ir`` at both levels
    * - R6-2
      - The top drops 1.814% against its 1.9% share, measured over one window of the heavy run, so the margin is 0.6 mV.
      - serious
-     - Not changed. The window is steady traffic and so reads above an average over the run. The partitions are loads at their pins in the top's solve, so their own drop is not counted twice. Other windows and corners were not run.
-     - ``make power-ir LEVEL=borax_cluster``; not covered for other windows
+     - The figure was the own check's, over one window. The sign-off command, over the whole heavy run with each partition at its own run's power, reads 1.069% on VSS at the top (``runs/signoff_power_ir.rst``). Other corners were not run.
+     - sign-off ``ir`` at the top
    * - R6-3
      - The SRAM remainder holds only while every SRAM clock runs each cycle, and an SRAM clock hung beside a gated leaf would break that.
      - serious
@@ -435,7 +435,7 @@ The top's regions were narrowed from 64 to 63.72 um so that it places at 52%, th
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check draws its mutants from the RTL and runs every bench against each. A survivor gets a test that catches it, except where the mutant changes nothing at the ports in any legal sequence. Those are listed here, with the reasoning and the sequence that was worked through. The numbers are the command's, from the draw of the release RTL. Of the top's survivors of release 1.0, mutant 9 (a bit of the park buffer's next pointer at slot 63 of shard 1) is now caught by ``cluster_tb +test=park_wrap``, 17 (pipe 0's east-edge register loading only while ready is high) by ``backpressure``, and 99 (the request arbiter of shard 2 moving its place in idle cycles) by ``same_flow_pipes``. The ``park_wrap`` run depends on timing: it reaches slot 63 followed by a slot with bit 2 set in 5 of its 8 trials, because the shard hands out the lowest free slot, which the documents do not state. A change of the drain's or the insert engine's timing could leave mutant 9 uncaught without any run failing.
+The sign-off command's mutant check draws its mutants from the RTL and runs every bench against each. A survivor gets a test that catches it, except where the mutant changes nothing at the ports in any legal sequence. Those are listed here, with the reasoning and the sequence that was worked through. The numbers are the command's, from the draw of the release RTL. Of the top's survivors of release 1.0, mutant 9 (a bit of the park buffer's next pointer at slot 63 of shard 1) is now caught by ``cluster_tb +test=park_full``, which first fills shard 1's park buffer through its last slot, 17 (pipe 0's east-edge register loading only while ready is high) by ``backpressure``, and 99 (the request arbiter of shard 2 moving its place in idle cycles) by ``same_flow_pipes``. That part of the run depends on timing: it reaches slot 63 followed by a slot with bit 2 set in 5 of its 8 trials, because the shard hands out the lowest free slot, which the documents do not state. A change of the drain's or the insert engine's timing could leave mutant 9 uncaught without any run failing.
 
 .. list-table::
    :header-rows: 1

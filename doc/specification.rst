@@ -558,9 +558,9 @@ Power
 
 The partition grid has M1 and M2 rails, M5 straps with a VDD and VSS pair every 2.7 um, M6 straps every 5.4 um, and M7 straps every 5.4 um that are its power pins. The partition routes no signal on M7, and its routing fills 16% of the M5 tracks, so the dense straps cost no routing. The top grid has rails and a strap on every layer from M5 to M9 in its own regions and islands, joined only where neighbouring layers' straps cross, so that every via lands inside a strap above and below it: M5 and M6 every 5.4 um, and M7 straps of 0.544 um that alternate VDD and VSS every 5.4 um. The M8 and M9 mesh runs over everything except the keep-out, joined to the partitions' M7 pins. The mesh straps are 2 um wide, the widest that the rule deck allows, with 1 um between a VDD and a VSS strap, so each net has a strap every 6 um on M8 and on M9. The register files (the park buffer in each shard and the insert queue at the top) have straps of their own at a fifth of the core pitch. The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch, with no core bump over the keep-out, aligned so that a column stands just inside the east edge and a row just below the keep-out. Bump pads are 16 um square, so each lies over two or three M9 straps of its net, and each bump is a source on each of those straps at points every 2 um under its pad.
 
-The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64. The macros' Liberty views already charge 1.345 pJ on each clock edge and 0.129 mW of leakage, about 3.09 mW for a 256x128 or 256x64 macro and 6.05 mW for a 64x64 (two clocks) with every clock running each cycle. The locked limits therefore add only the remainder up to each estimate (0.91 mW for each 256xN macro and nothing for the 64x64), so no macro counts less than its estimate. That holds while every SRAM clock runs each cycle, which the design does, since no SRAM clock is gated.
+The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow, the run ``heavy`` of each testbench. The Borax-FC requirements give 4 mW for each 256x128 and 256x64 macro and 1.5 mW for each 64x64. The macros' Liberty views already charge 1.345 pJ on each clock edge and 0.129 mW of leakage, about 3.09 mW for a 256x128 or 256x64 macro and 6.05 mW for a 64x64 (two clocks) with every clock running each cycle. The locked limits therefore add only the remainder up to each estimate, 0.91 mW for each 256xN macro, and leave the 64x64 out, so no macro counts less than its estimate. That holds while every SRAM clock runs each cycle, which the design does, since no SRAM clock is gated. In the heavy run each 256xN macro draws 3.09 to 3.11 mW of its own, whether it is read often (the way SRAMs) or rarely (the table SRAMs).
 
-The sign-off command refuses the locked value of 0.0 mW for the 64x64 macro, so its power and drop checks cannot run at either level. ``scripts/power_ir.sh`` stands in for them (``make power-ir LEVEL=...``). It runs the level's heavy run on the final netlist and dumps the activity of 2,000 core edges of steady traffic, reads it in a session at TT with the routed SPEF, adds the SRAM remainders and, at the top, each partition's own measured power, and solves both rails with the partition's M7 pins or the top's bump points as sources. Its window leaves out reset and, at the top, the table programming, so it reads above an average over the whole run.
+The sign-off command judges power and static drop at both levels, at the heavy run on the final netlist, at TT, with the routed parasitics. It feeds the partition's rails at its M7 pins and the top's at the bump points, and counts each partition copy at the top with the power of the partition's own sign-off run.
 
 The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's power. Static drop is linear in current, so this is 2.4% at the heaviest load itself. The drops of the two levels add, because the partition grid hangs below the top grid, and the 2.4% is shared as follows.
 
@@ -580,7 +580,7 @@ The limit is 3% static IR drop on each rail at 1.25 times the heaviest load's po
      - 2.4%
      - 16.8 mV
 
-The drop is judged at the heavy run's power against the shares above. On the release layouts the project's check measures 29.36 mW and 0.299% on VDD and 0.323% on VSS in the partition, and 155.18 mW with the four partitions and 1.772% on VDD and 1.814% on VSS at the top (``runs/borax_cluster_grid.rst``). The partition's first grid, with M7 pins and M5 straps half as dense, dropped 0.66% on VDD at the row ends beside its SRAMs and the park buffer.
+The drop is judged at the heavy run's power against the shares above, and ``scripts/ir_budget.py`` adds the two levels' drops on each rail, scales the sum by 1.25 and holds it to 3%. The README gives the release run's figures, and ``runs/signoff_power_ir.rst`` the runs that led to them. The partition's first grid, with M7 pins and M5 straps half as dense, dropped 0.66% on VDD at the row ends beside its SRAMs and the park buffer.
 
 
 Threshold-voltage mix
@@ -851,11 +851,9 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=same_flow_pipes``
      - two pipes sending one flow, and for each shard the round-robin order of two pipes that offer one flow together after a third was taken
    * - ``cluster_tb +test=park_full``
-     - one shard's new flows hold the insert credits while the other shards fill their park buffers to 64 slots from changing pipes
+     - shard 1's park buffer filled by one flow behind sixteen flows that hold the insert credits, so that its list runs through the last slot, at eight loads of the insert queue; then one shard's new flows hold the insert credits while the other shards fill their park buffers to 64 slots from changing pipes
    * - ``cluster_tb +test=retire_join``
      - lookups that join a tracker entry in the cycles in which it retires, in every shard
-   * - ``cluster_tb +test=park_wrap``
-     - shard 1's park buffer filled by one flow behind sixteen flows that hold the insert credits, so that its list runs through the last slot, at eight loads of the insert queue
    * - ``cluster_tb +test=random +seed=1``
      - random traffic
 

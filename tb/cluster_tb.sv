@@ -2273,9 +2273,11 @@ module cluster_tb;
       "backpressure":    test_backpressure();
       "same_flow_pipes": test_same_flow_pipes();
       "random":          test_random();
-      "park_full":       test_park_full();
+      "park_full": begin
+        test_park_wrap();
+        test_park_full();
+      end
       "retire_join":     test_retire_join();
-      "park_wrap":       test_park_wrap();
       default:           model.error($sformatf("unknown test %s", test_name));
     endcase
 
