@@ -1,19 +1,20 @@
 name,figure,value
 borax_cluster,bench_hit_latency_cycles,11
 borax_cluster,bench_sustained_lookups_per_cycle,3.156
-borax_cluster,cell_area_um2,7304.64
-borax_cluster,core_area_um2,90225
-borax_cluster,die_area_um2,90225
+borax_cluster,cell_area_um2,7251.51
+borax_cluster,core_area_um2,90151.3
+borax_cluster,die_area_um2,90151.3
 borax_cluster,excepted_endpoints,12281
 borax_cluster,exceptions,17
-borax_cluster,hold_slack_ns,0.01108
+borax_cluster,hold_slack_ns,0.011937
 borax_cluster,max_delays_ns,3.909
 borax_cluster,multicycles,3
 borax_cluster,period_ns,0.909
-borax_cluster,setup_slack_ns,0.042251
+borax_cluster,power_mw,142.776
+borax_cluster,setup_slack_ns,0.024821
 borax_cluster,synth_cells,34633
 borax_cluster,timed_endpoints,59291
-borax_cluster,wire_length_um,517651
+borax_cluster,wire_length_um,491372
 borax_shard,bench_hit_latency_cycles,6
 borax_shard,cell_area_um2,3330.95
 borax_shard,core_area_um2,16448.1
@@ -23,6 +24,7 @@ borax_shard,exceptions,5
 borax_shard,hold_slack_ns,0.010908
 borax_shard,max_delays_ns,5.909
 borax_shard,period_ns,0.909
+borax_shard,power_mw,29.6159
 borax_shard,setup_slack_ns,0.011582
 borax_shard,synth_cells,15604
 borax_shard,timed_endpoints,26467
