@@ -145,7 +145,7 @@ The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch a
    :start-after: .. begin bumps of borax_cluster
    :end-before: .. end bumps of borax_cluster
 
-The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow. At that load the block draws 155.18 mW and drops 1.772% on VDD and 1.814% on VSS at the top, and each shard draws 29.36 mW and drops 0.299% on VDD and 0.323% on VSS, by the project's own check (``make power-ir``), since the sign-off command refuses the locked SRAM power. The total at 1.25 times the load is 2.59% on VDD and 2.67% on VSS (the two levels' drops added and scaled by 1.25), a margin of 0.41% and 0.33% against the 3%.
+The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow. By the sign-off command at that load, each shard draws 29.62 mW and drops 0.322% on VDD and 0.313% on VSS, and the block draws 142.78 mW with its four shards and drops 0.933% on VDD and 1.069% on VSS at the top. The two levels' drops added and scaled by 1.25 give 1.569% on VDD and 1.728% on VSS, a margin of 1.431% and 1.272% against the 3%. The top's analysis spreads each shard's current over the shard's supply pins, and no flat analysis of the block with the four shard grids was run.
 
 The SRAM models' Liberty views charge about 3.09 mW for each 256x128 and 256x64 macro and 6.05 mW for each 64x64 when every clock runs each cycle. The power figures add 0.91 mW to each 256xN macro, so each counts at least its estimate of 4 mW, and nothing to the 64x64, whose Liberty power is above its estimate of 1.5 mW. No SRAM clock is gated. If you gate one, its power falls below the estimate that the figures assume. Every SRAM power figure is an estimate.
 
@@ -252,11 +252,10 @@ The macros are the kit's abstract SRAMs. Their read takes about 218 ps after the
 Open items
 ----------
 
-Neither level is signed off. The sign-off command refuses the locked SRAM power of the 64x64 macro (0.0 mW added to its Liberty power), so its power and static drop checks cannot run at either level, and the top's check of the partition's own run sees that run open. These items stand in ``signoff/pending`` with reasons that start with ``tool:``. The project's own heavy-run check stands in for the power and drop checks, and its figures are those given under Power. Every other check of the sign-off command passes at both levels on the release layouts. The README's status gives the release run and its verdicts.
+Both levels are signed off (SIGNOFF PASS) in the release run that the README names, and nothing stands in ``signoff/pending``.
 
 Other figures that you may want to know:
 
-- Flat timing across the cluster meets hold at FF by 6.4 ps and setup at SS by 29.7 ps. The top timed on the shard's views reads +10.9 ps and +39.4 ps in the hand-off reports, and sign-off +11.1 ps and +42.3 ps.
-- The top's drop at the heavy run is 1.772% on VDD and 1.814% on VSS against its 1.9%, worst at a core clock buffer in the north repeater island.
-- The top places at 51.8% of its placeable area against its 52%, with 64 um regions.
-- Mutants that the cluster bench does not catch are listed in the Borax-FC design review, with their reasons.
+- Flat timing across the cluster meets hold at FF by 11.7 ps and setup at SS by 5.2 ps, the latter on ``pipe2_rsp_ready`` into the egress arbiter of pipe 2. The top timed on the shard's views reads +12.0 ps and +20.3 ps in the hand-off reports, and sign-off +11.9 ps and +24.8 ps. Keep the east-edge ready inputs within their budget.
+- The top places at 51.95% of its placeable area against its 52%. Global placement keeps the strip beside the keep-out below 30% density, so the rest of the placeable area fills 53.5%.
+- Mutants that the benches do not catch are listed in the Borax-FC design review, with the reason that no port shows them.

@@ -608,18 +608,18 @@ The Borax-FC requirements (Function) give about 22,000 cells for the partition a
      - 22,000
    * - ``borax_cluster``, own cells
      - 34,633
-     - 43,792
+     - 43,475
      - 34,633
    * - unique (one shard and the top)
      -
-     - 63,877
+     - 63,560
      - 56,633
    * - total (four shards and the top)
      -
-     - 124,132
+     - 123,815
      - 122,633
 
-The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. Against the requirements' own figures, the top's placed cells are 2.7 times its 16,000, and the cluster's 124,132 are 19% above about 104,000; the shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt`` of the release layouts. Of the top's placed cells 2,743 are hold cells and 1,159 are clock buffers, and of the shard's 2,665 are hold cells (``runs/hold_repair.rst``).
+The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. Against the requirements' own figures, the top's placed cells are 2.7 times its 16,000, and the cluster's 123,815 are 19% above about 104,000; the shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt`` of the release 1.0.1 layouts, with the level's SRAMs and partitions. Of the top's placed cells 2,709 are hold cells and 1,113 are clock buffers, and of the shard's 2,665 are hold cells (``runs/hold_repair.rst``, whose figures are those of release 1.0).
 
 Tracker size
 ~~~~~~~~~~~~
@@ -726,7 +726,7 @@ Top cells
      - 11,293 flops
      - 34,590
 
-The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 43,792 once placed and routed. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
+The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000 made before the RTL, are corrected to the measured 34,590 synthesized cells of the table above (34,633 at RTL freeze, with the top's third reset stage), which become 43,475 once placed and routed on the release 1.0.1 layout. The request queues hold the 5,376 flops that were estimated (16 queues of 3 entries of 112 bits). The rest of the difference is the design's own: each ingress builds the hash twice so that the owner bits reach the queue select in time, each pipe has a skid register behind its west-edge register, and the crossbars, response ports and egress end in registered output stages.
 
 Scan chains
 ~~~~~~~~~~~
@@ -782,12 +782,12 @@ The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the 
      - 16,448.1
      - 53.9% (target 54%)
    * - ``borax_cluster``
-     - 330.858 x 272.70
-     - 90,225.0
-     - 16,230.6
-     - 51.8% (target 52%)
+     - 330.588 x 272.70
+     - 90,151.3
+     - 16,160.2
+     - 52.0% (51.95%, target 52%)
 
-The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of the release. After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
+The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of release 1.0.1. The top's outline was narrowed from 64 um regions after the freeze, with no RTL change (see `Top`_). After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
 
 Protocol model
 --------------

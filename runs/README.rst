@@ -73,6 +73,8 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 18    ``e42fc66``  sign-off ``borax_shard_full``       +14.0  0    +11.4  n/a       0, 0   3,318
 19    ``3cab7e6``  ECO and final, denser M5 and M7     +14.1  0    +11.7  5         0      3,331
 20    ``40c43ed``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
+21    ``43f484c``  sign-off ``borax_shard_full``       +11.6  0    +10.9  5         0, 0   3,331
+22    ``a6842e6``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -120,6 +122,12 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 19    ``e42fc66``  sign-off ``borax_cluster_full``     +12.1    0       +11.6  n/a       0, 0   7,381
 20    ``3cab7e6``  ECO and final on the denser shard   +34.1    0       +10.9  173       0      7,305
 21    ``40c43ed``  whole sign-off, ``make signoff``    +42.3    0       +11.1  173       0, 0   7,305
+22    ``a8b5cad``  global route, 63.72 um regions      n/a      n/a     n/a    237       n/a    n/a
+23    ``a8b5cad``  global route, strip capped at the   n/a      n/a     n/a    236       n/a    n/a
+                   floorplan only
+24    ``778be46``  ECO and final, strip capped         +14.6    0       +8.9   51        0      7,252
+25    ``43f484c``  sign-off ``borax_cluster_full``     +24.8    0       +11.9  n/a       0, 0   7,252
+26    ``a6842e6``  whole sign-off, ``make signoff``    +24.8    0       +11.9  51        0, 0   7,252
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -136,9 +144,9 @@ Runs 16 to 21 (and the shard's 17 to 20) are the closure of the first full pass:
 shard at its frozen 130.41 um outline, hold repair cut at its causes
 (``hold_repair.rst``), the strap-to-strap grid at the top (``borax_cluster_grid.rst``),
 the partitions aligned with the top's registers (``borax_cluster_alignment.rst``) and
-the shard's denser M5 and M7 straps. From run 18 on, the sign-off command cannot run its
-power and ir checks (the locked SRAM power is refused), and the project's heavy-run
-check stands in; DRC counts are markers beyond a stock block's rules. The hold figures of
+the shard's denser M5 and M7 straps. In runs 18 to 21 the sign-off command could not
+run its power and ir checks (the locked SRAM power was refused), and the project's
+heavy-run check stood in; DRC counts are markers beyond a stock block's rules. The hold figures of
 runs 16 to 18 and 20 are the flow's own on extracted wires.
 
 The repeated code of the flow (the overflow check of the route and ECO stages, the SRAM
@@ -147,6 +155,16 @@ in ``85a85f3`` together with the hold changes, so no run shows the merge alone. 
 merge changed behaviour: the shard now picks the leaf beside which an SRAM is clocked
 among leaves that drive registers, not clock gates, as the top already did. Every layout
 after it was built with the merged code.
+
+Runs 22 to 26 (and the shard's 21 and 22) are release 1.0.1: the top on 63.72 um
+regions for 52% (``borax_cluster_outline.rst``), and the sign-off command's own power
+and drop at both levels (``signoff_power_ir.rst``). Runs 22 and 23 stopped at the route
+stage's overflow check, with their settings in the working tree on top of ``a8b5cad``;
+the record gives them. The shard's layout is the same as in release 1.0 (the final DEF
+has the same SHA-256), since only the stage stamps and the GDS writer changed
+(``timing_scripts.rst``). Run 25 failed only levels and record, because the partition's
+run beside it had not recorded its new power figure; the release run records its
+figures and passes both.
 
 Records
 -------
@@ -162,4 +180,7 @@ Record                                 Subject
 ``borax_shard_outline.rst``            the shard's frozen outline for 54%
 ``hold_repair.rst``                    hold repair volume at both levels
 ``borax_cluster_alignment.rst``        partitions aligned with the top's registers
+``borax_cluster_outline.rst``          the top's 63.72 um regions and the strip cap
+``signoff_power_ir.rst``               the sign-off command's power and drop
+``timing_scripts.rst``                 merged timing scripts and content stamps
 =====================================  ============================================
