@@ -72,3 +72,16 @@ LEVEL=borax_cluster`` on ``778be46``. The flow's worst setup path of the new lay
 the core-ready crossing to the AHB slave's synchronizer, under its maximum delay of one
 core period. The bump sources came out the same, since each bump still lies over the
 same M9 straps. The sign-off figures of this layout are in the run table.
+
+Sign-off
+--------
+
+The release run (``make signoff`` at ``a6842e6``) signs this layout off: setup +24.8 ps
+and hold +11.9 ps, 2,709 hold cells, flat timing +5.2 ps setup at SS and +11.7 ps hold
+at FF, and a drop of 0.933% on VDD and 1.069% on VSS with the four partitions
+(``signoff_power_ir.rst``). Its DRC, like every run of the sign-off command on this
+die, checked 191 of the 952 windows of 10 um. A second draw of the same layout
+(``signoff run signoff/borax_cluster.toml --only drc --seed 1``) passed too, with
+218,476 markers in the 14 rules that stock blocks break and none in any other. The two
+draws overlap: by the place of each window's shapes they cover about 230 distinct
+windows. The rest of the die was not checked.
