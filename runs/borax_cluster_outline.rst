@@ -64,7 +64,7 @@ gcell edges over capacity, last global       173                 51
 route
 router markers                               0                   0
 hold cells                                   2,743               2,709
-flow's worst setup / hold at the final stage +34.1 / +4.3 ps      +14.6 / +8.9 ps
+flow's worst setup / hold, final stage       +34.1 / +4.3 ps     +14.6 / +8.9 ps
 ===========================================  ==================  ==================
 
 The first column is the release build of ``40c43ed``. The second is ``make gds
