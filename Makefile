@@ -254,3 +254,28 @@ integration-tables:
 IR_BUDGET_RUNS ?= $(foreach level,$(PARTITIONS) $(TOP_LEVEL),build/signoff/$(level)_full)
 ir-budget:
 	scripts/ir_budget.py $(addsuffix /report.json,$(IR_BUDGET_RUNS)) --scale $(IR_SCALE) --limit 3 --out build/signoff/ir_budget.txt
+
+# Release 1.1: INSERT_PEAK as a functional ECO on the routed top of release 1.0.1
+# The RTL and bench change is a patch, applied to a copy, so that the
+# frozen sources still rebuild and sign off release 1.0.1.
+ECO_NAME := borax_cluster_eco
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_JSON := designs/$(ECO_NAME).json
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/done
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stage_hash,patched sources,$(ECO_PATCHES) $(shell find rtl tb -type f | sort))
+
+$(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
+	@echo "make: patched copy of the sources in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch --quiet -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# Synthesis of the patched RTL, with the top's own script and settings
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth LEVEL=$(TOP_LEVEL) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON)
