@@ -187,9 +187,14 @@ foreach {master limit} $target_macro_near_edge {
 }
 
 # Loads of a net and of the repeaters that it drives
-# Timing repair also buffers with clock inverters (CKINVDC), so those count
-# as repeaters along a chain too.
-set repeater_pattern "$repeater_pattern|^CKINV"
+# Timing repair also buffers with clock inverters (CKINVDC), and hold repair
+# with delay cells (HB), so those count as repeaters along a chain too. On
+# a routed level each of the top's own chains ends in an AND gate with scan
+# enable, which the trace passes as well.
+set repeater_pattern "$repeater_pattern|^CKINV|^HB"
+proc is_repeater {inst} {
+    return [expr {[regexp $::repeater_pattern [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]}]
+}
 proc loads_through_buffers {net} {
     set loads {}
     set frontier [list $net]
@@ -201,7 +206,7 @@ proc loads_through_buffers {net} {
                     continue
                 }
                 set inst [$iterm getInst]
-                if {[regexp $::repeater_pattern [[$inst getMaster] getName]]} {
+                if {[is_repeater $inst]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend next [$out getNet]

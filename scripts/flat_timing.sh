@@ -39,14 +39,15 @@ fi
 unset FLOW_LEVEL FLOW_BUILD
 
 # Inputs
-top_netlist=build/$top/final/$top.v
-top_spef=build/$top/final/$top.spef
+top_build=${LEVEL_BUILD:-build/$top}
+top_netlist=$top_build/final/$top.v
+top_spef=$top_build/final/$top.spef
 partition_netlist=build/$partition/final/$partition.v
 partition_spef=build/$partition/final/$partition.spef
 partition_reports="build/$partition/final/timing.rpt build/$partition/final/hold.rpt build/$partition/final/timing_typical.rpt"
 config=signoff/$top.toml
 limits=signoff/$top.limits.toml
-[[ -f build/$top/final/done ]] || fail "the flow of $top has not finished: no build/$top/final/done"
+[[ -f $top_build/final/done ]] || fail "the flow of $top has not finished: no $top_build/final/done"
 for file in $top_netlist $top_spef $partition_netlist $partition_spef $partition_reports $config $limits; do
   [[ -f $file ]] || fail "missing file $file"
 done

@@ -25,16 +25,20 @@ fail() {
   exit 1
 }
 
-design=designs/$level.json
+design=${DESIGN_JSON:-designs/$level.json}
 [[ $what == rtl && -n $source_override ]] && design=$source_override
 [[ -f $design ]] || fail "no design file $design"
 
 # Latest netlist of a level, final before placed
+# LEVEL_BUILD names another build folder of the level itself, such as an
+# ECO's.
 level_netlist() {
   local name=$1
+  local folder=build/$name
+  [[ $name == "$level" && -n ${LEVEL_BUILD:-} ]] && folder=$LEVEL_BUILD
   for stage in final place; do
-    if [[ -f build/$name/$stage/$name.v ]]; then
-      echo "build/$name/$stage/$name.v"
+    if [[ -f $folder/$stage/$name.v ]]; then
+      echo "$folder/$stage/$name.v"
       return
     fi
   done

@@ -16,11 +16,15 @@ fail() {
 }
 
 # Latest netlist of a level, final before placed
+# LEVEL_BUILD names another build folder of the level itself, such as an
+# ECO's.
 level_netlist() {
   local name=$1
+  local folder=build/$name
+  [[ $name == "$level" && -n ${LEVEL_BUILD:-} ]] && folder=$LEVEL_BUILD
   for stage in final place; do
-    if [[ -f build/$name/$stage/$name.v ]]; then
-      echo "build/$name/$stage/$name.v"
+    if [[ -f $folder/$stage/$name.v ]]; then
+      echo "$folder/$stage/$name.v"
       return
     fi
   done
@@ -28,7 +32,7 @@ level_netlist() {
 
 netlist=${2:-$(level_netlist "$level")}
 [[ -n $netlist && -f $netlist ]] || fail "no placed or final netlist of $level"
-report=build/$level/global_place/scan_chains.rpt
+report=${SCAN_CHAIN_REPORT:-build/$level/global_place/scan_chains.rpt}
 [[ -f $report ]] || fail "no chain report $report"
 echo "scan_shift: $level from $netlist"
 

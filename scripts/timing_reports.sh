@@ -33,7 +33,8 @@ fi
 level=$1
 out=${2:+$(realpath -m "$2")}
 cd "$(dirname "$0")/.."
-out=${out:-build/$level/handoff/timing}
+level_build=${LEVEL_BUILD:-build/$level}
+out=${out:-$level_build/handoff/timing}
 [[ -f flow/$level/setup.tcl ]] || fail "no level $level (flow/$level/setup.tcl)"
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
 
@@ -68,8 +69,8 @@ done
 
 # Check the layout's own inputs
 # Each session checks its Liberty and constraints before it reads anything.
-db=build/$level/final/$level.odb
-spef=build/$level/final/$level.spef
+db=$level_build/final/$level.odb
+spef=$level_build/final/$level.spef
 for file in "$db" "$spef"; do
   [[ -s $file ]] || fail "missing or empty file $file"
 done

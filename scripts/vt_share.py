@@ -21,8 +21,9 @@ def verdict(level, passed, message):
 
 
 def latest_netlist(level):
+    folder = os.environ.get("LEVEL_BUILD") or f"build/{level}"
     for stage in ("final", "place"):
-        path = f"build/{level}/{stage}/{level}.v"
+        path = f"{folder}/{stage}/{level}.v"
         if os.path.isfile(path):
             return path
     return None
