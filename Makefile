@@ -33,7 +33,8 @@ PNR_ENV := FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS)
 	ci ci-place ci-equiv ci-early ci-floorplan clean-level FORCE \
 	route eco final gds picture handoff signoff signoff-level integration-tables ir-budget
 
-# Partitions first, since the top reads their views
+# Partitions first, since the top reads their views; the top's hand-off
+# brings the ECO'd top's
 all:
 	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory handoff LEVEL=$$level || exit 1; done
 	@$(MAKE) --no-print-directory handoff LEVEL=$(TOP_LEVEL)
@@ -121,6 +122,9 @@ HANDOFF_FILES := $(BUILD)/views/$(TOP).lef \
 TIMING_REPORTS := $(BUILD)/handoff/timing/summary.txt
 FLAT_REPORTS := $(if $(filter $(TOP_LEVEL),$(LEVEL)),$(BUILD)/handoff/flat_timing/report.txt)
 handoff: $(BUILD)/handoff/done
+ifeq ($(LEVEL) $(BUILD),$(TOP_LEVEL) build/$(TOP_LEVEL))
+	@$(MAKE) --no-print-directory eco-handoff
+endif
 $(BUILD)/handoff/done: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(TIMING_REPORTS) $(FLAT_REPORTS)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_FILES) $(@D)
@@ -174,7 +178,7 @@ picture: $(BUILD)/$(PICTURE_STAGE)/done
 
 # Sign-off of every level, built from the sources, with the project's own checks
 signoff:
-	PARTITIONS="$(PARTITIONS)" scripts/signoff_levels.sh $(PARTITIONS) $(TOP_LEVEL)
+	PARTITIONS="$(PARTITIONS)" ECOS="$(ECO_NAME)" scripts/signoff_levels.sh $(PARTITIONS) $(TOP_LEVEL) $(ECO_NAME)
 
 # One routed level's sign-off run alone
 signoff-level: $(BUILD)/final/$(TOP).gds
@@ -375,5 +379,8 @@ eco-ir-budget:
 # Hand-off views of the ECO'd top, by the level's own rules on the ECO's
 # build folder, whose final stage the ECO made
 eco-handoff:
+	@$(MAKE) --no-print-directory eco
 	@LEVEL_BUILD=$(ECO_BUILD) $(MAKE) --no-print-directory handoff LEVEL=$(TOP_LEVEL) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) \
 		-o $(ECO_BUILD)/final/done -o $(ECO_BUILD)/final/$(TOP).gds
+	@cp $(ECO_BUILD)/eco/scan_chains.rpt $(ECO_BUILD)/handoff/scan_chains.rpt
+	@cd $(ECO_BUILD)/handoff && { grep -v ' scan_chains.rpt$$' manifest.sha; sha256sum scan_chains.rpt; } > manifest.new && mv manifest.new manifest.sha

@@ -237,6 +237,9 @@ dict for {inst clock} $register_clocks {
         fail "every leaf net of $clock is at the fanout limit"
     }
     [scan_pin $inst clock] connect [[scan_pin $peer clock] getNet]
+    if {[clock_root $inst] ne $clock || [clock_gate_of $inst] ne ""} {
+        fail "[$inst getName] is not clocked from the ungated trunk of $clock"
+    }
     puts "eco: [$inst getName] clocked beside [$peer getName] on [[[scan_pin $peer clock] getNet] getName]"
 }
 

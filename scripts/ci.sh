@@ -37,6 +37,10 @@ mkdir -p build/ci
 step "shard lock, design, bench, coverage, mutants" verdict build/ci/shard_function signoff/borax_shard.toml --only lock,design,bench,coverage,mutants
 step "cluster lock, design, bench, coverage, mutants" verdict build/ci/cluster_function signoff/borax_cluster.toml --only lock,design,bench,coverage,mutants
 
+# Check the function of release 1.1's ECO on the patched copy
+step "patched copy of the ECO" make eco-src
+step "ECO'd cluster lock, design, bench, coverage, mutants" verdict build/ci/eco_function signoff/borax_cluster_eco.toml --only lock,design,bench,coverage,mutants
+
 # Place the partition and prove its netlist
 step "shard flow through placement" make ci-place LEVEL=borax_shard
 step "shard placed netlist equals the RTL" make ci-equiv LEVEL=borax_shard
