@@ -295,8 +295,16 @@ Register map
      - core
      - 0
      - bits 6:0 insert-queue entries in use (0 to 64), bits 31:7 read 0
+   * - 0x110C
+     - ``INSERT_PEAK``
+     - RO
+     - core
+     - 0
+     - release 1.1 only: bits 6:0 the highest ``INSERT_LEVEL`` (0 to 64) since the core reset ended, bits 31:7 read 0
 
-Every other address is unmapped.
+Every other address is unmapped. In release 1.0.1, 0x110C is unmapped too.
+
+``INSERT_PEAK`` follows the same access rules and crossing as ``INSERT_LEVEL``. A core reset clears it and a fabric reset does not, and a read does not clear it. With the cluster idle a read returns the exact peak. While inserts run, it returns a value between the peaks before and after the transfer. An access that loses ``core_ready`` during its crossing gets ERROR, as for every core register (Response timing).
 
 ``core_ready`` is high when the core domain is out of reset and all four shards have finished their reset sweeps, as seen by the fabric domain through a two-flop synchronizer. A fabric reset does not clear the fabric domain's view of it, so ``STATUS`` reads the true value in the first cycle after a fabric reset.
 
