@@ -432,6 +432,83 @@ The top's regions were narrowed from 64 to 63.72 um so that it places at 52%, th
      - The bump array is aligned to the east edge and to the keep-out's south edge, and no core bump is placed over the keep-out, so the array moved with it. The bump sources that sign-off reads came out the same.
      - ``flow/borax_cluster/bumps.tcl``; bump-sources check of ``make signoff``
 
+
+Review of the INSERT_PEAK ECO
+-----------------------------
+
+Release 1.1 adds ``INSERT_PEAK`` by a functional ECO on the routed top (Release 1.1: the INSERT_PEAK ECO). A reviewer who had no part in the ECO read the requirements, the interface change and the ECO method and worked cases through them. It found the register width, the bounds of a read in mid-traffic, the read crossing, the fabric decode timing and the chain lengths sound. The cases below (R8-1 to R8-12) are the rest, with what the ECO does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R8-1
+     - The new registers are clocked from the leaf of the nearest register on ``clk_core``. A register behind a clock gate is on ``clk_core`` too, so a gated leaf could be chosen and the peak would load only while that gate is open. Equivalence compares next-state functions and would not see it.
+     - serious
+     - The ECO takes only registers on the ungated trunk as clock peers (no clock gate between the root and the leaf), and after connecting it checks that each new register traces to the ``clk_core`` port with no clock gate, and stops otherwise. The leaf must also stay under the fanout limit of 32: a first build hung a register on a leaf at 32 and broke it, so the choice now skips full leaves.
+     - ``run_eco.tcl`` clock trace; sign-off ``electrical``; ``clocks``
+   * - R8-2
+     - If synthesis gave the new 7-bit register a clock gate, copying the register without it would load the level every cycle (level 0, 40, 5, idle reads 5, not 40), and copying the gate would leave it without a clock-tree input.
+     - serious
+     - The top's synthesis infers no clock gates, so the reference holds the enable as a multiplexer on D. The derivation stops if a new register is clocked by anything but a clock port, or if the reference has an unpaired register or clock gate.
+     - ``derive_patch.py`` pairing; sign-off ``equiv``; bench peak after a fall
+   * - R8-3
+     - Random simulation of the leaves includes ``scan_en``, so every clock gate's SE pin and every scan input could look changed and be rewired.
+     - serious
+     - ``scan_en`` is held at 0 in the simulation and the proofs, scan inputs and enables are not sinks, and the scan outputs are skipped. The derivation found 32 changed sinks, all in the three patched units or new.
+     - ``patch/report.txt``; project scan shift through every chain
+   * - R8-4
+     - A 0x110C read accepted while the fabric's copy of ``core_ready`` is still high can meet a core reset after the core side has started it. Its outcome is not stated for the new register.
+     - moderate
+     - It is the rule of every core register: an access that loses ``core_ready`` during its crossing gets wait states and then ERROR (Borax-FC interface, Response timing). The interface now says so for ``INSERT_PEAK``.
+     - bench ``core_reset`` on the patched copy
+   * - R8-5
+     - Only final netlist against reference is proved. A patch hunk applied with fuzz, or a synthesis fault, would pass.
+     - moderate
+     - The patches are applied with no fuzz. The sign-off ``rtl`` check of the ECO's configuration compares the final netlist with the patched RTL, which closes the chain.
+     - sign-off ``equiv`` and ``rtl`` of the ECO
+   * - R8-6
+     - The new chain hops from and to the new registers can miss hold in scan shift, and repair in function mode with ``scan_en`` at 0 would not see them.
+     - moderate
+     - The flow leaves ``scan_en`` free, so repair times the scan hops too, and the ECO repairs hold wherever a path lies under 1 ps. None did on the global routes.
+     - sign-off ``slack`` in shift mode; flat timing in shift mode
+   * - R8-7
+     - With every start cell locked, a resized cell would overlap its neighbours; a buffer added on an existing net is no listed exception.
+     - moderate
+     - Start cells are locked and untouchable, so repair can only add and size new cells, and it runs only under the start's margins. The ECO resized none. Cells added by repair count in ``cells_added``.
+     - sign-off ``frozen`` and ``placement``; ``eco/changes.rpt``
+   * - R8-8
+     - A register that synthesis renamed, merged or inverted in a patched unit would have no partner and be copied as a new flop.
+     - moderate
+     - Registers keep their names and polarity in synthesis. The derivation allows an unpaired register only where it matches ``u_status.insert_peak_q*`` and stops otherwise. It was seen to stop on a run without that pattern.
+     - ``derive_patch.py``; sign-off ``equiv``
+   * - R8-9
+     - Placing each new cell at the centre of the pins it connects to puts cells that meet the reset net or the AHB ports in the middle of the die. A first build did so, with −2.2 ns on the global routes.
+     - moderate
+     - Each new cell is placed at the sink it serves, and each new register among the sinks that read it. Reused nets are taken nearest the sink, port buffers before the port's own net. The next build read +12.1 ps.
+     - ``eco/placed.rpt``; sign-off ``slack``
+   * - R8-10
+     - Removing every cell that drives nothing would take taps, decaps and diodes too.
+     - moderate
+     - Only cells in the former fan-in of a rewired pin, with an output pin, are removed, 50 in all.
+     - sign-off ``frozen``, ``drc``, ``antenna``
+   * - R8-11
+     - The bench change must cover a rise and fall of the level, a full queue, each reset alone in mid-access and the access after it, the errors, and ``INSERT_PEAK`` at least ``INSERT_LEVEL``.
+     - moderate
+     - The patched bench tests the reset value, an exact peak of 1 after new flows sent one at a time, reads in mid-traffic within the model's bounds (about 30 in ``cold``, where the level reaches 34), two equal idle reads, ERROR on a write, halfword, byte and size-3 reads and while ``core_ready`` is low, a core reset in mid-traffic that clears it (20 before, 0 in the first cycle after), a fabric reset that does not, and an access in the first cycle after each reset. Cases a, b and f are not exact: the documents do not fix how fast the insert engine drains the queue, so a peak above 1 is checked only between a lower bound (1 after an install, raised by every ``INSERT_LEVEL`` or ``INSERT_PEAK`` read) and an upper bound (the lookups that could still start an install, at most 64). Broken copies of the register (never updating, clearing on read, following the level, a bit stuck, not cleared by a core reset, cleared by a fabric reset) each fail the bench.
+     - sign-off ``bench``, ``mutants`` and ``gatesim`` of the ECO
+   * - R8-12
+     - The ECO writes no Liberty, LEF or SDC and no chain list, so integration would keep views of release 1.0.1.
+     - minor
+     - ``make eco-handoff`` writes every hand-off view of the ECO'd top, with its chain lengths.
+     - ``make handoff``; project scan shift on the ECO's chain list
+
+
 Surviving mutants
 -----------------
 
