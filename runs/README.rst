@@ -75,6 +75,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 20    ``40c43ed``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
 21    ``43f484c``  sign-off ``borax_shard_full``       +11.6  0    +10.9  5         0, 0   3,331
 22    ``a6842e6``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
+23    ``5b158d9``  whole sign-off, clean, judged       +11.6  0    +10.9  5         0, 0   3,331
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -128,6 +129,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 24    ``778be46``  ECO and final, strip capped         +14.6    0       +8.9   51        0      7,252
 25    ``43f484c``  sign-off ``borax_cluster_full``     +24.8    0       +11.9  n/a       0, 0   7,252
 26    ``a6842e6``  whole sign-off, ``make signoff``    +24.8    0       +11.9  51        0, 0   7,252
+27    ``5b158d9``  whole sign-off, clean, judged       +24.8    0       +11.9  51        0, 0   7,252
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -165,6 +167,11 @@ has the same SHA-256), since only the stage stamps and the GDS writer changed
 (``timing_scripts.rst``). Run 25 failed only levels and record, because the partition's
 run beside it had not recorded its new power figure; the release run records its
 figures and passes both.
+
+Run 27 (and the shard's 23) is the judging run of release 1.0.1: ``make signoff`` from a
+clean checkout of ``5b158d9`` as committed, without recording, whose record check
+compares with the figures that runs 26 and 22 recorded. Every verdict passed, and both
+final DEFs have the same SHA-256 as before.
 
 Records
 -------
