@@ -173,6 +173,23 @@ clean checkout of ``5b158d9`` as committed, without recording, whose record chec
 compares with the figures that runs 26 and 22 recorded. Every verdict passed, and both
 final DEFs have the same SHA-256 as before.
 
+Rows of the ECO of release 1.1 on the top (``borax_cluster_eco``), in the same units.
+Each build starts from the routed top of run 26 and adds the same gate-level patch;
+overflow is that of the ECO's incremental global route, and area is the sign-off
+command's cells added and removed.
+
+====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
+Run   Commit       Stage reached                       WNS      TNS     Hold   Overflow  DRC    Cells
+====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
+1     ``a015270``  ECO and final, cells at pin centre  +13.6    0       +10.0  3         0      over 300
+2     ``a015270``  ECO and final, cells at their sink  n/a      n/a     n/a    51        0      158, 50
+3     ``a015270``  ECO and final, repair under margin  +14.9    0       +8.9   51        0      104, 50
+4     ``9cb2f97``  ECO and final, clock leaf headroom  +14.8    0       +8.9   51        0      104, 50
+====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
+
+Runs 1 to 3 ran with scripts in the working tree on top of ``a015270``; their WNS and
+hold are the flow's own at the final stage. The record is ``borax_cluster_eco.rst``.
+
 Records
 -------
 
@@ -190,4 +207,5 @@ Record                                 Subject
 ``borax_cluster_outline.rst``          the top's 63.72 um regions and the strip cap
 ``signoff_power_ir.rst``               the sign-off command's power and drop
 ``timing_scripts.rst``                 merged timing scripts and content stamps
+``borax_cluster_eco.rst``              the INSERT_PEAK ECO's builds
 =====================================  ============================================

@@ -82,6 +82,32 @@ expect_fail ir_budget_unparsed python3 scripts/ir_budget.py "$work/shard_ok.json
 expect_fail ir_budget_rail_missing python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/top_one_rail.json"
 expect_fail ir_budget_report_missing python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/none.json"
 
+# ECO derivation on a small pair: the good case finds the changed register
+# and the new one; a renamed register, or a new one that the patch does not
+# name, stops it
+eco_case=tests/cases/eco_derive
+eco_libs=()
+for group in AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
+    SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib; do
+  eco_libs+=(--lib "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$group")
+done
+derive() {
+  local layout=$1
+  shift
+  python3 eco/derive_patch.py --reference $eco_case/reference.v --layout "$layout" --placement $eco_case/layout.def \
+    "${eco_libs[@]}" --prove r0 --constant scan_en=0 --out "$work/eco_patch.tcl" --report "$work/eco_report.txt" "$@"
+}
+echo "== good input: eco_derive"
+if ! derive $eco_case/layout.v --new-register r1 > "$work/eco_derive_good.log" 2>&1 \
+    || ! grep -q '^eco_rewire {r0} D ' "$work/eco_patch.tcl" || ! grep -q '^eco_register {r1} ' "$work/eco_patch.tcl"; then
+  tail -n 3 "$work/eco_derive_good.log"
+  echo "-- eco_derive: missed the changed register or the new one"
+  missed=$((missed + 1))
+fi
+sed 's/\br0\b/r0_renamed/' $eco_case/layout.v > "$work/eco_renamed.v"
+expect_fail eco_register_renamed derive "$work/eco_renamed.v" --new-register r1
+expect_fail eco_register_unnamed derive $eco_case/layout.v
+
 if [[ $missed -ne 0 ]]; then
   echo "BAD INPUTS FAIL: $missed checks passed a bad input"
   exit 1
