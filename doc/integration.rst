@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.1 is the same block with one more register, added by an ECO on the routed top of release 1.0.1 (Release 1.1: the INSERT_PEAK ECO). Its ports, pins, outline, clocks, bumps and shards are those of release 1.0.1, so everything below holds for both, and its hand-off views are built into ``build/borax_cluster_eco/handoff``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -180,7 +180,7 @@ Borax-FC has full scan with clock gating at both levels. The chains are stitched
      -
      -
 
-No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's west core chains (0 to 26) 285 or 286, its east core chains (27 to 39) 269 or 270, and its fabric chain 94. No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high.
+No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's west core chains (0 to 26) 285 or 286, its east core chains (27 to 39) 269 or 270, and its fabric chain 94. In release 1.1 the ECO adds the seven ``INSERT_PEAK`` flops to core chain 29, which then holds 277 (``scan_chains.rpt`` of the ECO's hand-off). No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high.
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low while ``scan_en`` is low. Strobe ``scan_out`` only while ``scan_en`` is high, and raise ``scan_en`` at least one shift cycle before the first strobe, because the path from ``scan_en`` through the gates to ``scan_out`` (about 1.5 ns inside the block) is timed over two shift periods. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
 
