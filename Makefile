@@ -320,6 +320,9 @@ $(ECO_BUILD)/patch/done: $(ECO_BUILD)/patch/inputs.sha
 	@touch $@
 
 # The ECO on the routed database, then the final stage's views and reports
+# These rules stand aside where make runs on the ECO's build folder itself,
+# as for its hand-off, whose own stage rules then name the same files.
+ifneq ($(BUILD),$(ECO_BUILD))
 eco-layout: eco-patch $(ECO_BUILD)/eco/done
 $(ECO_BUILD)/eco/inputs.sha: $(ECO_BUILD)/patch/done FORCE
 	$(call stage_hash,ECO layout,$(ECO_BUILD)/patch/patch.tcl $(ECO_START)/$(TOP).odb eco/run_eco.tcl $(STAGE_FILES_route) $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS) $(PARTITION_VIEWS))
@@ -349,6 +352,7 @@ $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/done scripts/merge_gds.py $(fo
 		--allow-empty '$(GDS_BLACK_BOXES)' --out $@.new > $(ECO_BUILD)/final/gds.log 2>&1 || { cat $(ECO_BUILD)/final/gds.log; exit 1; }
 	@mv $@.new $@
 	@grep '^merge_gds' $(ECO_BUILD)/final/gds.log
+endif
 
 # The project's checks on the ECO'd top, which sign-off does not make
 ECO_CHECK_ENV := CHECKS_BUILD=build/checks_eco LEVEL_BUILD=$(ECO_BUILD)
