@@ -768,12 +768,72 @@ def main():
         entry[3] = (sum(place[0] for place in places) // len(places), sum(place[1] for place in places) // len(places))
     register_place = {entry[0]: entry[3] for entry in new_registers}
 
+    # Reference nets in a net's cone, nearest first
+    def cone_nets(net, limit=400):
+        seen = []
+        queue = [net]
+        while queue and len(seen) < limit:
+            current = queue.pop(0)
+            if current in seen:
+                continue
+            seen.append(current)
+            if current in new.driver:
+                queue.extend(new.inputs_of(new.driver[current][0])[1].values())
+        return seen
+
+    # One input of the old gate that drives a changed sink, where rewiring
+    # that input to a reference net mends the sink
+    # The gate is found through buffers, and must drive the sink alone, so
+    # that no other load sees the change. The old gate then stays, and only
+    # the logic of its new input is added.
+    def mend_one_input(key, net):
+        old_net = old.sinks[key]
+        while old_net in old.driver and len(old.loads.get(old_net, [])) == 1:
+            name, pin = old.driver[old_net]
+            master, inputs = old.inputs_of(name)
+            if cells[master]["trees"][pin] != ("pin", "A") or len(inputs) != 1:
+                break
+            old_net = inputs["A"]
+        if old_net not in old.driver or len(old.loads.get(old_net, [])) != 1:
+            return None
+        name, pin = old.driver[old_net]
+        master, inputs = old.inputs_of(name)
+        tree = cells[master]["trees"][pin]
+        values = {input_pin: old_value(input_net) for input_pin, input_net in inputs.items()}
+        for input_pin in sorted(inputs):
+            for candidate in cone_nets(net):
+                trial = dict(values)
+                trial[input_pin] = new_value(candidate)
+                if evaluate(tree, trial) != new_value(net):
+                    continue
+                pins = {other: old_cnf.var(input_net) for other, input_net in inputs.items()}
+                pins[input_pin] = new_cnf.var(candidate)
+                mended = encoder.tree(tree, pins)
+                wanted = new_cnf.var(net)
+                miter = encoder.new()
+                solver.add_clause([-miter, mended, wanted])
+                solver.add_clause([-miter, -mended, -wanted])
+                solver.conf_budget(args.conflicts)
+                result = solver.solve_limited(assumptions=[miter])
+                solver.add_clause([-miter])
+                if result is False:
+                    return name, input_pin, candidate
+        return None
+
     rewires = []
+    mended_sinks = 0
     for key, reason in sorted(changed, key=lambda item: item[0][0] in added_registers):
         net = new.sinks[key]
         anchor = register_place[key[0]] if key[0] in added_registers else sink_place(key)
         if anchor is None:
             fail(f"no place for the sink {key}")
+        if key[0] != "port" and key[0] not in added_registers:
+            mend = mend_one_input(key, net)
+            if mend is not None:
+                gate, input_pin, candidate = mend
+                rewires.append(((gate, input_pin), realize(candidate, anchor), f"{reason}, mended at {gate}/{input_pin}"))
+                mended_sinks += 1
+                continue
         target = realize(net, anchor)
         if key[0] == "port":
             rewires.append((("port", key[1]), target, reason))
@@ -797,7 +857,7 @@ def main():
     for key, target, reason in rewires:
         if key[0] == "port":
             continue
-        net = old.sinks[key]
+        net = old.sinks[key] if key in old.sinks else old.inputs_of(key[0])[1][key[1]]
         load_count[net] -= 1
         queue.append(net)
     while queue:
@@ -844,9 +904,12 @@ def main():
     with open(args.report, "w") as report:
         report.write(f"reference {args.reference}\nlayout {args.layout}\n")
         report.write(f"sinks proved equal {proved}, equal in simulation ({WIDTH} patterns) {simulated}\n")
-        report.write(f"changed sinks {len(changed)}\n")
+        report.write(f"changed sinks {len(changed)}, of which {mended_sinks} mended at one input of their gate\n")
         for key, reason in changed:
             report.write(f"  {' '.join(map(str, key))}: {reason}\n")
+        report.write(f"rewired pins {len(rewires)}\n")
+        for key, target, reason in rewires:
+            report.write(f"  {' '.join(map(str, key))} to {target[0]} {target[1]}: {reason}\n")
         report.write(f"new registers {len(new_registers)}\n")
         for entry in new_registers:
             report.write(f"  {entry[0]} {entry[1]}\n")
@@ -859,6 +922,7 @@ def main():
         report.write(f"layout cells removed {len(removed)}\n")
         for name in removed:
             report.write(f"  {name} {layout.instances[name][0]}\n")
+    say(f"{mended_sinks} changed sinks mended at one input of the gate that drives them")
     say(f"{len(new_registers)} new registers, {len(patch_cells)} new cells, {len(rewires)} rewired pins, "
         f"{len(reused)} nets reused, {len(removed)} cells removed; patch in {args.out}")
 

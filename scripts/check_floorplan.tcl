@@ -382,13 +382,18 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Walk each routed net's wire, whose paths and vias give its layers
+set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            miss "net [$net getName] is routed on [[$shape getTechLayer] getName], above $top_layer"
+    $decoder begin [$net getWire]
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in $layer_codes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+            miss "net [$net getName] is routed on [[$decoder getLayer] getName], above $top_layer"
             break
         }
     }

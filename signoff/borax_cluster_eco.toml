@@ -21,58 +21,25 @@ start = "build/borax_cluster/final/borax_cluster.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_status.insert_peak_q*",
-    "remap5513",
-    "remap5514",
-    "remap5694",
-    "remap5695",
-    "u_ahb._229_",
-    "u_ahb._230_",
-    "u_ahb._233_",
-    "u_ahb._234_",
-    "u_ahb._235_",
-    "u_ahb._236_",
-    "u_ahb._237_",
-    "u_ahb._238_",
-    "u_ahb._239_",
-    "u_ahb._240_",
-    "u_ahb._241_",
-    "u_ahb._242_",
-    "u_ahb._243_",
-    "u_ahb._244_",
-    "u_ahb._245_",
-    "u_ahb._248_",
-    "u_ahb._249_",
-    "u_ahb._302_",
-    "u_ahb._303_",
-    "u_ahb._304_",
-    "u_ahb._306_",
-    "u_ahb._310_",
     "u_ahb_core._0461_",
     "u_ahb_core._0462_",
-    "u_ahb_core._0466_",
     "u_ahb_core._0470_",
     "u_ahb_core._0471_",
     "u_ahb_core._0472_",
-    "u_ahb_core._0473_",
     "u_ahb_core._0474_",
     "u_ahb_core._0475_",
     "u_ahb_core._0476_",
-    "u_ahb_core._0477_",
     "u_ahb_core._0478_",
     "u_ahb_core._0479_",
-    "u_ahb_core._0480_",
     "u_ahb_core._0482_",
     "u_ahb_core._0483_",
-    "u_ahb_core._0484_",
     "u_ahb_core._0485_",
     "u_ahb_core._0486_",
     "u_ahb_core._0487_",
-    "u_ahb_core._0488_",
     "u_ahb_core._0489_",
     "u_ahb_core._0490_",
-    "u_ahb_core._0491_",
 ]
-reason = "the ECO adds the seven INSERT_PEAK registers to the clock tree's sinks, and removes the start cells whose only loads were pins that the gate-level patch rewired (the read-data multiplexer of bits 6:0, the fabric side's address decode and capture enables, and the repair buffers and hold buffers in front of those pins), as the patch's report lists them"
+reason = "the ECO adds the seven INSERT_PEAK registers to the clock tree's sinks, and removes the start cells whose only loads were pins that the gate-level patch rewired (the last gates of the read-data multiplexer of bits 6:0), as the patch's report lists them"
 
 # Targets of the ECO, set from the change's estimated size before its first run
 [[goal]]
