@@ -495,7 +495,7 @@ Release 1.1 adds ``INSERT_PEAK`` by a functional ECO on the routed top (Release 
    * - R8-10
      - Removing every cell that drives nothing would take taps, decaps and diodes too.
      - moderate
-     - Only cells in the former fan-in of a rewired pin, with an output pin, are removed, 50 in all.
+     - Only cells in the former fan-in of a rewired pin, with an output pin, are removed: 17 in all, since each changed sink is mended at one input of its old gate where that suffices (50 before that).
      - sign-off ``frozen``, ``drc``, ``antenna``
    * - R8-11
      - The bench change must cover a rise and fall of the level, a full queue, each reset alone in mid-access and the access after it, the errors, and ``INSERT_PEAK`` at least ``INSERT_LEVEL``.

@@ -39,7 +39,7 @@ How the ECO is built
 #. The sources are copied and ``eco/rtl.patch`` and ``eco/bench.patch`` are applied with no fuzz, so a patch that no longer fits stops the build.
 #. The patched RTL is synthesized with the top's own script and settings. This netlist is the ECO's reference, ``files.synth`` of its sign-off.
 #. ``derive_patch.py`` compares the reference with the routed top's netlist. Leaves are paired by name: ports, register outputs, and the output pins of the SRAMs and partitions. Only the registers that the patch adds (``u_status.insert_peak_q*``) may lack a partner, and any other unpaired register stops the derivation, since it would mean that synthesis renamed one. Both netlists are simulated from the same 512 random leaf values with ``scan_en`` at 0. Every register input, SRAM and partition input and output port (the scan outputs aside) is a sink. A sink whose value differs has changed. The sinks of the three units that the patch touches are also proved equal or different by SAT, and the others rest on simulation, with the ECO's equivalence check behind them.
-#. For each changed sink the reference cone is walked back from the sink. Where a reference net is proved equal to a net of the routed top, that net is reused, the one driven nearest the sink first and a port's own net only where no buffered copy exists. Otherwise the reference gate is copied. Cells of the routed top that the rewired pins leave without loads are removed, and only those, so taps, decaps and fillers are never touched.
+#. For each changed sink, the gate of the routed top that drives it (through buffers with one load) is tried first. If rewiring one of its inputs to a net of the reference's cone makes the gate give the reference's function, proved by SAT, that input is rewired and the old gate stays. Otherwise the sink itself is rewired. The reference cone of the new input or of the sink is then walked back. Where a reference net is proved equal to a net of the routed top, that net is reused, the one driven nearest the sink first and a port's own net only where no buffered copy exists. Otherwise the reference gate is copied. Cells of the routed top that the rewired pins leave without loads are removed, and only those, so taps, decaps and fillers are never touched.
 #. ``run_eco.tcl`` loads the routed top of release 1.0.1, removes the fillers and applies the patch inside an incremental global route. Each new cell is placed at its sink and each new register among the sinks that read it. The new registers become scan flops and go into the chain of the nearest register on the ungated ``clk_core`` trunk, ahead of that register. They are clocked from the leaf net of the nearest trunk register whose leaf is under the constraints' fanout limit of 32. Every start cell is locked and marked untouchable, so legalization and repair can only move, size or add new cells. Setup and hold are repaired only where a path lies under the margins that the top was repaired to (10 ps for setup and 1 ps for hold). The wires of every net whose pins changed are removed, and the nets are routed again globally and in detail. The rows are filled again.
 #. The final stage of the flow writes the database, DEF, netlist, SDC and SPEF, and the GDS is merged as for the other levels.
 
@@ -49,7 +49,7 @@ How the ECO is built
 What the ECO keeps
 ------------------
 
-The sign-off configuration's ``[frozen]`` table starts from the routed DEF of release 1.0.1 and keeps the ports, pin shapes, pin order, outline, placement and clock tree. Its exceptions are the seven new registers, which are new sinks of the clock tree, and the 50 start cells that the patch removes, listed by name. The fillers are removed and placed again, which the frozen check does not count as a change.
+The sign-off configuration's ``[frozen]`` table starts from the routed DEF of release 1.0.1 and keeps the ports, pin shapes, pin order, outline, placement and clock tree. Its exceptions are the seven new registers, which are new sinks of the clock tree, and the 17 start cells that the patch removes, listed by name. The fillers are removed and placed again, which the frozen check does not count as a change.
 
 The ECO's targets were set from the change's estimated size before the ECO first ran: at most 120 cells added, 40 removed, none moved and 500 nets rerouted.
 
@@ -62,18 +62,18 @@ The ECO's targets were set from the change's estimated size before the ECO first
      - measured
    * - cells added
      - at most 120
-     - 104: 7 registers, 95 logic cells and 2 slew buffers
+     - 103: 7 registers, 93 logic cells and 3 slew buffers
    * - cells removed
      - at most 40
-     - 50, missed: the read multiplexer of bits 6:0 and the fabric side's capture enables are synthesized anew rather than patched
+     - 17, the last gates of the read multiplexer of bits 6:0
    * - cells moved
      - 0
      - 0
    * - nets rerouted
      - at most 500
-     - 308
+     - 277
 
-The figures are the sign-off command's, from its frozen check on the ECO built at commit 9cb2f97.
+Of the 32 changed sinks, the 7 are the new registers' inputs, and each of the other 25 is mended at one input of its old gate: the 16 capture multiplexers of the fabric side's address, size and write registers, the gates of the fabric state and error response, and the last gate of the read multiplexer of each of bits 6:0, whose earlier gates are the 17 removed. The first derivation, which rewired every changed sink itself, removed 50 cells and missed the target (``runs/borax_cluster_eco.rst``). The figures are the sign-off command's, from its frozen check on the ECO of commit ``debbb49``.
 
 
 Checks

@@ -185,10 +185,16 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 2     ``a015270``  ECO and final, cells at their sink  n/a      n/a     n/a    51        0      158, 50
 3     ``a015270``  ECO and final, repair under margin  +14.9    0       +8.9   51        0      104, 50
 4     ``9cb2f97``  ECO and final, clock leaf headroom  +14.8    0       +8.9   51        0      104, 50
+5     ``debbb49``  ECO and final, one-input mends      +14.9    0       +8.9   51        0      103, 17
+6     ``debbb49``  whole ECO sign-off, recorded        +24.6    0       +11.9  n/a       0, 0   103, 17
 ====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
 
 Runs 1 to 3 ran with scripts in the working tree on top of ``a015270``; their WNS and
-hold are the flow's own at the final stage. The record is ``borax_cluster_eco.rst``.
+hold are the flow's own at the final stage. Runs 1 to 4 removed 50 cells, over the ECO's
+target of 40, and run 5 mends each changed sink at one input of its old gate. Run 6 is
+the ECO's full sign-off (``build/signoff/borax_cluster_eco_full``), whose only failure
+was the pending row of that target, left over once the target was met; its figures are
+recorded in ``runs/signoff.csv``. The record is ``borax_cluster_eco.rst``.
 
 Records
 -------

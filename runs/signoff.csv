@@ -17,7 +17,7 @@ borax_cluster,timed_endpoints,59291
 borax_cluster,wire_length_um,491372
 borax_cluster_eco,bench_hit_latency_cycles,11
 borax_cluster_eco,bench_sustained_lookups_per_cycle,3.156
-borax_cluster_eco,cell_area_um2,7258.49
+borax_cluster_eco,cell_area_um2,7262.28
 borax_cluster_eco,core_area_um2,90151.3
 borax_cluster_eco,die_area_um2,90151.3
 borax_cluster_eco,excepted_endpoints,12288
@@ -26,11 +26,11 @@ borax_cluster_eco,hold_slack_ns,0.011937
 borax_cluster_eco,max_delays_ns,3.909
 borax_cluster_eco,multicycles,3
 borax_cluster_eco,period_ns,0.909
-borax_cluster_eco,power_mw,142.763
-borax_cluster_eco,setup_slack_ns,0.024919
+borax_cluster_eco,power_mw,142.765
+borax_cluster_eco,setup_slack_ns,0.02464
 borax_cluster_eco,synth_cells,34678
 borax_cluster_eco,timed_endpoints,59326
-borax_cluster_eco,wire_length_um,492114
+borax_cluster_eco,wire_length_um,492235
 borax_shard,bench_hit_latency_cycles,6
 borax_shard,cell_area_um2,3330.95
 borax_shard,core_area_um2,16448.1
