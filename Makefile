@@ -295,14 +295,15 @@ ECO_LIBS := $(foreach flavour,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/
 	AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
 	SIMPLE_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib))
 ECO_ENV := FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=$(ECO_BUILD) FLOW_HOOKS=$(PNR_HOOKS)
-.PHONY: eco eco-patch eco-layout eco-final eco-gds eco-guard
+.PHONY: eco-top eco-patch eco-layout eco-final eco-gds eco-guard
 
-# The ECO is built with LEVEL set to the top, whose settings it takes
-eco:
+# The ECO is built with LEVEL set to the top, whose settings it takes. Its
+# target is not named eco, which is each level's hold ECO stage.
+eco-top:
 	@$(MAKE) --no-print-directory eco-gds LEVEL=$(TOP_LEVEL)
 
 eco-guard:
-	@[ "$(LEVEL)" = "$(TOP_LEVEL)" ] || { echo "make: build the ECO with LEVEL=$(TOP_LEVEL) (make eco)"; exit 1; }
+	@[ "$(LEVEL)" = "$(TOP_LEVEL)" ] || { echo "make: build the ECO with LEVEL=$(TOP_LEVEL) (make eco-top)"; exit 1; }
 
 eco-patch: eco-guard $(ECO_BUILD)/patch/done
 $(ECO_BUILD)/patch/inputs.sha: FORCE
@@ -383,7 +384,7 @@ eco-ir-budget:
 # Hand-off views of the ECO'd top, by the level's own rules on the ECO's
 # build folder, whose final stage the ECO made
 eco-handoff:
-	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory eco-top
 	@LEVEL_BUILD=$(ECO_BUILD) $(MAKE) --no-print-directory handoff LEVEL=$(TOP_LEVEL) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) \
 		-o $(ECO_BUILD)/final/done -o $(ECO_BUILD)/final/$(TOP).gds
 	@cp $(ECO_BUILD)/eco/scan_chains.rpt $(ECO_BUILD)/handoff/scan_chains.rpt

@@ -34,7 +34,7 @@ RTL change
 How the ECO is built
 --------------------
 
-``make eco`` builds the top of release 1.0.1 if needed and then runs these steps in ``build/borax_cluster_eco``:
+``make eco-top`` builds the top of release 1.0.1 if needed and then runs these steps in ``build/borax_cluster_eco``:
 
 #. The sources are copied and ``eco/rtl.patch`` and ``eco/bench.patch`` are applied with no fuzz, so a patch that no longer fits stops the build.
 #. The patched RTL is synthesized with the top's own script and settings. This netlist is the ECO's reference, ``files.synth`` of its sign-off.

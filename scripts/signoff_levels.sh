@@ -43,7 +43,7 @@ for level in "${levels[@]}"; do
   echo "== $level: build"
   target=gds
   [[ $partitions == *" $level "* ]] && target=handoff
-  [[ $ecos == *" $level "* ]] && target=eco
+  [[ $ecos == *" $level "* ]] && target=eco-top
   if ! make --no-print-directory "$target" LEVEL="$level" > "$out/${level}_build.log" 2>&1; then
     record "$level" build "FAIL ($(tail -n 1 "$out/${level}_build.log"))"
     failed=$((failed + 1))
