@@ -76,6 +76,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 21    ``43f484c``  sign-off ``borax_shard_full``       +11.6  0    +10.9  5         0, 0   3,331
 22    ``a6842e6``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
 23    ``5b158d9``  whole sign-off, clean, judged       +11.6  0    +10.9  5         0, 0   3,331
+24    ``4fd6d41``  whole sign-off, clean, judged       +11.6  0    +10.9  5         0, 0   3,331
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -130,6 +131,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 25    ``43f484c``  sign-off ``borax_cluster_full``     +24.8    0       +11.9  n/a       0, 0   7,252
 26    ``a6842e6``  whole sign-off, ``make signoff``    +24.8    0       +11.9  51        0, 0   7,252
 27    ``5b158d9``  whole sign-off, clean, judged       +24.8    0       +11.9  51        0, 0   7,252
+28    ``4fd6d41``  whole sign-off, clean, judged       +24.8    0       +11.9  51        0, 0   7,252
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -187,6 +189,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 4     ``9cb2f97``  ECO and final, clock leaf headroom  +14.8    0       +8.9   51        0      104, 50
 5     ``debbb49``  ECO and final, one-input mends      +14.9    0       +8.9   51        0      103, 17
 6     ``debbb49``  whole ECO sign-off, recorded        +24.6    0       +11.9  n/a       0, 0   103, 17
+7     ``4fd6d41``  whole sign-off, clean, judged       +24.6    0       +11.9  51        0, 0   103, 17
 ====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
 
 Runs 1 to 3 ran with scripts in the working tree on top of ``a015270``; their WNS and
@@ -195,6 +198,16 @@ target of 40, and run 5 mends each changed sink at one input of its old gate. Ru
 the ECO's full sign-off (``build/signoff/borax_cluster_eco_full``), whose only failure
 was the pending row of that target, left over once the target was met; its figures are
 recorded in ``runs/signoff.csv``. The record is ``borax_cluster_eco.rst``.
+
+A first judging run of release 1.1, ``make signoff`` from a clean checkout of
+``b61a226``, passed every verdict of the shard and the top, and the top's hand-off built
+and handed off the ECO'd top (final DEF SHA-256 ``935f7b4b…``, the same as run 5's). It
+then failed at the ECO level's own build: its make target was named ``eco``, which is
+also each level's hold ECO stage, so make built that stage's chain for the ECO level
+and stopped at synthesis for want of ``flow/borax_cluster_eco/setup.tcl``. The target
+is now ``eco-top`` (``4fd6d41``). Run 7 (and the top's 28 and the shard's 24) is the
+judging run of release 1.1 at ``4fd6d41``, in which every verdict passed and every final
+DEF has the same SHA-256 as before.
 
 Records
 -------
