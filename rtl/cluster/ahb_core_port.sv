@@ -25,7 +25,8 @@ module ahb_core_port (
   // core registers
   input  logic [31:0]           install_count,
   input  logic [31:0]           lookup_count,
-  input  logic [6:0]            insert_level
+  input  logic [6:0]            insert_level,
+  input  logic [6:0]            insert_peak
 );
 
   typedef enum logic [2:0] {
@@ -177,7 +178,8 @@ module ahb_core_port (
       case (address_q[3:2])
         2'd0:    read_data_q <= install_count;
         2'd1:    read_data_q <= lookup_count;
-        default: read_data_q <= {25'd0, insert_level};
+        2'd2:    read_data_q <= {25'd0, insert_level};
+        default: read_data_q <= {25'd0, insert_peak};
       endcase
     end else if ((state_q == TABLE_DATA) && !write_q) begin
       read_data_q <= address_q[2] ? table_read_data[63:32] : table_read_data[31:0];

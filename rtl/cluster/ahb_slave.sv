@@ -113,7 +113,7 @@ module ahb_slave (
   assign is_table         = (haddr[15:12] == 4'h0);
   assign is_id            = (haddr == 16'h1000);
   assign is_status        = (haddr == 16'h1004);
-  assign is_core_register = (haddr == 16'h1100) || (haddr == 16'h1104) || (haddr == 16'h1108);
+  assign is_core_register = (haddr == 16'h1100) || (haddr == 16'h1104) || (haddr == 16'h1108) || (haddr == 16'h110c);
   assign is_register      = is_id || is_status || is_core_register;
   assign transfer_error   = !size_legal || !aligned || !(is_table || is_register)
                          || (is_register && (hwrite || (hsize != 3'd2)));

@@ -524,14 +524,17 @@ module borax_cluster
   // Core registers
   logic [31:0] install_count;
   logic [31:0] lookup_count;
+  logic [6:0]  insert_peak;
 
   status_registers u_status (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
     .lookup_accepted  (lookup_accepted),
     .install_accepted (install_accepted),
+    .insert_level     (insert_level),
     .install_count    (install_count),
-    .lookup_count     (lookup_count)
+    .lookup_count     (lookup_count),
+    .insert_peak      (insert_peak)
   );
 
   // AHB slave and its crossing
@@ -588,7 +591,8 @@ module borax_cluster
     .table_read_data    (table_read_data),
     .install_count      (install_count),
     .lookup_count       (lookup_count),
-    .insert_level       (insert_level)
+    .insert_level       (insert_level),
+    .insert_peak        (insert_peak)
   );
 
   // Shards, each with its own reset synchronizer

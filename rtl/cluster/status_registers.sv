@@ -7,8 +7,10 @@ module status_registers
   input  logic              rst_n,
   input  logic [PIPES-1:0]  lookup_accepted,
   input  logic [SHARDS-1:0] install_accepted,
+  input  logic [6:0]        insert_level,
   output logic [31:0]       install_count,
-  output logic [31:0]       lookup_count
+  output logic [31:0]       lookup_count,
+  output logic [6:0]        insert_peak
 );
 
   logic [31:0] install_count_q;
@@ -36,7 +38,19 @@ module status_registers
     end
   end
 
+  // Highest insert-queue level since the core reset
+  logic [6:0] insert_peak_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_peak_q <= '0;
+    end else if (insert_level > insert_peak_q) begin
+      insert_peak_q <= insert_level;
+    end
+  end
+
   assign install_count = install_count_q;
   assign lookup_count  = lookup_count_q;
+  assign insert_peak   = insert_peak_q;
 
 endmodule

@@ -15,6 +15,9 @@ package borax_model_pkg;
   // Bits of a descriptor that carry the request number
   localparam int REQUEST_ID_BITS = 24;
 
+  // Insert-queue entries, 16 credits for each of the four shards
+  localparam int INSERT_QUEUE_WORDS = 64;
+
   typedef bit [KEY_BITS-1:0]     key_t;
   typedef bit [HASH_BITS-1:0]    hash_t;
   typedef bit [BACKEND_BITS-1:0] backend_t;
@@ -195,6 +198,7 @@ package borax_model_pkg;
     longint       accept_cycle;
     bit           parked;
     bit           hit_expected;
+    bit           may_insert;
   endclass
 
   // One table write seen on the bus
@@ -302,6 +306,13 @@ package borax_model_pkg;
     int           tracker_entries;
     string        name;
 
+    // Insert-queue peak since the core reset, as bounds. The queue holds at most one entry for each
+    // lookup that can have started an install and is not yet answered, so their count bounds the level.
+    int           insert_waiting;
+    int           insert_peak_low;
+    int           insert_peak_high;
+    int           set_flows [int];
+
     // counters
     int           count [string];
     longint       max_latency;
@@ -319,6 +330,9 @@ package borax_model_pkg;
       tracker_entries = 24;
       max_latency = 0;
       max_hit_latency = 0;
+      insert_waiting = 0;
+      insert_peak_low = 0;
+      insert_peak_high = 0;
     endfunction
 
     function void error(string message);
@@ -398,6 +412,19 @@ package borax_model_pkg;
         flow.tag = -1;
       end
 
+      // Count the lookups that can start an install, including those of a set that may have evicted its flow
+      request.may_insert = (flow.status == FLOW_IDLE) || (flow.status == FLOW_EVICTED)
+                           || (set_flows.exists(set_index(flow)) && set_flows[set_index(flow)] > WAYS);
+      if (flow.status == FLOW_IDLE) begin
+        set_flows[set_index(flow)] = set_flows.exists(set_index(flow)) ? set_flows[set_index(flow)] + 1 : 1;
+      end
+      if (request.may_insert) begin
+        insert_waiting++;
+        if (insert_waiting > insert_peak_high && insert_peak_high < INSERT_QUEUE_WORDS) begin
+          insert_peak_high = insert_waiting;
+        end
+      end
+
       // classify against the flow's state
       case (flow.status)
         FLOW_IDLE: begin
@@ -464,6 +491,9 @@ package borax_model_pkg;
         return;
       end
       requests.delete(id);
+      if (request.may_insert) begin
+        insert_waiting--;
+      end
       flow = flows[request.flow];
       if (request.pipe != pipe) begin
         error($sformatf("%s: request %0d of flow %0d from pipe %0d answered on pipe %0d", name, id, flow.id, request.pipe, pipe));
@@ -516,6 +546,7 @@ package borax_model_pkg;
         if (set_installs.exists(set_index(flow)) && set_installs[set_index(flow)] > WAYS
             && table_state.may_read(flow.slot, backend, flow.window_start, now)) begin
           bump("reinstalls_seen");
+          raise_insert_peak(1);
           flow.backend = backend;
           return;
         end
@@ -530,6 +561,7 @@ package borax_model_pkg;
       flow.fixed = 1;
       flow.backend = backend;
       flow.status = FLOW_INSTALLED;
+      raise_insert_peak(1);
       if (!set_installs.exists(set_index(flow))) begin
         set_installs[set_index(flow)] = 0;
       end
@@ -609,6 +641,10 @@ package borax_model_pkg;
       parked_by_shard.delete();
       set_members.delete();
       set_installs.delete();
+      set_flows.delete();
+      insert_waiting = 0;
+      insert_peak_low = 0;
+      insert_peak_high = 0;
       foreach (flows[i]) begin
         flows[i].outstanding = 0;
         flows[i].parked_left = 0;
@@ -619,6 +655,18 @@ package borax_model_pkg;
       next_sequence.delete();
       expected_sequence.delete();
       epoch++;
+    endfunction
+
+    // An insert-queue level that the core domain has held raises the peak from then on
+    function void raise_insert_peak(int level);
+      if (level > insert_peak_low) begin
+        insert_peak_low = level;
+      end
+    endfunction
+
+    // With both bounds equal the peak is known exactly
+    function bit insert_peak_known();
+      return insert_peak_low == insert_peak_high;
     endfunction
 
     function int installed_flows();
