@@ -762,6 +762,97 @@ The chain counts in ``borax_pkg`` are set from the first synthesis so that no ch
 The split of the 40 core chains between the regions follows the placed flops of each region (``scan_chain_regions`` in the top's settings). The east chains would reach 300 flops at 3,900 flops in the east region, so if either region's flop count moves, the split must be set again. The floorplan and scan check in CI fails any chain over 300 flops.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change can be made in metal only: new wires and vias on the routed layers, and no cell added, moved or resized. Spares come in groups, and each group is placed as one cluster of cells on the rows.
+
+Group
+~~~~~
+
+Every group holds the same 24 cells, of the kit's RVT flavour (the design's main one) and of drive strengths that synthesis and repair also use, and two tie-low cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - cell
+     - count
+     - serves
+   * - ``INVx1``, ``INVx2``
+     - 3, 1
+     - inversion, the select of a multiplexer
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - a buffered or delayed copy of a net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - two-input logic, the reduction of a compare
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - a counter's carry, enables
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1, 1
+     - a counter bit's toggle, a bit of an equality compare
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``
+     - 1 each
+     - a set or clear term ahead of a flop
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-input multiplexer with an inverter
+   * - ``SDFHx1``
+     - 2
+     - state, the design's scan flop
+   * - ``ICGx1``
+     - 1
+     - a clock gate for the group's flops
+   * - ``TIELOx1``
+     - 2
+     - ties of every input of the group
+
+One group builds a counter bit (a flop, ``XOR2x2`` and ``AND2x2``), an equality compare of two bits (``XNOR2x2``, ``XOR2x2`` with an inverter, and ``NAND2x1`` or ``AND2x2``) and a two-input multiplexer (``AOI22x1`` and an inverter, whose output a second inverter restores). A change that needs more takes cells from the next group.
+
+Every input of a spare cell is tied low, the flops' clock, data, scan input and scan enable and the clock gate's clock, enable and test enable included. Each of the two tie cells drives every other input of the group, so each input is its own branch of a short tie net, and a metal-only change frees any one input by cutting its branch and routing the new net to it. No input is tied straight to a rail. Outputs are left open. A spare gate's output is then constant, and the inputs behind it do not switch, so the spares cost only leakage.
+
+Placement
+~~~~~~~~~
+
+The spares are made and placed at the end of the global placement stage, after the scan chains are stitched and before the first repair. The group centres start on a square lattice over the core, of 36 um in the shard and 25 um at the top, with each lattice point moved to the nearest free row area within a third of the pitch or dropped where there is none. Free means on a row and clear of the SRAMs, the partitions (each with a 1 um margin beyond its halo), the taps and the hard placement blockages, so the keep-out, the horizontal channel outside its islands and the SRAMs of the shard hold no spare. A group is then added wherever a free point of a row still lies farther than 27 um from every centre, at the middle of the free points that it brings within reach. The cells of a group are packed on legal sites next to their centre and set ``FIRM`` (``FIXED`` in the DEF), so that no later placement, repair or legalization moves them. The gates, the tie cells and the tie nets are also ``dont_touch``. The flops and the clock gate are not, since the tree builder stops on a ``dont_touch`` register, and they stay off every clock net until a change uses them.
+
+Every spare instance and net is named ``spare_g<group>_<cell>_<index>`` (the tie cells ``spare_g<group>_tielo<n>`` and their nets ``spare_g<group>_tielo<n>_net``), so a change finds the nearest group with a query on ``spare_*`` and the group's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - lattice pitch
+     - groups
+     - spare cells
+     - tie cells
+   * - ``borax_shard``, each copy
+     - 36 um
+     - 16
+     - 384
+     - 32
+   * - ``borax_cluster``, own cells
+     - 25 um
+     - 42
+     - 1,008
+     - 84
+
+The spares are about 2% of each level's placed standard cells, and must lie between 1.5% and 3%. At each level every placed standard cell must lie within 30 um of a group's centre, which is the mean of the centres of its cells, measured in the plane. The lattice and the 27 um of the placement leave 3 um for the rows' sampling and the packing of a group. ``scripts/check_spares.py`` measures both on the final DEF, together with the mix of every group, the tie of every spare input and the open outputs.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+A spare flop gets its clock in metal only from the clock tree's nearest leaf. The change cuts the flop's clock pin from its tie net and joins it to the output net of the nearest leaf buffer that has room for one more sink, so that the flop adds one pin and a short wire to that leaf. A spare clock gate takes its clock pin from a leaf the same way, its enable from the new logic and its test enable from ``scan_en``, and its gated clock then drives the spare flops of its group. The new arrival, the leaf's slew and the skew against the flops that the new flop talks to must be timed at every corner before the change is taken.
+
+Spare flops stay out of the scan chains. An unused spare holds a tied value, so in a chain it would only lengthen the shift path and add shift paths to repair, with nothing to test. The spares are the design's own scan flop, so a flop that a change takes into use can be stitched in metal only between two neighbouring flops of the nearest chain of its clock, with its scan enable moved to ``scan_en``. Every chain holds at most 286 flops, so each can take 14 such flops and stay within 300. The scan shift simulation runs through every chain with the spares in place, and it must again after any change that stitches one in.
+
+The spare flops' clock pins are the only unclocked register pins, and the flow's constraint check passes by them alone. Utilization at each level is given on the functional cells, as the freeze states it, with the figure including the spares beside it.
+
+
 RTL freeze
 ----------
 
