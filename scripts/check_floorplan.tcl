@@ -50,6 +50,7 @@ if {![info exists utilization_band($stage)]} {
 }
 lassign $utilization_band($stage) low high
 puts [format "check: utilization %.2f %% (band %.1f to %.1f %%)" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
+puts [format "check: utilization with the spares %.2f %%" [expr {100 * [dict get $figures utilization_with_spares]}]]
 if {$value < $low || $value > $high} {
     miss [format "utilization %.2f %% lies outside %.1f to %.1f %%" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
 }

@@ -25,12 +25,14 @@ proc core_box {} {
 }
 
 # Own cell and SRAM area, and the area of hardened partitions, in square microns
-# Taps and fillers are physical only and do not count.
+# Taps and fillers are physical only and do not count. Spare cells and
+# their ties, named spare_*, are summed apart.
 proc design_areas {} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set physical [concat $::tap_master $::filler_masters]
     set cells 0.0
+    set spares 0.0
     set macros 0.0
     set partitions 0.0
     set found_partitions {}
@@ -46,6 +48,8 @@ proc design_areas {} {
             lappend found_partitions $name
         } elseif {[$master isBlock]} {
             set macros [expr {$macros + $area}]
+        } elseif {[string match spare_* [$inst getName]]} {
+            set spares [expr {$spares + $area}]
         } else {
             set cells [expr {$cells + $area}]
         }
@@ -55,14 +59,15 @@ proc design_areas {} {
             error "hardened partition $name has no instance"
         }
     }
-    return [list $cells $macros $partitions]
+    return [list $cells $macros $partitions $spares]
 }
 
-# Utilization of the level's own content over its placeable area
+# Utilization of the level's own content over its placeable area, on the
+# functional cells, and with the spares beside it
 proc utilization {} {
     set core [core_box]
     lassign $core x1 y1 x2 y2
-    lassign [design_areas] cells macros partitions
+    lassign [design_areas] cells macros partitions spares
     set core_area [expr {($x2 - $x1) * ($y2 - $y1)}]
     set keep_out [box_area $::keep_out_boxes $core]
     set channel [box_area $::channel_boxes $core]
@@ -71,18 +76,21 @@ proc utilization {} {
         error "no placeable area is left in the core"
     }
     return [dict create core $core_area partitions $partitions keep_out $keep_out \
-        channel $channel placeable $placeable cells $cells macros $macros \
-        utilization [expr {($cells + $macros) / $placeable}]]
+        channel $channel placeable $placeable cells $cells macros $macros spares $spares \
+        utilization [expr {($cells + $macros) / $placeable}] \
+        utilization_with_spares [expr {($cells + $spares + $macros) / $placeable}]]
 }
 
 # Print the figures as a table
 proc report_utilization {figures} {
     puts "utilization of [[ord::get_db_block] getName] over the placeable area"
     foreach {key label} {core "core area" partitions "hardened partitions" keep_out "keep-outs" \
-            channel "routing channels" placeable "placeable area" cells "standard cells" macros "SRAM macros"} {
+            channel "routing channels" placeable "placeable area" cells "standard cells" macros "SRAM macros" \
+            spares "spare cells and ties"} {
         puts [format "  %-22s %10.1f um2" $label [dict get $figures $key]]
     }
     puts [format "  %-22s %10.2f %%" utilization [expr {100.0 * [dict get $figures utilization]}]]
+    puts [format "  %-22s %10.2f %%" "with the spares" [expr {100.0 * [dict get $figures utilization_with_spares]}]]
 }
 
 # Run on a saved stage, when not sourced by the flow

@@ -144,11 +144,12 @@ proc join_by_nets {{fanout_limit 32}} {
 # Move each tie cell onto the pin that it ties
 # Repair gives every tied pin a tie cell of its own, made where the shared
 # one stood. That can be a partition's width away, in an island, so the
-# insert queue's constant inputs would cross the channel.
+# insert queue's constant inputs would cross the channel. The spares' ties
+# stay in their groups.
 proc place_ties {} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp $::tie_pattern [[$inst getMaster] getName]]} {
+        if {![regexp $::tie_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set load NULL

@@ -184,3 +184,12 @@ set setup_margin 0.0
 # extracted wires and sign-off's, rounded up. The layout signed off at
 # 34467bc read +12.0 ps in the flow and +11.4 ps at sign-off.
 set hold_margin 1
+
+# Spare cells (specification, Spare cells): groups on a lattice of
+# 25 um over the core, moved to the nearest free row area or dropped
+# where a third of a pitch holds none, and groups added until no free
+# point of a row lies farther than spare_reach from a group's centre. The
+# specification's bound is 30 um on the placed cells; 27 leaves room for
+# the sample grid of the rows and the packing of a group.
+set spare_pitch 25
+set spare_reach 27

@@ -73,3 +73,12 @@ set clock_max_slew 50
 # a copy of a BUFx12f leaf buffer there raised the static drop beside it to
 # 0.57%, over the 0.5% limit.
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Spare cells (specification, Spare cells): groups on a lattice of
+# 36 um over the core, moved to the nearest free row area or dropped
+# where a third of a pitch holds none, and groups added until no free
+# point of a row lies farther than spare_reach from a group's centre. The
+# specification's bound is 30 um on the placed cells; 27 leaves room for
+# the sample grid of the rows and the packing of a group.
+set spare_pitch 36
+set spare_reach 27

@@ -80,3 +80,31 @@ set flavour_pattern {_ASAP7_75t_(R|L|SL)$}
 # Buffers and inverters, which repair puts into nets in trees that keep
 # each load's polarity
 set repeater_pattern {^(BUF|INV)}
+
+# Spare cells: the mix of one group (specification, Spare cells), masters
+# of the design's own drive strengths and flavour. With it a group builds
+# a counter bit, an equality compare of a bit or two and a two-input
+# multiplexer. The flops are the design's scan flop, so that a later
+# change can stitch one into a chain in metal only.
+set spare_mix {
+    INVx1_ASAP7_75t_R 3
+    INVx2_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 2
+    BUFx4_ASAP7_75t_R 1
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    AND2x2_ASAP7_75t_R 1
+    OR2x2_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    XNOR2x2_ASAP7_75t_R 1
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    AOI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1
+    OA21x2_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 2
+    ICGx1_ASAP7_75t_R 1
+}
+# Tie-low cells a group; each ties every other input of the group
+set spare_ties 2

@@ -7,6 +7,7 @@ source [file join $build_dir design.tcl]
 source [file join $level_dir setup.tcl]
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
+source flow/lib/spares.tcl
 source scripts/utilization.tcl
 
 # A level's own steps, as procedures in its hooks.tcl
@@ -151,6 +152,39 @@ proc report_to {file script} {
     puts -nonewline $text
 }
 
+# A check_setup report without its list of unclocked register pins where
+# every pin of it is a spare flop's, whose clock is tied low until a
+# change uses it
+proc spare_clock_pins_dropped {text} {
+    set kept {}
+    set block {}
+    set others 0
+    foreach line [concat [split $text \n] {{}}] {
+        if {[llength $block] && [regexp {^\s+(\S+)$} $line -> pin]} {
+            lappend block $line
+            if {![string match spare_* $pin]} {
+                set others 1
+            }
+            continue
+        }
+        if {[llength $block]} {
+            if {$others} {
+                lappend kept {*}$block
+            } else {
+                puts "flow: [expr {[llength $block] - 1}] spare flop clock pins are tied low"
+            }
+            set block {}
+        }
+        if {[regexp {unclocked register} $line]} {
+            set block [list $line]
+            set others 0
+            continue
+        }
+        lappend kept $line
+    }
+    return [join $kept \n]
+}
+
 # Fail where constraints leave an endpoint untimed or a clock missing
 proc check_constraints {} {
     with_output_to_variable text {check_setup -verbose}
@@ -158,7 +192,7 @@ proc check_constraints {} {
     set out [open [file join $::report_dir check_setup.rpt] w]
     puts -nonewline $out $text
     close $out
-    fail_on_lines $text $::setup_fault_patterns "constraints are incomplete"
+    fail_on_lines [spare_clock_pins_dropped $text] $::setup_fault_patterns "constraints are incomplete"
     puts "flow: constraints cover every endpoint"
 }
 

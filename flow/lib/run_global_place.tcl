@@ -24,6 +24,10 @@ foreach chain $chains {
 }
 close $out
 
+# Spare cells, after the chains so that no spare flop joins one
+set spare_figures [place_spares]
+report_to spares.rpt {report_spares}
+
 # Check what CI holds the flow to
 check_macros
 check_supplies 0
