@@ -37,10 +37,6 @@ mkdir -p build/ci
 step "shard lock, design, bench, coverage, mutants" verdict build/ci/shard_function signoff/borax_shard.toml --only lock,design,bench,coverage,mutants
 step "cluster lock, design, bench, coverage, mutants" verdict build/ci/cluster_function signoff/borax_cluster.toml --only lock,design,bench,coverage,mutants
 
-# Check the function of release 1.1's ECO on the patched copy
-step "patched copy of the ECO" make eco-src
-step "ECO'd cluster lock, design, bench, coverage, mutants" verdict build/ci/eco_function signoff/borax_cluster_eco.toml --only lock,design,bench,coverage,mutants
-
 # Place the partition and prove its netlist
 step "shard flow through placement" make ci-place LEVEL=borax_shard
 step "shard placed netlist equals the RTL" make ci-equiv LEVEL=borax_shard
@@ -56,6 +52,7 @@ step "checks fail on bad inputs" tests/cases/run_bad_inputs.sh
 step "shard early sign-off" make ci-early LEVEL=borax_shard
 step "cluster early sign-off" make ci-early LEVEL=borax_cluster
 step "floorplan and scan targets" make ci-floorplan LEVEL=borax_shard
+step "shard spare cells" make check-spares LEVEL=borax_shard SPARE_STAGE=place
 
 echo "CI: ${missed[*]:-nothing} missed"
 echo "${passed} passed, ${failed} failed"

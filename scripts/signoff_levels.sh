@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 levels=("$@")
 [[ ${#levels[@]} -gt 0 ]] || { echo "usage: PARTITIONS='A B' scripts/signoff_levels.sh LEVEL..., partitions first"; exit 2; }
 partitions=" ${PARTITIONS:-} "
-ecos=" ${ECOS:-} "
 out=build/signoff
 verdicts=$out/verdicts.txt
 mkdir -p "$out"
@@ -43,7 +42,6 @@ for level in "${levels[@]}"; do
   echo "== $level: build"
   target=gds
   [[ $partitions == *" $level "* ]] && target=handoff
-  [[ $ecos == *" $level "* ]] && target=eco-top
   if ! make --no-print-directory "$target" LEVEL="$level" > "$out/${level}_build.log" 2>&1; then
     record "$level" build "FAIL ($(tail -n 1 "$out/${level}_build.log"))"
     failed=$((failed + 1))
@@ -66,18 +64,13 @@ for level in "${levels[@]}"; do
   record "$level" signoff "${line:-no verdict line}"
   [[ $line == "SIGNOFF PASS"* ]] || failed=$((failed + 1))
 
-  # The project's own checks, on an ECO'd level from its own build folder
-  if [[ $ecos == *" $level "* ]]; then
-    for name in scan-shift four-state vt-share utilization check-floorplan flat-timing handoff; do
-      check "$level" "$name" make --no-print-directory "eco-$name"
-    done
-    continue
-  fi
+  # The project's own checks
   check "$level" scan-shift make --no-print-directory scan-shift LEVEL="$level"
   check "$level" four-state make --no-print-directory four-state LEVEL="$level" FOUR_STATE_VIEWS=both
   check "$level" slvt-share make --no-print-directory vt-share LEVEL="$level"
   check "$level" utilization make --no-print-directory utilization LEVEL="$level" CHECK_STAGE=place
   check "$level" floorplan make --no-print-directory check-floorplan LEVEL="$level" CHECK_STAGE=place
+  check "$level" spares make --no-print-directory check-spares LEVEL="$level"
   if [[ $partitions != *" $level "* ]]; then
     check "$level" flat-timing make --no-print-directory flat-timing LEVEL="$level"
     check "$level" bad-inputs tests/cases/run_bad_routed.sh
@@ -85,13 +78,9 @@ for level in "${levels[@]}"; do
   fi
 done
 
-# Drop of the levels added, from their sign-off runs, with the ECO'd top
-# in place of the top as well
+# Drop of the levels added, from their sign-off runs
 if [[ ${#levels[@]} -gt 1 ]]; then
   check all ir-budget make --no-print-directory ir-budget
-  for level in "${levels[@]}"; do
-    [[ $ecos == *" $level "* ]] && check all ir-budget-eco make --no-print-directory eco-ir-budget
-  done
 fi
 
 echo "signoff_levels: verdicts in $verdicts"

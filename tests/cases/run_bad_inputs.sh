@@ -82,6 +82,30 @@ expect_fail ir_budget_unparsed python3 scripts/ir_budget.py "$work/shard_ok.json
 expect_fail ir_budget_rail_missing python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/top_one_rail.json"
 expect_fail ir_budget_report_missing python3 scripts/ir_budget.py "$work/shard_ok.json" "$work/none.json"
 
+# Spare cells of the placed shard: two neighbouring groups gone, a clock
+# gate gone, an input off its tie and an output joined to a net
+spare_def=build/borax_shard/place/borax_shard.def
+spare_check() {
+  python3 scripts/check_spares.py "$1" $(for lef in "$FLOW_HOME"/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    "$FLOW_HOME"/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+    "$FLOW_HOME"/platforms/asap7/lef/{fakeram_256x128,fakeregfile_64x64}.lef; do echo --lef "$lef"; done)
+}
+echo "== good input: spares"
+if ! spare_check "$spare_def" > "$work/spares_good.log" 2>&1; then
+  tail -n 3 "$work/spares_good.log"
+  echo "-- spares: failed on the placed shard"
+  missed=$((missed + 1))
+fi
+python3 tests/cases/break_spares.py "$spare_def" "$work/spares_far.def" --drop-groups 4 5
+python3 tests/cases/break_spares.py "$spare_def" "$work/spares_mix.def" --drop-cell spare_g3_ICGx1_23
+python3 tests/cases/break_spares.py "$spare_def" "$work/spares_untied.def" --untie spare_g0_NAND2x1_7/A
+python3 tests/cases/break_spares.py "$spare_def" "$work/spares_loaded.def" --load-output spare_g0_INVx1_0/Y
+expect_fail spares_far spare_check "$work/spares_far.def"
+expect_fail spares_mix spare_check "$work/spares_mix.def"
+expect_fail spares_untied spare_check "$work/spares_untied.def"
+expect_fail spares_loaded spare_check "$work/spares_loaded.def"
+expect_fail spares_missing spare_check "$work/none.def"
+
 # ECO derivation on a small pair: the good case finds the changed register
 # and the new one; a renamed register, or a new one that the patch does not
 # name, stops it
