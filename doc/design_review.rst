@@ -509,6 +509,92 @@ Release 1.1 adds ``INSERT_PEAK`` by a functional ECO on the routed top (Release 
      - ``make handoff``; project scan shift on the ECO's chain list
 
 
+Review of the spare cells and the fold-in
+-----------------------------------------
+
+Release 1.2 places spare cells in both levels (Borax-FC specification, Spare cells) and carries ``INSERT_PEAK`` in the RTL. A reviewer who had no part in them read the requirements, the specification with its spare-cell rule and the fold-in of the RTL and bench, and worked cases through them. It found the fold-in's register (reset, compare, read leg, decode) as the interface describes it, and the spares' leakage (about 2 nW a group at TT) and IR drop negligible. The cases below (R9-1 to R9-14) are the rest, with what release 1.2 does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R9-1
+     - A spare flop hung on "the nearest leaf with room" can land on a ``clk_fabric`` leaf or behind a functional clock gate, a clock gate's clock pin loads a leaf 4.6 times as much as a flop's, and a spare clock gate adds 42 to 66 ps at SS and 20 to 28 ps at FF.
+     - serious
+     - The rule now takes a leaf of the same clock and gating as the flops that the new flop talks to (or the ungated tree where the change brings its enable), judges room by the leaf's slew against the tree's 50 ps, lets a spare clock gate drive only its own group's flops, and repairs hold with the group's buffers.
+     - trial metal-only change on the routed top (run record of release 1.2); sign-off ``clocks``, ``slack`` and ``electrical`` on it
+   * - R9-2
+     - With one ``XOR2x2``, a group could not build a counter bit and a two-bit compare at once, and the flops' ``QN`` needs an inverter. A change of the size of ``INSERT_PEAK`` needs 7 flops.
+     - serious
+     - The group now holds two ``XOR2x2`` and two ``XNOR2x2`` (26 cells), and the specification works the three functions through with the inverters. A 7-flop change takes four groups, whose centres are 25 to 50 um apart at the top.
+     - project spare check (mix of every group)
+   * - R9-3
+     - The halo margin and the lattice origin were unstated, and a larger margin would leave the 6 um vertical channels without a group. Groups could land in the south island and beside the keep-out, where the first routes overflowed.
+     - moderate
+     - The specification states the origin (centred on the core) and the margin (the macro halo and 1 um, so 3.8 um of free row in a vertical channel). Every region is covered by the reach check, and the islands and the strip are judged by the global route.
+     - project spare check; global-route overflow of the top (run record); project floorplan check (keep-out)
+   * - R9-4
+     - Each tie cell drove 27 pins and the clock pins shared tie nets with data, so freeing a clock pin meant rerouting a net of data pins, on a net that repair may not touch.
+     - moderate
+     - The clock pins have a tie cell of their own, and three tie cells share the other inputs, 18 pins at most. A change that frees an input reroutes the rest of that group-local net in metal, and its routing and connectivity are judged again.
+     - project spare check (clock tie); sign-off ``electrical`` and ``routing``; trial metal-only change
+   * - R9-5
+     - The fold-in leaves release 1.1's patch and ECO configuration in place, which would meet hunks already applied, and the specification still says the register comes by ECO.
+     - serious
+     - The ECO's patches, layout script, targets and sign-off configuration leave HEAD's make, CI and sign-off (release 1.1 rebuilds from its own commit), and the specification and interface describe the register as part of the RTL. The folded RTL equals the release 1.1 patched copy file for file.
+     - ``diff`` against release 1.1's patched copy (run record); sign-off ``rtl`` and ``equiv`` of release 1.2
+   * - R9-6
+     - No test drives ``INSERT_PEAK`` above about 8, so bits 6 to 4 stuck at 0, or a compare cut to 4 bits, would survive.
+     - serious
+     - The bench gains a directed case that drives the insert queue high and reads both registers there.
+     - ``cluster_tb`` (see Surviving mutants for the draw)
+   * - R9-7
+     - The upper bound of a peak read is taken when the access ends, after a core reset may have zeroed it, while an access whose acknowledge meets the fall of ``core_ready`` ends OKAY with the old peak.
+     - moderate
+     - The bench bounds each read by the highest upper bound over the access's whole window.
+     - ``cluster_tb +test=core_reset``
+   * - R9-8
+     - Counted with the spares, the top's utilization leaves the half point around 52% that the floorplan check holds.
+     - moderate
+     - Utilization is held on the functional cells, as the freeze states it, and the figure with the spares is reported beside it.
+     - project utilization and floorplan checks
+   * - R9-9
+     - The 1.5 to 3% share had no stated count, so the top read anywhere from 2.3 to 3.15%.
+     - minor
+     - The share is the spare cells over the placed standard cells of the final DEF that are not spares (ties, fill, decap and taps aside), and the check prints both counts.
+     - project spare check
+   * - R9-10
+     - The flow's constraint check passed unclocked pins by the ``spare_`` name, so a spare taken into use with its clock still tied would pass. After a change, register names of the layout and the RTL differ.
+     - moderate
+     - Only clock pins on their group's clock tie pass. A change that uses spares writes a map from the spare flops to the new registers for its equivalence check.
+     - flow's constraint check at global placement; trial metal-only change
+   * - R9-11
+     - A spare stitched into a chain changes its length and polarity, and the shift hop behind a spare clock gate is hold-critical at FF.
+     - moderate
+     - A change that stitches a spare writes a new chain report, the shift simulation runs on it, and shift hold is timed at FF. The headroom of each chain comes from the release's chain report, not from an older one.
+     - project scan shift; sign-off ``slack`` in shift mode
+   * - R9-12
+     - A group inside a gap between the shard's SRAM pairs would take room from the read-data flops and the SRAM inputs' hold buffers.
+     - moderate
+     - Lattice points on an SRAM move to its edge, at the openings of the gaps, and none falls inside a gap at a pitch of 36 um. The hold buffers of the shard are compared with release 1.0.1's.
+     - layout picture; hold cells in the run record
+   * - R9-13
+     - Counting RVT spares into the SLVT share hides up to 0.9 points of SLVT in the functional cells.
+     - minor
+     - The share is taken over the functional cells, with the spares counted beside it.
+     - project SLVT check
+   * - R9-14
+     - Regenerated from the same database, the spares must come out the same.
+     - minor
+     - The placement is a fixed function of the rows, the fixed cells and the settings, with no random step.
+     - a rebuild of the shard's placement from unchanged inputs gave the same placed database (the clock stage's inputs did not change)
+
+
 Surviving mutants
 -----------------
 

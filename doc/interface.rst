@@ -300,7 +300,7 @@ Register map
      - RO
      - core
      - 0
-     - release 1.1 only: bits 6:0 the highest ``INSERT_LEVEL`` (0 to 64) since the core reset ended, bits 31:7 read 0
+     - from release 1.1 on: bits 6:0 the highest ``INSERT_LEVEL`` (0 to 64) since the core reset ended, bits 31:7 read 0
 
 Every other address is unmapped. In release 1.0.1, 0x110C is unmapped too.
 

@@ -278,7 +278,7 @@ The engine holds 16 credits for each shard. It spends one when it takes a newflo
 
 The selection table is two ``sram_256x64`` instances. Slot *s* is in SRAM *s*\ [10], word *s*\ [9:2], bits 16\ *s*\ [1:0] + 15 to 16\ *s*\ [1:0]. When an AHB access and an insert read want the table in the same cycle, the AHB access goes first and the insert read waits. An AHB write is a read, a merge and a write on separate cycles, so an insert read of the same slot can fall before or after its write. The order is free, and the insert gets either the whole old or the whole new backend.
 
-``INSTALL_COUNT``, ``LOOKUP_COUNT`` and ``INSERT_LEVEL`` are kept in the core domain next to the engine and the ingress. Release 1.1 adds ``INSERT_PEAK`` beside them, by a functional ECO (Release 1.1: the INSERT_PEAK ECO).
+``INSTALL_COUNT``, ``LOOKUP_COUNT`` and ``INSERT_LEVEL`` are kept in the core domain next to the engine and the ingress. ``INSERT_PEAK`` (the highest ``INSERT_LEVEL`` since the core reset) stands beside them. Release 1.1 added it by a functional ECO on the routed top of release 1.0.1, and release 1.2 has it in the RTL.
 
 
 AHB crossing
@@ -770,7 +770,7 @@ Both levels carry spare cells in their base layers, so that a later change can b
 Group
 ~~~~~
 
-Every group holds the same 24 cells, of the kit's RVT flavour (the design's main one) and of drive strengths that synthesis and repair also use, and two tie-low cells.
+Every group holds the same 26 cells, of the kit's RVT flavour (the design's main one) and of drive strengths that synthesis and repair also use, and two tie-low cells.
 
 .. list-table::
    :header-rows: 1
@@ -792,8 +792,8 @@ Every group holds the same 24 cells, of the kit's RVT flavour (the design's main
      - 1, 1
      - a counter's carry, enables
    * - ``XOR2x2``, ``XNOR2x2``
-     - 1, 1
-     - a counter bit's toggle, a bit of an equality compare
+     - 2, 2
+     - a counter bit's toggle, the bits of an equality compare
    * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``
      - 1 each
      - a set or clear term ahead of a flop
@@ -807,17 +807,17 @@ Every group holds the same 24 cells, of the kit's RVT flavour (the design's main
      - 1
      - a clock gate for the group's flops
    * - ``TIELOx1``
-     - 2
-     - ties of every input of the group
+     - 4
+     - ties of every input of the group, one of them for the clock pins alone
 
-One group builds a counter bit (a flop, ``XOR2x2`` and ``AND2x2``), an equality compare of two bits (``XNOR2x2``, ``XOR2x2`` with an inverter, and ``NAND2x1`` or ``AND2x2``) and a two-input multiplexer (``AOI22x1`` and an inverter, whose output a second inverter restores). A change that needs more takes cells from the next group.
+One group builds a counter bit, an equality compare of two bits and a two-input multiplexer at the same time. The counter bit takes a flop, an ``XOR2x2``, an ``AND2x2`` for the carry and an inverter on the flop's ``QN``. The compare takes both ``XNOR2x2`` and a ``NAND2x1`` with an inverter, and the multiplexer an ``AOI22x1``, an inverter on its select and one on its output. A change that needs more takes cells from the neighbouring groups. A change of the size of ``INSERT_PEAK`` (7 flops, a 7-bit magnitude compare and a load multiplexer a bit) takes the flops of four groups and the gates of about seven, which at the top lie within 25 to 50 um of each other.
 
-Every input of a spare cell is tied low, the flops' clock, data, scan input and scan enable and the clock gate's clock, enable and test enable included. Each of the two tie cells drives every other input of the group, so each input is its own branch of a short tie net, and a metal-only change frees any one input by cutting its branch and routing the new net to it. No input is tied straight to a rail. Outputs are left open. A spare gate's output is then constant, and the inputs behind it do not switch, so the spares cost only leakage.
+Every input of a spare cell is tied low, the flops' clock, data, scan input and scan enable and the clock gate's clock, enable and test enable included. The clock pins (the two flops' and the clock gate's) share a tie cell of their own, and the other inputs take the three other tie cells in turn, so no tie cell drives more than 18 pins and no clock pin shares a net with data. A metal-only change frees an input by taking it off its tie net and rerouting that net's remaining wires, which stay inside the group, and routing the new net to it. No input is tied straight to a rail. Outputs are left open. A spare gate's output is then constant, and the inputs behind it do not switch, so the spares cost only leakage.
 
 Placement
 ~~~~~~~~~
 
-The spares are made and placed at the end of the global placement stage, after the scan chains are stitched and before the first repair. The group centres start on a square lattice over the core, of 36 um in the shard and 25 um at the top, with each lattice point moved to the nearest free row area within a third of the pitch or dropped where there is none. Free means on a row and clear of the SRAMs, the partitions (each with a 1 um margin beyond its halo), the taps and the hard placement blockages, so the keep-out, the horizontal channel outside its islands and the SRAMs of the shard hold no spare. A group is then added wherever a free point of a row still lies farther than 27 um from every centre, at the middle of the free points that it brings within reach. The cells of a group are packed on legal sites next to their centre and set ``FIRM`` (``FIXED`` in the DEF), so that no later placement, repair or legalization moves them. The gates, the tie cells and the tie nets are also ``dont_touch``. The flops and the clock gate are not, since the tree builder stops on a ``dont_touch`` register, and they stay off every clock net until a change uses them.
+The spares are made and placed at the end of the global placement stage, after the scan chains are stitched and before the first repair. The group centres start on a lattice over the core. The core's width and height are each split into the fewest equal steps that are no longer than the pitch (36 um in the shard, 25 um at the top), and a centre stands in the middle of each cell of that grid, so the lattice is centred on the core. Each lattice point is moved to the nearest free row area within a third of its step, or dropped where there is none. Free means on a row and clear of the taps, the hard placement blockages and every SRAM or partition with a margin of the level's macro halo and 1 um more (2 um in the shard, 1.1 um at the top). The keep-out, the horizontal channel outside its islands and the SRAMs of the shard so hold no spare, and the 6 um vertical channels keep 3.8 um of free row, wider than any spare cell. A group is then added wherever a free point of a row still lies farther than 27 um from every centre, at the middle of the free points that it brings within reach. The free points are sampled every 2 um along every fourth row. In the shard the lattice points that fall on an SRAM move to its edge, at the openings of the gaps between the SRAMs, so no group stands inside a gap where the read-data flops and the SRAM inputs' hold buffers are placed. The cells of a group are packed on legal sites next to their centre and set ``FIRM`` (``FIXED`` in the DEF), so that no later placement, repair or legalization moves them. The gates, the tie cells and the tie nets are also ``dont_touch``. The flops and the clock gate are not, since the tree builder stops on a ``dont_touch`` register, and they stay off every clock net until a change uses them.
 
 Every spare instance and net is named ``spare_g<group>_<cell>_<index>`` (the tie cells ``spare_g<group>_tielo<n>`` and their nets ``spare_g<group>_tielo<n>_net``), so a change finds the nearest group with a query on ``spare_*`` and the group's centre.
 
@@ -833,24 +833,24 @@ Every spare instance and net is named ``spare_g<group>_<cell>_<index>`` (the tie
    * - ``borax_shard``, each copy
      - 36 um
      - 16
-     - 384
-     - 32
+     - 416
+     - 64
    * - ``borax_cluster``, own cells
      - 25 um
      - 42
-     - 1,008
-     - 84
+     - 1,092
+     - 168
 
-The spares are about 2% of each level's placed standard cells, and must lie between 1.5% and 3%. At each level every placed standard cell must lie within 30 um of a group's centre, which is the mean of the centres of its cells, measured in the plane. The lattice and the 27 um of the placement leave 3 um for the rows' sampling and the packing of a group. ``scripts/check_spares.py`` measures both on the final DEF, together with the mix of every group, the tie of every spare input and the open outputs.
+The spare share is the spare cells, their tie cells aside, over the placed standard cells of the final DEF that are not spares (fill, decap and taps aside). It is about 2% and must lie between 1.5% and 3%. The number of groups follows from the lattice, so the pitch is what sets the share. At each level every placed standard cell must lie within 30 um of a group's centre, which is the mean of the centres of its cells, measured as a straight line in the plane. Every group holds every kind of spare, so that is also the reach of each kind. The lattice and the 27 um of the placement leave 3 um for the rows' sampling and the packing of a group. ``scripts/check_spares.py`` measures both on the final DEF, together with the mix of every group, the tie of every spare input, the clock tie and the open outputs, and it gives the farthest cell along x and y too, which a route has to cover.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-A spare flop gets its clock in metal only from the clock tree's nearest leaf. The change cuts the flop's clock pin from its tie net and joins it to the output net of the nearest leaf buffer that has room for one more sink, so that the flop adds one pin and a short wire to that leaf. A spare clock gate takes its clock pin from a leaf the same way, its enable from the new logic and its test enable from ``scan_en``, and its gated clock then drives the spare flops of its group. The new arrival, the leaf's slew and the skew against the flops that the new flop talks to must be timed at every corner before the change is taken.
+A spare flop gets its clock in metal only from the clock tree's nearest fitting leaf. The change takes the flop's clock pin off its group's clock tie and joins it to the output net of the nearest leaf buffer of the same clock with the same gating as the flops that the new flop talks to, or of the ungated tree where the change brings its own enable. A leaf behind a functional clock gate is never taken for a flop that is not under that gate's enable, and a ``clk_fabric`` leaf never for a ``clk_core`` flop. The leaf fits when, with the new pin and wire, its slew stays within the tree's 50 ps target at SS. A spare clock gate takes its clock pin from a leaf the same way, its enable from the new logic and its test enable from ``scan_en``, and its gated clock drives only the spare flops of its own group, since it adds 40 to 70 ps of insertion at SS and cannot drive a wire to the next group. Hold against the neighbouring flops is repaired with the group's buffers. The new arrival, the leaf's slew and the skew against the flops that the new flop talks to must be timed in every mode and corner on the extracted change before it is taken.
 
-Spare flops stay out of the scan chains. An unused spare holds a tied value, so in a chain it would only lengthen the shift path and add shift paths to repair, with nothing to test. The spares are the design's own scan flop, so a flop that a change takes into use can be stitched in metal only between two neighbouring flops of the nearest chain of its clock, with its scan enable moved to ``scan_en``. Every chain holds at most 286 flops, so each can take 14 such flops and stay within 300. The scan shift simulation runs through every chain with the spares in place, and it must again after any change that stitches one in.
+Spare flops stay out of the scan chains. An unused spare holds a tied value, so in a chain it would only lengthen the shift path and add shift paths to repair, with nothing to test. The spares are the design's own scan flop, so a flop that a change takes into use can be stitched in metal only between two neighbouring flops of the nearest chain of its clock, with its scan enable moved to ``scan_en``. Its ``QN`` inverts like every other stage, so the chain's polarity follows from the trace. The change writes a new chain report, the scan shift simulation runs through every chain again, and shift-mode hold is timed at FF. The headroom of each chain (300 less its length in the chain report of the release) is given in the release's run record.
 
-The spare flops' clock pins are the only unclocked register pins, and the flow's constraint check passes by them alone. Utilization at each level is given on the functional cells, as the freeze states it, with the figure including the spares beside it.
+The spare flops' clock pins on their clock ties are the only unclocked register pins, and the flow's constraint check passes by those alone. A spare flop taken into use whose clock is still tied, or any other unclocked pin, still stops the flow. The spares do not enter the functional figures: utilization (held to the freeze's target on the functional cells, with the figure including the spares beside it), the SLVT share (over the functional cells, with the spares counted beside it) and the planned size. A change that uses spares renames nothing, so its equivalence check pairs the spare flops that it takes into use with the new RTL registers by a map that the change writes.
 
 
 RTL freeze
