@@ -184,6 +184,8 @@ def check(args):
                     driver = drivers.get(net)
                     if driver is None or not SPARE.match(driver) or not TIE.match(cells[driver]["master"]):
                         misses.append(f"{name}/{pin} is not tied to a spare tie cell (net {net})")
+                    elif (info["use"] == "CLOCK") != (net == f"spare_g{group}_tielo0_net"):
+                        misses.append(f"{name}/{pin} is on {net}, and only clock pins go on the group's clock tie")
                 elif info["direction"] == "OUTPUT" and not TIE.match(cells[name]["master"]):
                     if net is not None and len(nets[net]) > 1:
                         misses.append(f"{name}/{pin} drives net {net}")
@@ -191,6 +193,7 @@ def check(args):
     # Reach of every placed standard cell
     placed = 0
     farthest = 0.0
+    farthest_manhattan = 0.0
     far_cells = []
     for name, cell in cells.items():
         info = masters[cell["master"]]
@@ -201,6 +204,7 @@ def check(args):
         placed += 1
         distance = min(math.hypot(cell["x"] - cx, cell["y"] - cy) for cx, cy in centres.values())
         farthest = max(farthest, distance)
+        farthest_manhattan = max(farthest_manhattan, min(abs(cell["x"] - cx) + abs(cell["y"] - cy) for cx, cy in centres.values()))
         if distance > args.reach:
             far_cells.append((distance, name, cell["x"], cell["y"]))
     for distance, name, x, y in sorted(far_cells, reverse=True)[:20]:
@@ -214,7 +218,8 @@ def check(args):
     low, high = args.share
     print(f"spares: {len(groups)} groups, {spare_cells} spare cells and {tie_cells} tie cells")
     print(f"spares: {placed} placed standard cells besides them, spare share {100 * share:.2f}% (band {100 * low:.1f} to {100 * high:.1f}%)")
-    print(f"spares: farthest cell {farthest:.1f} um from a group's centre (limit {args.reach} um)")
+    print(f"spares: farthest cell {farthest:.1f} um from a group's centre (limit {args.reach} um), "
+          f"{farthest_manhattan:.1f} um along x and y")
     if not low <= share <= high:
         misses.append(f"spare share {100 * share:.2f}% lies outside {100 * low:.1f} to {100 * high:.1f}%")
     return misses

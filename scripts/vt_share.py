@@ -53,6 +53,7 @@ def main():
         verdict(level, False, f"no module {level} in {netlist}")
     cells = {flavour: 0 for flavour in FLAVOURS}
     physical = {flavour: 0 for flavour in FLAVOURS}
+    spares = {flavour: 0 for flavour in FLAVOURS}
     macro_count = 0
     unparsed = []
     for statement in match.group(1).split(";"):
@@ -66,7 +67,12 @@ def main():
         master = instance.group(1)
         standard = STANDARD_CELL.match(master)
         if standard:
-            counts = physical if PHYSICAL.match(standard.group(1)) else cells
+            if PHYSICAL.match(standard.group(1)):
+                counts = physical
+            elif instance.group(2).lstrip("\\").startswith("spare_"):
+                counts = spares
+            else:
+                counts = cells
             counts[standard.group(2)] += 1
         elif master in macros:
             macro_count += 1
@@ -77,7 +83,8 @@ def main():
             print(f"vt_share: unparsed: {statement.splitlines()[0][:100]}")
         verdict(level, False, f"{len(unparsed)} statements in {netlist} are neither cells nor declarations")
 
-    # Fillers, decaps and taps carry no logic and are left out of the share
+    # Fillers, decaps and taps carry no logic, and the spares none until a
+    # change uses them, so the share is of the functional cells
     total = sum(cells.values())
     if total == 0:
         verdict(level, False, f"no standard cells in {netlist}")
@@ -87,6 +94,9 @@ def main():
     print(f"vt_share: {'total':8s} {total:8d}")
     print(f"vt_share: left out {sum(physical.values())} fillers, decaps and taps "
           f"({', '.join(f'{flavour} {physical[flavour]}' for flavour in FLAVOURS)}) and {macro_count} macros")
+    print(f"vt_share: left out {sum(spares.values())} spare cells and ties "
+          f"({', '.join(f'{flavour} {spares[flavour]}' for flavour in FLAVOURS)}); "
+          f"with them the SLVT share is {100.0 * cells['SL'] / (total + sum(spares.values())):.2f}%")
     share = 100.0 * cells["SL"] / total
     passed = share <= args.limit
     verdict(level, passed, f"SLVT share {share:.2f}% of {total} standard cells, limit {args.limit:.2f}%")

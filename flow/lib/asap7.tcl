@@ -84,7 +84,7 @@ set repeater_pattern {^(BUF|INV)}
 # Spare cells: the mix of one group (specification, Spare cells), masters
 # of the design's own drive strengths and flavour. With it a group builds
 # a counter bit, an equality compare of a bit or two and a two-input
-# multiplexer. The flops are the design's scan flop, so that a later
+# multiplexer at once. The flops are the design's scan flop, so that a later
 # change can stitch one into a chain in metal only.
 set spare_mix {
     INVx1_ASAP7_75t_R 3
@@ -95,8 +95,8 @@ set spare_mix {
     NOR2x1_ASAP7_75t_R 2
     AND2x2_ASAP7_75t_R 1
     OR2x2_ASAP7_75t_R 1
-    XOR2x2_ASAP7_75t_R 1
-    XNOR2x2_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 2
+    XNOR2x2_ASAP7_75t_R 2
     AOI21x1_ASAP7_75t_R 1
     OAI21x1_ASAP7_75t_R 1
     AOI22x1_ASAP7_75t_R 1
@@ -106,5 +106,6 @@ set spare_mix {
     SDFHx1_ASAP7_75t_R 2
     ICGx1_ASAP7_75t_R 1
 }
-# Tie-low cells a group; each ties every other input of the group
-set spare_ties 2
+# Tie-low cells a group for the data inputs, which take them in turn. The
+# clock pins of the flops and the clock gate have a tie cell of their own.
+set spare_ties 3

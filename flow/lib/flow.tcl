@@ -153,8 +153,17 @@ proc report_to {file script} {
 }
 
 # A check_setup report without its list of unclocked register pins where
-# every pin of it is a spare flop's, whose clock is tied low until a
-# change uses it
+# every pin of it is a spare flop's clock pin on its group's clock tie,
+# which holds it low until a change uses it
+proc spare_clock_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        return 0
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    return [expr {$net ne "NULL" && [regexp {^spare_g[0-9]+_tielo0_net$} [$net getName]]}]
+}
+
 proc spare_clock_pins_dropped {text} {
     set kept {}
     set block {}
@@ -162,7 +171,7 @@ proc spare_clock_pins_dropped {text} {
     foreach line [concat [split $text \n] {{}}] {
         if {[llength $block] && [regexp {^\s+(\S+)$} $line -> pin]} {
             lappend block $line
-            if {![string match spare_* $pin]} {
+            if {![spare_clock_pin $pin]} {
                 set others 1
             }
             continue

@@ -5,7 +5,8 @@
 # metal only. The rule (mix, spacing, ties, clocks and scan) is the
 # specification's, section Spare cells. Every spare instance and net is
 # named spare_g<group>_..., so a later change finds them by query. Inputs
-# are tied low to the group's tie cells, outputs stay open. The group's
+# are tied low to the group's tie cells (the clock pins to a tie cell of
+# their own, tielo0), outputs stay open. The group's
 # cells stand FIRM on legal sites, so the later placements and repairs
 # move nothing of them, and the gates and ties are also dont_touch. The
 # flops and the clock gate are not, since the tree builder stops on a
@@ -15,7 +16,8 @@
 #   spare_pitch   lattice pitch of the groups in microns
 #   spare_reach   no placeable point may lie farther than this from a group
 #   spare_mix     master and count of each cell of a group
-#   spare_ties    tie cells a group, each tying an even share of its inputs
+#   spare_ties    tie cells a group for the data inputs, besides the one
+#                 that ties the clock pins
 
 # Sample points of the free row area, as {x y} in DBU on a coarse grid
 # A point is free when it lies in a row and outside every fixed instance
@@ -319,7 +321,7 @@ proc place_spares {} {
         }
         set members [lsort -integer -decreasing -index 1 $members]
         set tie_nets {}
-        for {set t 0} {$t < $::spare_ties} {incr t} {
+        for {set t 0} {$t <= $::spare_ties} {incr t} {
             set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo$t]
             set net [odb::dbNet_create $block ${prefix}_tielo${t}_net]
             [$tie findITerm $tie_pin] connect $net
@@ -335,11 +337,15 @@ proc place_spares {} {
                 set base [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]
                 set inst [odb::dbInst_create $block $master ${prefix}_${base}_$index]
                 foreach mterm [$master getMTerms] {
-                    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                    if {[$mterm getIoType] ne "INPUT"} {
                         continue
                     }
-                    [$inst findITerm [$mterm getName]] connect [lindex $tie_nets [expr {$input % $::spare_ties}]]
-                    incr input
+                    if {[$mterm getSigType] eq "CLOCK"} {
+                        [$inst findITerm [$mterm getName]] connect [lindex $tie_nets 0]
+                    } elseif {[$mterm getSigType] eq "SIGNAL"} {
+                        [$inst findITerm [$mterm getName]] connect [lindex $tie_nets [expr {1 + $input % $::spare_ties}]]
+                        incr input
+                    }
                 }
                 if {![$master isSequential] && ![regexp $::clock_gate_pattern [$master getName]]} {
                     lappend untouchable $inst
