@@ -20,6 +20,10 @@ module cluster_tb;
   // interface, Core reset)
   localparam int        CORE_RESET_EDGE  = 3;
   localparam int        LATENCY_LIMIT    = 12;
+  // Insert-queue level that the filled queue must reach, so that INSERT_PEAK bits 5 and 4 are set
+  localparam int        INSERT_PEAK_HIGH = 48;
+  // Core edges after an INSERT_PEAK read's address phase at which a core reset comes after its acknowledge
+  localparam int        PEAK_RESET_LATE  = 32;
   localparam longint    NEVER            = 64'sh3fff_ffff_ffff_ffff;
   localparam real       FAR_FUTURE       = 1.0e30;
 
@@ -240,6 +244,7 @@ module cluster_tb;
   bit           data_error_seen;
   longint       data_lookups_before;
   int           data_peak_before;
+  int           data_epoch;
   table_write   data_writes [$];
   int           data_slots [$];
   bit [31:0]    data_old_word;
@@ -769,6 +774,8 @@ module cluster_tb;
     data_error_seen = 0;
     data_lookups_before = lookups_since_reset;
     data_peak_before = model.insert_peak_low;
+    data_epoch = model.epoch;
+    model.open_peak_window();
     data_writes.delete();
     data_slots.delete();
 
@@ -958,6 +965,10 @@ module cluster_tb;
         end
       end
       KIND_CORE_REG: begin
+        if (int'(data_item.addr) == ADDR_INSERT_PEAK) begin
+          check_peak_read(read_data);
+          return;
+        end
         if (state != CORE_READY) begin
           return;
         end
@@ -978,16 +989,6 @@ module cluster_tb;
                                     idle_install_count));
             end
           end
-          ADDR_INSERT_PEAK: begin
-            if (read_data > INSERT_QUEUE_WORDS || int'(read_data) < data_peak_before
-                || int'(read_data) > model.insert_peak_high) begin
-              model.error($sformatf("INSERT_PEAK read %0d, expected %0d to %0d", read_data, data_peak_before,
-                                    model.insert_peak_high));
-            end else begin
-              model.raise_insert_peak(int'(read_data));
-            end
-            model.bump("insert_peak_reads");
-          end
           default: begin
             if (read_data > 64) begin
               model.error($sformatf("INSERT_LEVEL read %0d, at most 64", read_data));
@@ -1005,6 +1006,23 @@ module cluster_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // Judge an INSERT_PEAK read that ended OKAY, also one that crossed a core reset. The core side sampled
+  // the peak before the reset if the acknowledge won, so the upper bound is the highest of the whole
+  // access, and the read tells nothing about the peak since the reset.
+  function automatic void check_peak_read(bit [31:0] read_data);
+    if (read_data > INSERT_QUEUE_WORDS || int'(read_data) < data_peak_before
+        || int'(read_data) > model.insert_peak_window_high) begin
+      model.error($sformatf("INSERT_PEAK read %0d, expected %0d to %0d", read_data, data_peak_before,
+                            model.insert_peak_window_high));
+    end else if (model.epoch == data_epoch) begin
+      model.raise_insert_peak(int'(read_data));
+    end
+    if (model.epoch != data_epoch) begin
+      model.bump("insert_peak_reads_across_core_reset");
+    end
+    model.bump("insert_peak_reads");
   endfunction
 
   // Number a single transfer without queueing it
@@ -1443,6 +1461,18 @@ module cluster_tb;
     end
   endtask
 
+  // Send only new flows, to every shard, until stopped
+  task automatic send_new_flows(int pipe, ref bit stop);
+    while (!stop) begin
+      while (pipe_queue[pipe].size() >= 3 && !stop) begin
+        @(posedge clk_core);
+      end
+      if (!stop) begin
+        send(make_flow(-1, -1, -1), pipe, 0);
+      end
+    end
+  endtask
+
   // Fill one shard's park buffer behind a flow that waits for an insert credit. Sixteen flows of one
   // lookup each take the shard's credits, so the seventeenth flow's newflow waits for the first of their
   // installs and its install comes after all of theirs, while its own lookups keep parking.
@@ -1740,6 +1770,7 @@ module cluster_tb;
       end
     join
     check_idle_registers();
+    fill_insert_queue_high();
 
     // Write slots while inserts read them
     note("table writes meeting inserts");
@@ -1803,6 +1834,74 @@ module cluster_tb;
     model.require("insert_peak_core_not_ready", 6);
   endtask
 
+  // Hold the insert queue near its 64 entries and read the level and the peak meanwhile. Pipe 0 sends new
+  // flows of one set of shard 0, whose installs wait for each other, so the queue stalls at each of its
+  // entries. The other pipes send only new flows to every shard, which keeps each shard's 16 credits
+  // spent, and table writes take the table ahead of the inserts.
+  task automatic fill_insert_queue_high();
+    bit stop;
+    bit [31:0] level;
+    bit [31:0] peak;
+    bit [31:0] level_max;
+    bit level_error;
+    bit peak_error;
+    bit write_error;
+    int pairs;
+    note($sformatf("insert queue held above %0d entries", INSERT_PEAK_HIGH));
+    stop = 0;
+    level_max = 0;
+    fork
+      load_insert_queue(0, 0, stop);
+      send_new_flows(1, stop);
+      send_new_flows(2, stop);
+      send_new_flows(3, stop);
+      begin
+        while (!stop) begin
+          ahb_write(4 * spare_words[rng.below(spare_words.size())], 32'(rng.next()), write_error);
+        end
+      end
+      begin
+        for (pairs = 0; pairs < 60 && model.get("insert_peak_high_reads") < 4; pairs++) begin
+          ahb_read(ADDR_INSERT_LEVEL, level, level_error);
+          ahb_read(ADDR_INSERT_PEAK, peak, peak_error);
+          if (level_error || peak_error) begin
+            model.error("INSERT_LEVEL or INSERT_PEAK read got ERROR with the insert queue long");
+            continue;
+          end
+          if (level > level_max) begin
+            level_max = level;
+          end
+          if (peak < level || peak > INSERT_QUEUE_WORDS) begin
+            model.error($sformatf("INSERT_PEAK read %0d after INSERT_LEVEL read %0d, expected %0d to %0d", peak,
+                                  level, level, INSERT_QUEUE_WORDS));
+          end
+          if (level >= INSERT_PEAK_HIGH) begin
+            model.bump("insert_level_high_reads");
+          end
+          if (peak >= INSERT_PEAK_HIGH && level >= INSERT_PEAK_HIGH) begin
+            model.bump("insert_peak_high_reads");
+          end
+        end
+        stop = 1;
+      end
+    join
+    wait_idle(20000);
+    wait_cycles(20);
+
+    // Read it idle, where it must hold the highest level read
+    ahb_read(ADDR_INSERT_PEAK, peak, peak_error);
+    $display("[%0t] INSERT_PEAK read %0d after %0d pairs of reads, highest INSERT_LEVEL read %0d", $realtime, peak,
+             pairs, level_max);
+    if (peak_error || peak < INSERT_PEAK_HIGH || peak < level_max || peak > INSERT_QUEUE_WORDS) begin
+      model.error($sformatf("INSERT_PEAK read %0d (%s) after the insert queue was held high, expected %0d to %0d",
+                            peak, peak_error ? "ERROR" : "OKAY",
+                            level_max > INSERT_PEAK_HIGH ? level_max : INSERT_PEAK_HIGH, INSERT_QUEUE_WORDS));
+    end
+    check_idle_peak();
+    model.require("insert_level_high_reads", 1);
+    model.require("insert_peak_high_reads", 1);
+  endtask
+
   // Send new flows one at a time, so that the insert queue holds one entry at most and its peak is exactly 1
   task automatic fill_insert_queue_singly(int flows);
     bit [31:0] data;
@@ -1862,6 +1961,8 @@ module cluster_tb;
       wait_idle(20000);
       check_idle_registers();
     end
+
+    peak_read_meets_core_reset();
 
     // Reset while new flows are installed, with no lookup after it, and the peak must read 0
     note("core reset with the insert queue in use, then INSERT_PEAK before any lookup");
@@ -1955,8 +2056,137 @@ module cluster_tb;
     model.require("dropped_by_reset", 1);
     model.require("insert_peak_cleared_by_core_reset", 1);
     model.require("insert_peak_after_core_reset", 1);
+    model.require("insert_peak_reads_across_core_reset", 1);
+    model.require("insert_peak_reads_meeting_core_reset", 1);
     check_idle_registers();
   endtask
+
+  // Start a core reset at later and later core edges of an INSERT_PEAK read, always at the same phase of
+  // the two clocks, until the read turns from ERROR to OKAY. The step of one core edge is shorter than a
+  // fabric cycle, so at the first offset that ends OKAY the fall of core-ready reaches the fabric side on
+  // the same edge as the acknowledge, and one offset earlier it comes one edge before. The read must then
+  // win with the peak from before the reset, and the ERROR one offset earlier must end on the same edge.
+  task automatic peak_read_meets_core_reset();
+    int core_ps;
+    int fabric_ps;
+    int repeat_cycles;
+    int early;
+    int late;
+    bit early_seen;
+    bit error;
+    int waits;
+    bit [31:0] data;
+    bit [31:0] peak_before;
+    int okay_waits;
+    int error_waits;
+    note("INSERT_PEAK reads meeting the start of a core reset");
+
+    // Find the number of fabric cycles after which both clocks have the same phase again
+    core_ps = int'(period_ns * 1000.0);
+    fabric_ps = int'(FABRIC_PERIOD_NS * 1000.0);
+    repeat_cycles = core_ps / greatest_common_divisor(core_ps, fabric_ps);
+    if (repeat_cycles > 1000) begin
+      model.error($sformatf("the clocks repeat their phase only every %0d fabric cycles, too slow for the reset sweep",
+                            repeat_cycles));
+      return;
+    end
+
+    // Take a reset well after the acknowledge, which must end OKAY
+    late = PEAK_RESET_LATE;
+    peak_reset_trial(late, repeat_cycles, error, waits, data, peak_before);
+    if (error || data !== peak_before) begin
+      model.error($sformatf("INSERT_PEAK read %0d (%s) with a core reset %0d edges after its address phase, expected %0d",
+                            data, error ? "ERROR" : "OKAY", late, peak_before));
+      return;
+    end
+    okay_waits = waits;
+
+    // Halve the range of offsets between the last ERROR and the first OKAY
+    early = 0;
+    early_seen = 0;
+    error_waits = 0;
+    while (late - early > 1 || !early_seen) begin
+      int offset;
+      offset = (late - early > 1) ? (early + late) / 2 : early;
+      peak_reset_trial(offset, repeat_cycles, error, waits, data, peak_before);
+      if (error) begin
+        early = offset;
+        early_seen = 1;
+        error_waits = waits;
+      end else if (offset == early) begin
+        model.error($sformatf("INSERT_PEAK read ended OKAY with a core reset %0d core edges after its address phase",
+                              offset));
+        return;
+      end else begin
+        late = offset;
+        if (data !== peak_before) begin
+          model.error($sformatf("INSERT_PEAK read %0d with OKAY as a core reset began, expected %0d from before it",
+                                data, peak_before));
+        end
+        if (waits != okay_waits) begin
+          model.error($sformatf("INSERT_PEAK read OKAY after %0d wait states, %0d at the same clock phase before",
+                                waits, okay_waits));
+        end
+      end
+    end
+    $display("[%0t] INSERT_PEAK read: ERROR after %0d wait states with the reset at core edge %0d, OKAY after %0d at %0d",
+             $realtime, error_waits, early, okay_waits, late);
+    if (error_waits != okay_waits) begin
+      model.error({$sformatf("INSERT_PEAK read cut by a core reset ended after %0d wait states, %0d for the OKAY ",
+                             error_waits, okay_waits),
+                   "one core edge later, so the acknowledge lost to core-ready falling on the same edge"});
+    end
+    model.bump("insert_peak_reads_meeting_core_reset");
+  endtask
+
+  // Raise the peak with new flows, read it idle, and read it again with a core reset starting a number of
+  // core edges after the address phase
+  task automatic peak_reset_trial(int offset, int repeat_cycles, output bit error, output int waits,
+                                  output bit [31:0] data, output bit [31:0] peak_before);
+    bit peak_before_error;
+    int id;
+    for (int i = 0; i < 16; i++) begin
+      send(make_flow(-1, -1, -1), i % PIPES, 0);
+    end
+    wait_idle(5000);
+    wait_cycles(20);
+    ahb_read(ADDR_INSERT_PEAK, peak_before, peak_before_error);
+    if (peak_before_error || peak_before == 0) begin
+      model.error($sformatf("INSERT_PEAK read %0d (%s) after new flows", peak_before,
+                            peak_before_error ? "ERROR" : "OKAY"));
+    end
+
+    // Start the read at the phase of the other trials
+    do begin
+      @(posedge clk_fabric);
+    end while (fabric_cycle % repeat_cycles != 0);
+    id = ahb_post(0, ADDR_INSERT_PEAK, 2, 0, 1, TRANS_NONSEQ, fabric_cycle + 4);
+    wait (data_active && data_item.id == id);
+    repeat (offset + 1) @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    repeat (4) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    ahb_wait(id);
+    error = ahb_error[id];
+    waits = ahb_waits[id];
+    data = ahb_read_data[id];
+    note($sformatf("core reset %0d core edges after the address phase: INSERT_PEAK read %0d, %s after %0d wait states",
+                   offset, data, error ? "ERROR" : "OKAY", waits));
+    wait_core_ready(400);
+    while (core_window) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  function automatic int greatest_common_divisor(int first, int second);
+    while (second != 0) begin
+      int rest;
+      rest = first % second;
+      first = second;
+      second = rest;
+    end
+    return first;
+  endfunction
 
   // A read in the first cycle after a core reset sees the peak of the lookups since, and no older one
   function automatic void check_peak_after_core_reset(int id);

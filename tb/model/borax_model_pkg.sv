@@ -313,6 +313,10 @@ package borax_model_pkg;
     int           insert_peak_high;
     int           set_flows [int];
 
+    // Highest upper bound since a register access began. A core reset clears the bounds but not this,
+    // because an access that the core side acknowledged as the reset came ends OKAY with the old peak.
+    int           insert_peak_window_high;
+
     // counters
     int           count [string];
     longint       max_latency;
@@ -333,6 +337,7 @@ package borax_model_pkg;
       insert_waiting = 0;
       insert_peak_low = 0;
       insert_peak_high = 0;
+      insert_peak_window_high = 0;
     endfunction
 
     function void error(string message);
@@ -422,6 +427,9 @@ package borax_model_pkg;
         insert_waiting++;
         if (insert_waiting > insert_peak_high && insert_peak_high < INSERT_QUEUE_WORDS) begin
           insert_peak_high = insert_waiting;
+        end
+        if (insert_peak_high > insert_peak_window_high) begin
+          insert_peak_window_high = insert_peak_high;
         end
       end
 
@@ -662,6 +670,11 @@ package borax_model_pkg;
       if (level > insert_peak_low) begin
         insert_peak_low = level;
       end
+    endfunction
+
+    // Start the window of a register access at the present upper bound
+    function void open_peak_window();
+      insert_peak_window_high = insert_peak_high;
     endfunction
 
     // With both bounds equal the peak is known exactly
