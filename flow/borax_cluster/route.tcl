@@ -43,12 +43,14 @@ set eco_hold_margin $hold_margin
 # its repair saw. A flop of u_egress0 drove its output port through 21 fF
 # at a 333 ps slew and missed setup by 24 ps at SS.
 #
-# The setup margin covers the gap to flat timing, whose reference register
-# lies among the partitions' registers: a pipe request input read +5.2 ps
-# here and -0.8 ps flat.
+# The setup margin covers the gap to flat timing at the ports, whose
+# reference register lies among the partitions' registers there and so
+# launches every input 15.2 ps later (Borax-FC integration notes, Flat and
+# view-based timing at the ports). With 10 ps, a pipe request input of
+# the first layout with spares read +9.4 ps at sign-off and -2.4 ps flat.
 proc eco_repair {} {
     repair_design
-    repair_timing -setup -setup_margin 10
+    repair_timing -setup -setup_margin 16
 }
 
 # Gate the top's own scan outputs with scan enable
