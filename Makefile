@@ -205,6 +205,22 @@ SPARE_STAGE ?= final
 check-spares: $(BUILD)/$(SPARE_STAGE)/done
 	python3 scripts/check_spares.py $(BUILD)/$(SPARE_STAGE)/$(TOP).def $(addprefix --lef ,$(GDS_LEFS)) --reach 30 --share 0.015 0.03
 
+# Trial metal-only change with the spares of the routed top, and the
+# checks that it can affect (tests/spare_trial)
+TRIAL_BUILD := build/$(TOP_LEVEL)_trial
+.PHONY: spare-trial
+spare-trial:
+	@$(MAKE) --no-print-directory gds LEVEL=$(TOP_LEVEL)
+	@$(MAKE) --no-print-directory -s $(TRIAL_BUILD)/design.tcl LEVEL=$(TOP_LEVEL) BUILD=$(TRIAL_BUILD)
+	@mkdir -p $(TRIAL_BUILD)/final
+	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=$(TRIAL_BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
+		$(PNR) $(PNR_LOG) $(TRIAL_BUILD)/final/run.log tests/spare_trial/trial.tcl > /dev/null 2>&1 \
+		|| { tail -n 30 $(TRIAL_BUILD)/final/run.log; exit 1; }
+	@grep '^trial:' $(TRIAL_BUILD)/final/run.log
+	signoff run tests/spare_trial/$(TOP_LEVEL)_trial.toml --only frozen,placement,routing,parasitics,slack,clocks,electrical,equiv,structure \
+		-j $(THREADS) --out build/signoff/trial > build/signoff/trial.log 2>&1; tail -n 3 build/signoff/trial.log
+	@grep -q '^SIGNOFF PARTIAL' build/signoff/trial.log && ! grep -q '^FAIL' build/signoff/trial.log
+
 # Checks that sign-off does not make, on the final netlist or else the placed one
 .PHONY: scan-shift four-state vt-share flat-timing ir-maps check-spares
 scan-shift:
