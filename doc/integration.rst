@@ -249,6 +249,77 @@ SRAM macros
 The macros are the kit's abstract SRAMs. Their read takes about 218 ps after the clock before the derate, and every input needs about 50 ps of hold. Every figure in this section is an estimate.
 
 
+Spare cells
+-----------
+
+Both levels carry spare groups in their base layers for a change in metal only (Borax-FC specification, Spare cells). Each group is a cluster of 26 RVT cells (inverters, buffers, two-input gates, two ``XOR2x2`` and two ``XNOR2x2``, AOI and OAI gates, two ``SDFHx1`` scan flops and an ``ICGx1``) with four ``TIELOx1``. The shard has 16 groups on a 36 um lattice, so each copy at the top brings its own, and the top has 42 on a 25 um lattice over its regions, the vertical channels and both repeater islands. The SRAMs, the partitions, the keep-out and the horizontal channel outside its islands hold none. ``spares.rpt`` in each level's ``global_place`` folder lists every group with its centre, and the layout pictures outline them in magenta.
+
+Find the spares by name. Every instance is ``spare_g<group>_<cell>_<index>`` and its tie cells ``spare_g<group>_tielo<n>``, and the clock pins of a group are on ``spare_g<group>_tielo0_net`` alone. Inside a shard copy the names carry the copy's prefix (``u_shard0/spare_g3_...``). The cells stand ``FIXED`` in the DEF, and the gates, the ties and the tie nets are ``dont_touch`` in the database.
+
+A metal-only change takes the group nearest the logic it mends, and the neighbouring groups for more cells. For each spare cell it uses, it takes the inputs off their tie nets, reroutes what remains of those nets inside the group, and routes the new nets to the inputs and from the output. A spare flop takes its clock from a leaf of the same clock and gating as the flops that it talks to, and a spare clock gate drives only the flops of its own group. A flop that must be scanned is stitched between two neighbours of the nearest chain of its clock, with its scan enable on ``scan_en``, and the change then writes a new chain report and runs the scan shift again. The change keeps every cell in its place, so only the routing layers' masks are new. Time it in every mode and corner on its extracted wires, and check its equivalence with a map from the spare flops to the new registers.
+
+
+Flat and view-based timing at the ports
+---------------------------------------
+
+In release 1.0.1 the worst setup path at SS in function mode is the same in both of the top's hand-off timings. It runs from the east-edge input ``pipe2_rsp_ready`` to ``u_egress2.u_arbiter.above_q[3]`` in the egress arbiter of pipe 2. It has +20.3 ps in ``build/borax_cluster/handoff/timing/borax_cluster_func_SS_setup.rpt``, where the shards are timed as their Liberty views, and +5.2 ps in ``build/borax_cluster/handoff/flat_timing/func_SS/setup.rpt``, where they are timed as their netlists and SPEF. The path does not enter a shard. ``pipe2_rsp_ready`` is a port of the top, and the port (11.82 ps slew, 0.83 fF), the eleven cells up to the flop and the capture clock are the same top cells with the same delays in both reports.
+
+The whole difference comes from the launch edge of the input delay. The functional constraints take every ``clk_core`` port budget from the register whose clock arrival is nearest the mean arrival of ``clk_core``, and the input delay is launched at that register's late arrival. The mean is taken over the registers that the session can see. In the view-based timing the shards' registers are hidden inside their views, so the mean is that of the top's 11,200 registers and three SRAM clock pins, and the register chosen is ``u_response1.g_queue[2].u_queue.g_entry[1].data_q[49]`` of the top. Flat timing adds the copies' 19,460 registers, which arrive at 457.56 ps on average, and their 20 SRAM clock pins. This moves the mean 11.71 ps later, and the register chosen is ``u_shard0/g_park_slot[36].u_next.q[5]`` inside a shard. Because its clock path is longer, the 5% derate widens its early-to-late spread, which adds 3.45 ps to its late arrival.
+
+.. list-table:: Worst setup path at SS, function mode, release 1.0.1 (ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part of the path
+     - view-based
+     - flat
+     - flat minus view-based
+   * - mean clock arrival that chooses the reference register
+     - 439.17
+     - 450.88
+     - +11.71
+   * - half the early-to-late spread at that register
+     - 32.98
+     - 36.43
+     - +3.45
+   * - launch of the input delay (late arrival at that register)
+     - 472.15
+     - 487.31
+     - +15.16
+   * - input delay
+     - 410.00
+     - 410.00
+     - 0.00
+   * - port to flop input, eleven cells and their wires
+     - 353.08
+     - 353.08
+     - 0.00
+   * - capture clock at ``above_q[3]``
+     - 406.07
+     - 406.07
+     - 0.00
+   * - setup uncertainty
+     - 27.00
+     - 27.00
+     - 0.00
+   * - clock reconvergence pessimism removed
+     - 0.00
+     - 0.00
+     - 0.00
+   * - library setup time
+     - 32.50
+     - 32.50
+     - 0.00
+   * - slack
+     - +20.34
+     - +5.18
+     - -15.16
+
+No other part differs. Both timings derate the top's cells and wires by 5%. A shard view takes that 5% on each of its arcs as a whole (``u_shard1`` from ``clk_core`` to ``newflow_valid`` is 469.67 ps in the view and 493.15 ps on a path), but no view arc lies on this path. Neither timing removes common path pessimism between the reference register and the capturing flop. The other ``clk_core`` ports move with the reference. Every input is launched 15.16 ps later in flat timing, so the worst pipe request input has 29.83 ps with the views and 14.68 ps flat. An output's required time moves 8.27 ps later, and it loses the common path pessimism that the launching flop no longer shares with the reference register. The worst response output loses this way, from 99.94 to 85.85 ps with 42.44 and 20.09 ps of pessimism removed, and the worst request ready output gains, from 160.15 to 168.41 ps. The port budgets above count from the mean arrival of the top's own registers, as the view-based timing does. If you time the block flat, its port slacks are measured from a mean 11.71 ps later.
+
+In flat timing the shards' registers arrive 18.39 ps after the top's on average. The shard clock pins arrive at 269.18 to 286.47 ps, and with the 170.1 ps of the shard's SS latency view they would put the registers 8.28 ps after the top's. The copies' own trees take 180.21 ps on average, 10.11 ps more than the latency view gives, and the cause of that gap was not traced. The hand-off reports give the launch, capture, path and slack figures to one decimal. The two decimals of the table, the mean arrivals, register counts and early arrivals, the view arc and the other port paths were read in a rerun of the same two sessions on the 1.0.1 databases with the same scripts and constraints, which agrees with the reports to their last decimal. Only function mode at SS was examined.
+
+
 Open items
 ----------
 
