@@ -184,6 +184,12 @@ set setup_margin 0.0
 # extracted wires and sign-off's, rounded up. The layout signed off at
 # 34467bc read +12.0 ps in the flow and +11.4 ps at sign-off.
 set hold_margin 1
+# Hold repair on the global routes pads only the ends that miss the
+# margin, and leaves the padding of near misses to the repair on the
+# extracted wires. Padding them there put 1,529 buffers on 7 failing ends
+# of the pipe request inputs in the first layout with spares, and two of
+# them cost a request input 62 ps of setup at SS.
+set route_hold_missed_only 1
 
 # Spare cells (specification, Spare cells): groups on a lattice of
 # 25 um over the core, moved to the nearest free row area or dropped

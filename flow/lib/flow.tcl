@@ -359,8 +359,8 @@ proc check_overflow {congestion_file} {
 # Repair hold, with the delay cells free for it alone
 # Freed for every repair, they became port buffers and slew buffers too,
 # where a weak cell serves badly.
-proc repair_hold {margin} {
+proc repair_hold {margin {missed_only 0}} {
     unset_dont_use $::delay_cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}[expr {$missed_only ? "-hold_missed_only" : ""}]
     set_dont_use $::delay_cells
 }

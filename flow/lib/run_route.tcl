@@ -78,7 +78,7 @@ report_to global_route_timing.rpt {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin [expr {[info exists route_hold_missed_only] && $route_hold_missed_only}]
 buffer_port_logic
 level_step before_legalize
 detailed_placement
