@@ -337,11 +337,23 @@ foreach bterm [$block getBTerms] {
 if {$chains != $target_chains} {
     miss "$chains scan inputs, not $target_chains chains"
 }
+# Every scan flop in a chain on scan_en, the spares in none, with their
+# scan enable tied low in their group
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $scan_twins $master]} {
         miss "[$inst getName] is a plain flop ($master) with no scan"
+    } elseif {$master in $scan_masters && [regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} {
+        incr spare_flops
+        if {[dict exists $in_chain $inst]} {
+            miss "spare flop [$inst getName] is in chain [dict get $in_chain $inst]"
+        }
+        set enable [[scan_pin $inst enable] getNet]
+        if {$enable eq "NULL" || ![regexp "^spare_g${group}_tielo\[0-9\]+_net\$" [$enable getName]]} {
+            miss "spare flop [$inst getName] has scan enable off its group's ties"
+        }
     } elseif {$master in $scan_masters} {
         incr flops
         if {![dict exists $in_chain $inst]} {
@@ -353,7 +365,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "check: $flops scan flops in $chains chains"
+puts "check: $flops scan flops in $chains chains, $spare_flops spare flops in none"
 
 # Routing layers
 set limits_file signoff/$level.limits.toml
@@ -405,7 +417,8 @@ puts "check: signals stay on $top_layer and below"
 set counts {}
 set cells 0
 foreach inst [$block getInsts] {
-    if {[regexp $flavour_pattern [[$inst getMaster] getName] -> flavour] && [[$inst getMaster] getName] ne $tap_master && [[$inst getMaster] getName] ni $filler_masters} {
+    if {[regexp $flavour_pattern [[$inst getMaster] getName] -> flavour] && [[$inst getMaster] getName] ne $tap_master && [[$inst getMaster] getName] ni $filler_masters
+            && ![string match spare_g* [$inst getName]]} {
         dict incr counts $flavour
         incr cells
     }

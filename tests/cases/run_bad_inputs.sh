@@ -106,6 +106,15 @@ expect_fail spares_untied spare_check "$work/spares_untied.def"
 expect_fail spares_loaded spare_check "$work/spares_loaded.def"
 expect_fail spares_missing spare_check "$work/none.def"
 
+# Spare flops whose scan enable is on no tie of their group
+mkdir -p "$work/spare_enable/place"
+sed -E 's/^( *- )spare_g0_tielo([0-9])_net /\1other_tie\2_net /' "$spare_def" > "$work/spare_enable/place/borax_shard.def"
+grep -q 'other_tie1_net' "$work/spare_enable/place/borax_shard.def" || { echo "no tie net of group 0 in $spare_def"; echo "BAD INPUTS FAIL"; exit 1; }
+cp build/borax_shard/design.tcl "$work/spare_enable/design.tcl"
+touch "$work/spare_enable/place/done"
+expect_fail spare_flop_enable make --no-print-directory check-floorplan LEVEL=borax_shard BUILD="$work/spare_enable" CHECK_STAGE=place \
+  -o "$work/spare_enable/place/done"
+
 # ECO derivation on a small pair: the good case finds the changed register
 # and the new one; a renamed register, or a new one that the patch does not
 # name, stops it
