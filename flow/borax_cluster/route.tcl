@@ -53,6 +53,15 @@ proc eco_repair {} {
     repair_timing -setup -setup_margin 16
 }
 
+# Repair the slews that the hold buffers on the extracted wires bring,
+# then hold again where that took some away. A delay cell that the hold
+# repair put on the address net of both table SRAMs, 47 um apart, drove it
+# at 357 ps against the limit of 320 ps at SS.
+proc after_eco_hold {} {
+    repair_design
+    repair_hold $::eco_hold_margin
+}
+
 # Gate the top's own scan outputs with scan enable
 # The RTL ties scan_out low and the testbench holds the netlist to that in
 # function mode. The buffer that ends each of the top's chains, named or

@@ -39,6 +39,7 @@ remove_fillers
 global_route -start_incremental
 level_step eco_repair
 repair_hold $eco_hold_margin
+level_step after_eco_hold
 
 # Repair setup on the extracted wires too
 # Sign-off's extraction reads a few ps worse than the flow's, so a level

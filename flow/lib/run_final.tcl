@@ -45,6 +45,9 @@ report_to timing_typical.rpt {
 report_to electrical.rpt {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+set electrical [open [file join $report_dir electrical.rpt]]
+puts "flow: [regexp -all -line {VIOLATED} [read $electrical]] pins over their slew, capacitance or fanout limit"
+close $electrical
 report_to power.rpt {report_power -corner typical}
 report_to cells.rpt {report_cell_counts}
 set utilization_figures [utilization]
