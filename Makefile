@@ -22,7 +22,7 @@ FLOW_COMMON := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/s
 # The partitions' views, which every stage of the level above reads
 PARTITION_VIEWS := $(foreach level,$(GDS_PARTITIONS),build/$(level)/views/$(level).lef \
 	$(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib build/$(level)/views/$(level)_$(corner).latency))
-STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
+STAGE_FILES_floorplan := $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/$(LEVEL)/pins.tcl)
 STAGE_FILES_clock := $(wildcard flow/$(LEVEL)/clock.tcl)
 STAGE_FILES_route := $(wildcard flow/$(LEVEL)/route.tcl) flow/lib/detail_route.tcl
 STAGE_FILES_eco := $(STAGE_FILES_route)

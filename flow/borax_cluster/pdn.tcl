@@ -204,4 +204,30 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:0-[expr {$west_x1 -
 # placed 84 nm from u_shard3, left its via 61 nm from the partition's
 # edge, under the wide-metal spacing, however often it was routed.
 set_io_pin_constraint -pin_names [get_ports $channel_pins] -region bottom:[expr {$channel_x1 - $vertical_channel + 0.5}]-[expr {$channel_x1 - 0.5}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Keep the pins of release 1.0.1, which the pin placer chose under the
+# constraints above, so that a new netlist moves none of them. The placer
+# runs only for a top with no kept pins.
+set kept_pins [file join $level_dir pins.tcl]
+if {[file exists $kept_pins]} {
+    source $kept_pins
+    set tech [[ord::get_db] getTech]
+    foreach pin $fixed_pins {
+        lassign $pin name layer x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "kept pin $name is no port of $top"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            fail "port [$bterm getName] has no kept pin"
+        }
+    }
+    puts "floorplan: [llength $fixed_pins] pins kept from [file tail $kept_pins]"
+} else {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
