@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.1 is the same block with one more register, added by an ECO on the routed top of release 1.0.1 (Release 1.1: the INSERT_PEAK ECO). Its ports, pins, outline, clocks, bumps and shards are those of release 1.0.1, so everything below holds for both, and its hand-off views are built into ``build/borax_cluster_eco/handoff``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.2 is a new base of both levels, with the ``INSERT_PEAK`` register of release 1.1 in its RTL and spare cells in the shard and the top. Its ports, pins, outline, clocks and bumps are those of release 1.0.1, so integration sees no change but the register at 0x110C, and its hand-off views are built into ``build/LEVEL/handoff``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -100,7 +100,7 @@ In shift mode every port of both levels has 2.0 ns outside, with a BUFx2 driver 
 Pins and floorplan
 ------------------
 
-The tables below are generated from the routed layout of each level (``scripts/integration_tables.py``). A position is a pin centre in um from the lower-left corner of the outline, along its edge (x on the north and south edges, y on the east and west edges). A bus is listed once for each edge and layer that its bits use. Each budget is the function-mode input or output delay that the port must meet, as in the table above.
+Every pin of release 1.2 stands where it stood in release 1.0.1: the shard's pins come from its unchanged floorplan, and the top's floorplan places its pins from ``flow/borax_cluster/pins.tcl``, which is written from the routed DEF of release 1.0.1 (``scripts/pins_from_def.py``). The tables below are generated from the routed layout of each level (``scripts/integration_tables.py``). A position is a pin centre in um from the lower-left corner of the outline, along its edge (x on the north and south edges, y on the east and west edges). A bus is listed once for each edge and layer that its bits use. Each budget is the function-mode input or output delay that the port must meet, as in the table above.
 
 .. include:: generated/integration_tables.rst
    :start-after: .. begin edges of borax_cluster
@@ -180,7 +180,7 @@ Borax-FC has full scan with clock gating at both levels. The chains are stitched
      -
      -
 
-No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's west core chains (0 to 26) 285 or 286, its east core chains (27 to 39) 269 or 270, and its fabric chain 94. In release 1.1 the ECO adds the seven ``INSERT_PEAK`` flops to core chain 29, which then holds 277 (``scan_chains.rpt`` of the ECO's hand-off). No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high.
+No chain holds more than 300 flops. The shard's chains hold 270 or 271 flops, the top's west core chains (0 to 26) 285 or 286, its east core chains (27 to 39) 269 or 270, and its fabric chain 94, so each chain can take at least 14 more flops. The spare flops are in no chain (see Spare cells). No chain mixes clocks, so there are no lockup latches. Run shift at 200 MHz on both clocks with ``scan_en`` high.
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low while ``scan_en`` is low. Strobe ``scan_out`` only while ``scan_en`` is high, and raise ``scan_en`` at least one shift cycle before the first strobe, because the path from ``scan_en`` through the gates to ``scan_out`` (about 1.5 ns inside the block) is timed over two shift periods. Hold ``scan_en`` low in function mode. The clock gates are transparent while ``scan_en`` is high. The core reset synchronizer flops are on the chains, so the test patterns control the core reset. ``rst_fabric_n`` reaches the fabric flops directly and is an input of the patterns. It has no effect during shift, because the scan path bypasses the reset logic.
 
@@ -323,10 +323,11 @@ In flat timing the shards' registers arrive 18.39 ps after the top's on average.
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS) in the release run that the README names, and nothing stands in ``signoff/pending``.
+Both levels of release 1.2 are signed off (SIGNOFF PASS) in the release run that the README names, and nothing stands in ``signoff/pending``.
 
-Other figures that you may want to know:
+Other figures that you may want to know, from the layouts of release 1.2:
 
-- Flat timing across the cluster meets hold at FF by 11.7 ps and setup at SS by 5.2 ps, the latter on ``pipe2_rsp_ready`` into the egress arbiter of pipe 2. The top timed on the shard's views reads +12.0 ps and +20.3 ps in the hand-off reports, and sign-off +11.9 ps and +24.8 ps. Keep the east-edge ready inputs within their budget.
-- The top places at 51.95% of its placeable area against its 52%. Global placement keeps the strip beside the keep-out below 30% density, so the rest of the placeable area fills 53.5%.
+- Flat timing across the cluster meets hold at FF by 9.6 ps, on ``scan_in[40]`` into the first stage of the core-ready synchronizer, and setup at SS by 2.2 ps, on ``pipe3_rsp_ready`` into the egress arbiter of pipe 3. The top timed on the shard's views reads +9.6 ps and +17.5 ps in the hand-off reports, and sign-off +7.4 ps and +19.3 ps. Keep the east-edge ready inputs within their budget: flat timing measures them from a reference 15 ps later, as derived above for release 1.0.1.
+- The top places at 51.94% of its placeable area on its functional cells against its 52%, and at 52.84% with the spare cells and their ties. Global placement keeps the strip beside the keep-out below 30% density.
+- The top's worst static drop is at a clock buffer at the west end of a row beside the selection table's SRAM, 4.6 um from the row's first via to the straps (run record "Release 1.2: spare cells and INSERT_PEAK in the RTL", section Release 1.2 against release 1.0.1). The sum of both levels at 1.25 times the load stays within 3% on both rails.
 - Mutants that the benches do not catch are listed in the Borax-FC design review, with the reason that no port shows them.

@@ -592,34 +592,39 @@ SLVT cells must stay at or below 35% of the cells at each level. Synthesis maps 
 Size
 ----
 
-The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic, about 104,000 placed cells in all. Both levels have been routed, and the sizes below are measured. They are compared by placed standard cells (fill, decap and taps aside), and the synthesized counts are given beside them. Nothing is added to reach a size and no function is cut to leave one.
+The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic, about 104,000 placed cells in all. Both levels have been routed, and the sizes below are measured on the layouts of release 1.2. They are compared by placed standard cells (fill, decap and taps aside, SRAMs and partitions counted), with the spare cells and their ties apart, and the synthesized counts are given beside them. Nothing is added to reach a size and no function is cut to leave one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 18 18 16 18
 
    * - level
      - synthesized
-     - placed
+     - placed, functional
+     - spares and ties
      - planned
    * - ``borax_shard``, each copy
      - 15,604
-     - 20,085
+     - 19,918
+     - 480
      - 22,000
    * - ``borax_cluster``, own cells
-     - 34,633
-     - 43,475
+     - 34,678
+     - 43,259
+     - 1,260
      - 34,633
    * - unique (one shard and the top)
      -
-     - 63,560
+     - 63,177
+     - 1,740
      - 56,633
    * - total (four shards and the top)
      -
-     - 123,815
+     - 122,931
+     - 3,180
      - 122,633
 
-The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. Against the requirements' own figures, the top's placed cells are 2.7 times its 16,000, and the cluster's 123,815 are 19% above about 104,000; the shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt`` of the release 1.0.1 layouts, with the level's SRAMs and partitions. Of the top's placed cells 2,709 are hold cells and 1,113 are clock buffers, and of the shard's 2,665 are hold cells (``runs/hold_repair.rst``, whose figures are those of release 1.0).
+The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. The top's synthesis has 45 more cells since ``INSERT_PEAK`` joined the RTL. Against the requirements' own figures, the top's functional placed cells are 2.7 times its 16,000, and the cluster's 122,931 are 18% above about 104,000. The shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt``. Of the top's placed cells 2,453 are hold cells and 1,176 are clock buffers, and of the shard's 2,446 are hold cells. Release 1.0.1 placed 20,085 cells in the shard and 43,475 at the top, with 2,665 and 2,709 hold cells (``runs/release_1_2.rst``).
 
 Tracker size
 ~~~~~~~~~~~~
@@ -731,7 +736,7 @@ The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000
 Scan chains
 ~~~~~~~~~~~
 
-The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops. At the top the chains of each clock are stitched region by region, so that no chain crosses the channel or a partition, and the flops counted below are those of the last placement.
+The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops. At the top the chains of each clock are stitched region by region, so that no chain crosses the channel or a partition, and the flops counted below are those of the release 1.2 placement. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -745,10 +750,10 @@ The chain counts in ``borax_pkg`` are set from the first synthesis so that no ch
      - 270 or 271
    * - top, ``clk_core``, west region
      - 27
-     - 285 or 286 (7,696 flops)
+     - 285 or 286 (7,700 flops)
    * - top, ``clk_core``, east region
      - 13
-     - 269 or 270 (3,503 flops)
+     - 269 or 270 (3,507 flops)
    * - top, ``clk_fabric``, east region
      - 1
      - 94
@@ -879,6 +884,8 @@ The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the 
      - 52.0% (51.95%, target 52%)
 
 The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of release 1.0.1. The top's outline was narrowed from 64 um regions after the freeze, with no RTL change (see `Top`_). After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
+
+The one RTL change since the freeze is commit ``9fa825b``, which takes ``INSERT_PEAK`` into the top's RTL for release 1.2. Its reason is the released functional change of release 1.1, taken into the next base, so that the base holds the register without an ECO. The folded files equal release 1.1's patched copy file for file. The shard's RTL, the ports and the outlines do not change.
 
 Protocol model
 --------------

@@ -77,6 +77,9 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 22    ``a6842e6``  whole sign-off, ``make signoff``    +11.6  0    +10.9  5         0, 0   3,331
 23    ``5b158d9``  whole sign-off, clean, judged       +11.6  0    +10.9  5         0, 0   3,331
 24    ``4fd6d41``  whole sign-off, clean, judged       +11.6  0    +10.9  5         0, 0   3,331
+25    ``d390324``  sign-off, 24-cell spare groups      +16.4  0    +9.2   2         0, 0   3,355
+26    ``27c0f66``  sign-off, 26-cell spare groups      +9.5   0    +9.1   2         0, 0   3,373
+27    ``78e47ed``  whole sign-off, recorded            +9.5   0    +9.1   2         0, 0   3,373
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -132,6 +135,17 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 26    ``a6842e6``  whole sign-off, ``make signoff``    +24.8    0       +11.9  51        0, 0   7,252
 27    ``5b158d9``  whole sign-off, clean, judged       +24.8    0       +11.9  51        0, 0   7,252
 28    ``4fd6d41``  whole sign-off, clean, judged       +24.8    0       +11.9  51        0, 0   7,252
+29    ``d390324``  place, 24-cell spare groups         n/a      n/a     n/a    n/a       n/a    n/a
+30    ``d390324``  ECO and final, spare ties free      +10.0    0       +12.1  49        0      n/a
+31    ``27c0f66``  sign-off ``borax_cluster_full``     +9.2     0       +12.3  49        0, 0   7,473
+32    ``27c0f66``  ECO and final, no top spares        +44.8    0       +7.2   n/a       0      n/a
+33    ``71b6e0a``  ECO and final, setup margin 16      +16.0    0       +13.1  49        0      n/a
+34    ``e8aef4e``  ECO and final, no hold padding      +15.4    0       -8.3   38        0      n/a
+35    ``e8aef4e``  ECO and final, no hold padding on   +15.8    0       +8.8   41        0      n/a
+                   global routes
+36    ``e8aef4e``  whole sign-off, recorded            n/a      n/a     n/a    41        n/a    n/a
+37    ``78e47ed``  whole sign-off, recorded            +13.3    0       +11.4  41        0, 0   7,413
+38    ``ef32eb6``  whole sign-off, recorded            +19.3    0       +7.4   38        0, 0   7,426
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -174,6 +188,19 @@ Run 27 (and the shard's 23) is the judging run of release 1.0.1: ``make signoff`
 clean checkout of ``5b158d9`` as committed, without recording, whose record check
 compares with the figures that runs 26 and 22 recorded. Every verdict passed, and both
 final DEFs have the same SHA-256 as before.
+
+Runs 29 to 38 (and the shard's 25 to 27) are release 1.2: the folded ``INSERT_PEAK``
+and the spare groups (``release_1_2.rst``). Run 29 stopped at placement on a spare's
+tie cell that the top's tie mover tried to move. Run 31 passed every timing check but
+missed flat timing by 2.4 ps, and its levels and record checks failed because the
+shard's run was rebuilt beside it and its figures were not recorded. Run 32 built the
+top with no spares to find what the spares cost in hold cells. Run 34 left -8.3 ps of
+hold after its last route and was not taken. Run 36 was stopped when its top failed
+the slew of two hold cells at the table SRAMs' address pins, which the repair after
+the hold ECO now mends. Run 37 (T8 in ``release_1_2.rst``) passed every check; run 38
+(T9) is T8 on release 1.0.1's pins, the layout of release 1.2, and its figures and the
+shard's run 27 are those recorded in ``signoff.csv``. Hold of runs 30 and 32 to 35 is
+the flow's own on extracted wires.
 
 Rows of the ECO of release 1.1 on the top (``borax_cluster_eco``), in the same units.
 Each build starts from the routed top of run 26 and adds the same gate-level patch;

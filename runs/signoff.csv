@@ -1,47 +1,31 @@
 name,figure,value
 borax_cluster,bench_hit_latency_cycles,11
 borax_cluster,bench_sustained_lookups_per_cycle,3.156
-borax_cluster,cell_area_um2,7251.51
+borax_cluster,cell_area_um2,7425.89
 borax_cluster,core_area_um2,90151.3
 borax_cluster,die_area_um2,90151.3
-borax_cluster,excepted_endpoints,12281
+borax_cluster,excepted_endpoints,12288
 borax_cluster,exceptions,17
-borax_cluster,hold_slack_ns,0.011937
+borax_cluster,hold_slack_ns,0.0074
 borax_cluster,max_delays_ns,3.909
 borax_cluster,multicycles,3
 borax_cluster,period_ns,0.909
-borax_cluster,power_mw,142.776
-borax_cluster,setup_slack_ns,0.024821
-borax_cluster,synth_cells,34633
-borax_cluster,timed_endpoints,59291
-borax_cluster,wire_length_um,491372
-borax_cluster_eco,bench_hit_latency_cycles,11
-borax_cluster_eco,bench_sustained_lookups_per_cycle,3.156
-borax_cluster_eco,cell_area_um2,7262.28
-borax_cluster_eco,core_area_um2,90151.3
-borax_cluster_eco,die_area_um2,90151.3
-borax_cluster_eco,excepted_endpoints,12288
-borax_cluster_eco,exceptions,17
-borax_cluster_eco,hold_slack_ns,0.011937
-borax_cluster_eco,max_delays_ns,3.909
-borax_cluster_eco,multicycles,3
-borax_cluster_eco,period_ns,0.909
-borax_cluster_eco,power_mw,142.765
-borax_cluster_eco,setup_slack_ns,0.02464
-borax_cluster_eco,synth_cells,34678
-borax_cluster_eco,timed_endpoints,59326
-borax_cluster_eco,wire_length_um,492235
+borax_cluster,power_mw,143.107
+borax_cluster,setup_slack_ns,0.019336
+borax_cluster,synth_cells,34678
+borax_cluster,timed_endpoints,59326
+borax_cluster,wire_length_um,488047
 borax_shard,bench_hit_latency_cycles,6
-borax_shard,cell_area_um2,3330.95
+borax_shard,cell_area_um2,3373.2
 borax_shard,core_area_um2,16448.1
 borax_shard,die_area_um2,17006.8
 borax_shard,excepted_endpoints,4
 borax_shard,exceptions,5
-borax_shard,hold_slack_ns,0.010908
+borax_shard,hold_slack_ns,0.009134
 borax_shard,max_delays_ns,5.909
 borax_shard,period_ns,0.909
-borax_shard,power_mw,29.6159
-borax_shard,setup_slack_ns,0.011582
+borax_shard,power_mw,29.5647
+borax_shard,setup_slack_ns,0.00948
 borax_shard,synth_cells,15604
 borax_shard,timed_endpoints,26467
-borax_shard,wire_length_um,169621
+borax_shard,wire_length_um,168061
