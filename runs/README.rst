@@ -80,6 +80,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 25    ``d390324``  sign-off, 24-cell spare groups      +16.4  0    +9.2   2         0, 0   3,355
 26    ``27c0f66``  sign-off, 26-cell spare groups      +9.5   0    +9.1   2         0, 0   3,373
 27    ``78e47ed``  whole sign-off, recorded            +9.5   0    +9.1   2         0, 0   3,373
+28    ``4f41186``  whole sign-off, clean, judged       +9.5   0    +9.1   2         0, 0   3,373
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -146,6 +147,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 36    ``e8aef4e``  whole sign-off, recorded            n/a      n/a     n/a    41        n/a    n/a
 37    ``78e47ed``  whole sign-off, recorded            +13.3    0       +11.4  41        0, 0   7,413
 38    ``ef32eb6``  whole sign-off, recorded            +19.3    0       +7.4   38        0, 0   7,426
+39    ``4f41186``  whole sign-off, clean, judged       +19.3    0       +7.4   38        0, 0   7,426
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -199,7 +201,12 @@ hold after its last route and was not taken. Run 36 was stopped when its top fai
 the slew of two hold cells at the table SRAMs' address pins, which the repair after
 the hold ECO now mends. Run 37 (T8 in ``release_1_2.rst``) passed every check; run 38
 (T9) is T8 on release 1.0.1's pins, the layout of release 1.2, and its figures and the
-shard's run 27 are those recorded in ``signoff.csv``. Hold of runs 30 and 32 to 35 is
+shard's run 27 are those recorded in ``signoff.csv``. Run 39 (and the shard's 28) is the
+judging run of release 1.2: ``make signoff`` from a clean checkout of ``4f41186`` as
+committed, without recording. Every verdict passed, the record checks among them, and
+both final DEFs have the same SHA-256 as in runs 38 and 27. The shard's run 27 was made
+again at ``ef32eb6`` from an empty build folder before run 38, with the same layout and
+figures as at ``78e47ed``. Hold of runs 30 and 32 to 35 is
 the flow's own on extracted wires.
 
 Rows of the ECO of release 1.1 on the top (``borax_cluster_eco``), in the same units.

@@ -215,7 +215,11 @@ Every limit holds at both levels. The figures that got worse, and why:
   the hand-off timing the launch is at 492.5 ps against 472.2 ps in release 1.0.1, so
   the mean clock arrival of the top's registers is about 20 ps later, while the
   capture of the worst path (``above_q[1]`` of pipe 3) is at 418.6 ps against 406.1 ps
-  at ``above_q[3]`` of pipe 2 in release 1.0.1, 12.5 ps later. The path from the
+  at ``above_q[3]`` of pipe 2 in release 1.0.1, 12.5 ps later. Sign-off's reports of the
+  two releases give the same picture: launch at 503.0 ps against 486.5 ps (+16.5 ps),
+  capture at 428.9 ps against 419.5 ps (+9.4 ps), and a path from the port 5.6 ps
+  shorter (release 1.0.1's report from the rebuild of ``4fd6d41`` described in the
+  README, Release 1.1). The path from the
   port also holds a hold repair's buffer, ``hold9806`` (21.7 ps at SS):
 
   .. code-block:: text
@@ -233,7 +237,9 @@ Every limit holds at both levels. The figures that got worse, and why:
   launched at the fabric clock's reference register, ``u_ahb.write_data_q[3]`` at
   95.1 ps, and the capturing flop is clocked at 110.3 ps, on another leaf. The flow's
   own timing takes ``u_ahb.hrdata_q[10]`` (90.4 ps) as that reference and reads
-  +9.6 ps; its hold repair stops at a margin of 1 ps. The shard's hold (+10.9 to
+  +9.6 ps; its hold repair stops at a margin of 1 ps. In release 1.0.1 the same path
+  had +17.5 ps in sign-off, with 49.3 ps from the port to ``SI`` against 31.5 ps in
+  T9, and the worst hold end was inside the ingress at +11.9 ps. The shard's hold (+10.9 to
   +9.1 ps) is also within what that repair leaves.
 - **Flat timing** follows the top's setup and hold on the same two paths
   (``pipe3_rsp_ready`` into the egress arbiter of pipe 3 at +2.2 ps, 15.3 ps below the
@@ -279,3 +285,46 @@ itself), and the new paths have at least 33.6 ps of hold and 662.1 ps of setup. 
 earlier run of the trial, on T3, also passed all nine checks, and there a copy of the
 change with one spare inverter moved by a site failed the frozen check, as it must.
 
+
+Judging
+-------
+
+Commit ``4f41186`` records the figures of runs 38 and 27 (``signoff.csv``). A clean
+checkout of it, with ``build/`` a link to an empty folder, ran ``make signoff`` as
+committed and without recording (``build/signoff/verdicts.txt``):
+
+.. code-block:: text
+
+   # Verdicts of make signoff at commit 4f41186
+   # 2026-12-21 13:51 UTC
+   borax_shard     build                  PASS
+   borax_shard     signoff                SIGNOFF PASS borax_shard: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   borax_shard     scan-shift             PASS
+   borax_shard     four-state             PASS
+   borax_shard     slvt-share             PASS
+   borax_shard     utilization            PASS
+   borax_shard     floorplan              PASS
+   borax_shard     spares                 PASS
+   borax_cluster   build                  PASS
+   borax_cluster   bump-sources           PASS
+   borax_cluster   signoff                SIGNOFF PASS borax_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   borax_cluster   scan-shift             PASS
+   borax_cluster   four-state             PASS
+   borax_cluster   slvt-share             PASS
+   borax_cluster   utilization            PASS
+   borax_cluster   floorplan              PASS
+   borax_cluster   spares                 PASS
+   borax_cluster   flat-timing            PASS
+   borax_cluster   bad-inputs             PASS
+   borax_cluster   handoff                PASS
+   all             ir-budget              PASS
+
+The record check of each level passed against the committed figures, and both final
+DEFs came out with the SHA-256 of runs 38 and 27. The checkout had no lock folder
+beside it, so its lock check was not applicable. ``signoff run --release`` at
+``4f41186``, on the same layouts in a checkout with the locked limits beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS borax_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS borax_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
