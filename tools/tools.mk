@@ -23,3 +23,6 @@ EQUIV = tools/equiv.sh
 # Versions, which go into every stage's hash
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(PNR_TOOL) -version 2>/dev/null | head -1; $(EQUIV_TOOL) --version 2>/dev/null | head -1)
 include tools/sim.mk
+
+# Mapping of a metal-only patch onto the spare kinds: words are the logic, the output netlist and the kinds
+SPARE_MAP = tools/map_spares.sh
