@@ -165,7 +165,23 @@ def check(args):
             if kinds.get(kind, 0) < least:
                 misses.append(f"group {group} holds {kinds.get(kind, 0)} {kind} cells, fewer than {least}")
 
-    # Ties and open outputs
+    # Spares that a metal change took into use
+    used = set()
+    expected = {}
+    if args.used:
+        with open(args.used) as stream:
+            for line in stream:
+                match = re.match(r"spare_use\s+\{?(spare_g\d+_[^}\s]+)\}?\s+\S+\s+\{(.*)\}\s*$", line)
+                if match:
+                    used.add(match.group(1))
+                    for pin, kind, net in re.findall(r"(\w+)\s+\{(net|new)\s+([^}]+)\}", match.group(2)):
+                        expected[(match.group(1), pin)] = net.strip()
+        if not used:
+            raise CheckError(f"no spare_use line in {args.used}")
+        for name in sorted(used - set(cells)):
+            misses.append(f"{name} is listed as used but is not in the layout")
+
+    # Ties and open outputs of the unused spares, and the inputs and loads of the used ones
     pin_net = {}
     drivers = {}
     for net, pins in nets.items():
@@ -173,9 +189,29 @@ def check(args):
             pin_net[(instance, pin)] = net
             if instance in cells and masters[cells[instance]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
                 drivers[net] = instance
+    unused_kinds = {}
     for group, names in groups.items():
         for name in names:
             master = masters[cells[name]["master"]]
+            if name in used:
+                for pin, info in master["pins"].items():
+                    if info["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = pin_net.get((name, pin))
+                    if (name, pin) in expected and expected[(name, pin)] != net:
+                        misses.append(f"{name}/{pin} is on {net}, and the change connects it to {expected[(name, pin)]}")
+                    if info["direction"] == "INPUT":
+                        driver = drivers.get(net)
+                        if net is None or (driver is not None and SPARE.match(driver) and TIE.match(cells[driver]["master"])):
+                            misses.append(f"{name}/{pin} is used but still tied or open (net {net})")
+                        elif driver is None and not any(instance == "PIN" for instance, _ in nets.get(net, [])):
+                            misses.append(f"{name}/{pin} is used but its net {net} has no driver")
+                    elif info["direction"] == "OUTPUT" and (net is None or len(nets[net]) < 2):
+                        misses.append(f"{name}/{pin} is used but drives nothing")
+                continue
+            if not TIE.match(cells[name]["master"]):
+                unused_kinds.setdefault(group, {})
+                unused_kinds[group][cells[name]["master"]] = unused_kinds[group].get(cells[name]["master"], 0) + 1
             for pin, info in master["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -217,6 +253,12 @@ def check(args):
     share = spare_cells / placed
     low, high = args.share
     print(f"spares: {len(groups)} groups, {spare_cells} spare cells and {tie_cells} tie cells")
+    if used:
+        print(f"spares: {len(used)} in use, {spare_cells - len(used)} unused")
+        for group in sorted({int(SPARE.match(name).group(1)) for name in used}):
+            left = sum(unused_kinds.get(group, {}).values())
+            stock = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(unused_kinds.get(group, {}).items()))
+            print(f"spares: group {group} keeps {left} unused cells: {stock}")
     print(f"spares: {placed} placed standard cells besides them, spare share {100 * share:.2f}% (band {100 * low:.1f} to {100 * high:.1f}%)")
     print(f"spares: farthest cell {farthest:.1f} um from a group's centre (limit {args.reach} um), "
           f"{farthest_manhattan:.1f} um along x and y")
@@ -230,6 +272,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, default=30.0, help="farthest a placed cell may lie from a group's centre, in um")
+    parser.add_argument("--used", help="a metal change's connections, whose spare_use lines name the spares in use")
     parser.add_argument("--share", type=float, nargs=2, default=(0.015, 0.03), help="band of spare cells over placed cells")
     args = parser.parse_args()
     try:

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 levels=("$@")
 [[ ${#levels[@]} -gt 0 ]] || { echo "usage: PARTITIONS='A B' scripts/signoff_levels.sh LEVEL..., partitions first"; exit 2; }
 partitions=" ${PARTITIONS:-} "
+ecos=" ${ECOS:-} "
 out=build/signoff
 verdicts=$out/verdicts.txt
 mkdir -p "$out"
@@ -42,6 +43,7 @@ for level in "${levels[@]}"; do
   echo "== $level: build"
   target=gds
   [[ $partitions == *" $level "* ]] && target=handoff
+  [[ $ecos == *" $level "* ]] && target=metal-eco
   if ! make --no-print-directory "$target" LEVEL="$level" > "$out/${level}_build.log" 2>&1; then
     record "$level" build "FAIL ($(tail -n 1 "$out/${level}_build.log"))"
     failed=$((failed + 1))
@@ -64,7 +66,13 @@ for level in "${levels[@]}"; do
   record "$level" signoff "${line:-no verdict line}"
   [[ $line == "SIGNOFF PASS"* ]] || failed=$((failed + 1))
 
-  # The project's own checks
+  # The project's own checks, on a metal change from its own build folder
+  if [[ $ecos == *" $level "* ]]; then
+    for name in scan-shift four-state slvt-share utilization floorplan spares flat-timing handoff masks; do
+      check "$level" "$name" make --no-print-directory "metal-eco-$name"
+    done
+    continue
+  fi
   check "$level" scan-shift make --no-print-directory scan-shift LEVEL="$level"
   check "$level" four-state make --no-print-directory four-state LEVEL="$level" FOUR_STATE_VIEWS=both
   check "$level" slvt-share make --no-print-directory vt-share LEVEL="$level"
@@ -81,6 +89,9 @@ done
 # Drop of the levels added, from their sign-off runs
 if [[ ${#levels[@]} -gt 1 ]]; then
   check all ir-budget make --no-print-directory ir-budget
+  for level in "${levels[@]}"; do
+    [[ $ecos == *" $level "* ]] && check all ir-budget-metal make --no-print-directory metal-eco-ir-budget
+  done
 fi
 
 echo "signoff_levels: verdicts in $verdicts"

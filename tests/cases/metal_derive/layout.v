@@ -1,0 +1,35 @@
+// Routed design before the change: r0 takes a AND b
+module top (clk, clk2, a, b, c, d, e, scan_en, q0, q1, q2, q3);
+  input clk;
+  input clk2;
+  input a;
+  input b;
+  input c;
+  input d;
+  input e;
+  input scan_en;
+  output q0;
+  output q1;
+  output q2;
+  output q3;
+  wire n1;
+  wire n1b;
+  wire n2;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire spare_tie;
+  wire spare_out;
+  AND2x2_ASAP7_75t_R g1 (.A(a), .B(b), .Y(n1));
+  BUFx2_ASAP7_75t_R hold1 (.A(n1), .Y(n1b));
+  SDFHx1_ASAP7_75t_R r0 (.CLK(clk), .D(n1b), .SE(scan_en), .SI(a), .QN(n2));
+  INVx1_ASAP7_75t_R g2 (.A(n2), .Y(q0));
+  SDFHx1_ASAP7_75t_R r1 (.CLK(clk), .D(c), .SE(scan_en), .SI(n2), .QN(n4));
+  INVx1_ASAP7_75t_R g4 (.A(n4), .Y(q1));
+  SDFHx1_ASAP7_75t_R r2 (.CLK(clk), .D(d), .SE(scan_en), .SI(n4), .QN(n5));
+  INVx1_ASAP7_75t_R g5 (.A(n5), .Y(q2));
+  SDFHx1_ASAP7_75t_R r3 (.CLK(clk2), .D(e), .SE(scan_en), .SI(n5), .QN(n6));
+  INVx1_ASAP7_75t_R g6 (.A(n6), .Y(q3));
+  TIELOx1_ASAP7_75t_R spare_g0_tielo0 (.L(spare_tie));
+  OR2x2_ASAP7_75t_R spare_g0_OR2x2_0 (.A(spare_tie), .B(spare_tie), .Y(spare_out));
+endmodule

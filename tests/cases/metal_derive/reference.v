@@ -1,0 +1,33 @@
+// Patched design: r0 also takes q1 AND q2
+module top (clk, clk2, a, b, c, d, e, scan_en, q0, q1, q2, q3);
+  input clk;
+  input clk2;
+  input a;
+  input b;
+  input c;
+  input d;
+  input e;
+  input scan_en;
+  output q0;
+  output q1;
+  output q2;
+  output q3;
+  wire n1;
+  wire n2;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  AND2x2_ASAP7_75t_R g1 (.A(a), .B(b), .Y(n1));
+  AND2x2_ASAP7_75t_R g7 (.A(q1), .B(q2), .Y(n7));
+  OR2x2_ASAP7_75t_R g8 (.A(n1), .B(n7), .Y(n8));
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(clk), .D(n8), .QN(n2));
+  INVx1_ASAP7_75t_R g2 (.A(n2), .Y(q0));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk), .D(c), .QN(n4));
+  INVx1_ASAP7_75t_R g4 (.A(n4), .Y(q1));
+  DFFHQNx1_ASAP7_75t_R r2 (.CLK(clk), .D(d), .QN(n5));
+  INVx1_ASAP7_75t_R g5 (.A(n5), .Y(q2));
+  DFFHQNx1_ASAP7_75t_R r3 (.CLK(clk2), .D(e), .QN(n6));
+  INVx1_ASAP7_75t_R g6 (.A(n6), .Y(q3));
+endmodule
