@@ -595,6 +595,72 @@ Release 1.2 places spare cells in both levels (Borax-FC specification, Spare cel
      - a rebuild of the shard's placement from unchanged inputs gave the same placed database (the clock stage's inputs did not change)
 
 
+Review of the metal-only change
+-------------------------------
+
+Release 1.3 lets a word write clear ``INSERT_PEAK`` and reads 0x02 in the low byte of ``ID``, as a metal-only change on the routed top of release 1.2 (Release 1.3: the INSERT_PEAK clear in metal). A reviewer who had no part in the change read the requirements, the changed interface and specification, the plan and the RTL patch, with the first derivation's patch, and worked cases through them. It found the clear table's cases (level rising or falling at the edge, a read right after the clear, a lost ``core_ready``, the first cycle after each reset, inserts running) as the interface gives them, the error decode of every register, size and alignment, and the timing and scan of the first patch sound. The cases below (R10-1 to R10-10) are the rest, with what the release does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R10-1
+     - The bench of release 1.2 expects ``ID`` 0x4246_4301 and ERROR for a word write to 0x110C, so the patched copy cannot pass, and no test covers the clear, so a clear tied low would survive.
+     - serious
+     - The bench patch takes the new ``ID``, moves the word write to 0x110C out of the ERROR cases, and adds a directed case for each row of the interface's clear table, with model counters that fail a run in which a case never happened.
+     - ``cluster_tb`` on the patched copy (sign-off ``bench``, ``coverage`` and ``mutants`` of the change)
+   * - R10-2
+     - The first derivation fed the clear from the D input of the core side's ``write_q``, which is its capture multiplexer and so reads the fabric side's ``write_q``. The function was right, because the capture cannot happen in the cycle of the clear, but it added a path from a ``clk_fabric`` flop to the seven ``INSERT_PEAK`` flops, a crossing that no scheme lists.
+     - serious
+     - A net may feed the patch only if every register behind it runs on the clock of the changed registers, or already feeds them, so the patch adds no crossing. The second derivation takes the core side's own state and ``write_q`` flops.
+     - sign-off ``crossings`` and ``equiv`` of the change; patch report in the run record
+   * - R10-3
+     - The layout script removes the whole wiring of every net whose pins changed, so long nets such as the ``ahb_hwrite`` buffer's (about 80 um on M5 to M7) are routed again whole, which brings upper layers into the revision and retimes loads that the change does not need. Its fallback for a stop with DRT-1231 could also take the wires off a clock net.
+     - moderate
+     - The fallback now takes off signal nets only. Keeping the untouched wires, and so fewer masks, needs the routed nets held as special wiring while the new connections are routed, which the flow does not have. The run record lists the layers that did change and gives this as the reason.
+     - ``scripts/compare_masks.py`` on both GDS; sign-off ``frozen`` (base layers, clock tree) and ``routing``
+   * - R10-4
+     - The allowed layers named V0, which ASAP7 draws inside the cells, so a base-layer change there would pass.
+     - moderate
+     - V0 is out of the allowed list, which is now M1 to M7 and V1 to V7, and the mask comparison fails on any other layer that differs.
+     - ``make metal-eco-masks``; the comparison's own bad-input test
+   * - R10-5
+     - Spares were taken greedily by kind and name, and a patch whose kind ran out within reach was refused although another mapping (an OR2 as a NOR2 and an inverter) would fit. Anchors ignored where the input nets come from.
+     - moderate
+     - A kind that runs out within reach is barred and the logic is mapped again without it, and the patch is refused only when no kind is left to bar. Each cell is anchored at the mean of its loads' place and its layout inputs' places.
+     - bad-input cases of the assignment (a kind that no group holds, more of a kind than the groups in reach hold, a reach that no group meets)
+   * - R10-6
+     - The spare check with ``--used`` accepted an input of a used spare on a net without a driver, did not compare the used spares' connections with the change, and the derivation and the assignment would treat used spares as free in a later change.
+     - moderate
+     - The check now fails on an input without a driver and on a connection that differs from the change, and gives each group's remaining stock. The derivation leaves out only spares whose outputs drive nothing, and the assignment takes only spares whose inputs are all on their ties.
+     - project spare check on the changed top; bad-input cases of the check
+   * - R10-7
+     - A fabric reset during the clear's crossing leaves the clear done or not, and the clear table did not say so.
+     - minor
+     - The interface's clear table has the row, and tells you to clear again after a fabric reset.
+     - interface, clear table; bench case where the bench can cut a crossing with a fabric reset
+   * - R10-8
+     - The equivalence check compares the change with the synthesis of the patched RTL, from which the patch was derived, so an error of that synthesis would pass it.
+     - moderate
+     - The sign-off command's ``rtl`` check proves the synthesized netlist against the patched RTL as well, and the bench runs on the patched RTL.
+     - sign-off ``rtl``, ``equiv`` and ``bench`` of the change
+   * - R10-9
+     - ``ID`` 0x4246_4302 changes bit 0 as well as bit 1, which costs one patch point more than 0x03 would, and release 1.1 kept 0x01 although it was a functional change.
+     - minor
+     - No change. The value 0x02 is the one that the release asks for, and the cost is an inverter and an AND2.
+     - sign-off ``bench`` (``ID`` read)
+   * - R10-10
+     - A write that ends with OKAY because the acknowledge met the fall of ``core_ready`` was done, but the core reset then clears the peak again, and software that reads after the sweep cannot tell.
+     - minor
+     - The interface says that any core reset restarts the window and how a lower ``LOOKUP_COUNT`` shows one.
+     - interface, clear table
+
+
 Surviving mutants
 -----------------
 

@@ -269,8 +269,8 @@ Register map
      - ``ID``
      - RO
      - fabric
-     - 0x4246_4301
-     - constant
+     - 0x4246_4302
+     - constant, bits 7:0 the metal revision (0x01 up to release 1.2, 0x02 from release 1.3)
    * - 0x1004
      - ``STATUS``
      - RO
@@ -294,17 +294,46 @@ Register map
      - RO
      - core
      - 0
-     - bits 6:0 insert-queue entries in use (0 to 64), bits 31:7 read 0
+     - bits 6:0 insert-queue entries in use (0 to 60 of the queue's 64 entries, as the Borax-FC specification, Insert engine, derives), bits 31:7 read 0
    * - 0x110C
      - ``INSERT_PEAK``
-     - RO
+     - RO, cleared by a word write
      - core
      - 0
-     - from release 1.1 on: bits 6:0 the highest ``INSERT_LEVEL`` (0 to 64) since the core reset ended, bits 31:7 read 0
+     - from release 1.1 on: bits 6:0 the highest ``INSERT_LEVEL`` (0 to 60) since the core reset ended or, from release 1.3 on, since the last clear, bits 31:7 read 0
 
 Every other address is unmapped. In release 1.0.1, 0x110C is unmapped too.
 
 ``INSERT_PEAK`` follows the same access rules and crossing as ``INSERT_LEVEL``. A core reset clears it and a fabric reset does not, and a read does not clear it. With the cluster idle a read returns the exact peak. While inserts run, it returns a value between the peaks before and after the transfer. An access that loses ``core_ready`` during its crossing gets ERROR, as for every core register (Response timing).
+
+From release 1.3 on, a word write of any data to 0x110C clears ``INSERT_PEAK`` and ends with OKAY, so software can measure the queue's headroom over a window without a core reset. Read ``ID`` first: a low byte of 0x02 or more tells you that the clear is there, and on 0x01 the write gets ERROR and does nothing. The write crosses to the core domain like any core-register access, and the clear is done at the core edge at which the core side runs it. At that edge ``INSERT_PEAK`` loads the ``INSERT_LEVEL`` of that cycle, and from then on it loads the level whenever the level is above it again. After a clear, ``INSERT_PEAK`` is therefore the highest level seen from the clearing cycle on, with the level at the clear included, so with inserts pending the value after a clear is not 0. The cases where the clear meets something else are these:
+
+.. list-table:: The clear of ``INSERT_PEAK``
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - the level rises at the clearing edge
+     - the clear takes the level of the clearing cycle, and the new level is taken at the next edge because it is above the cleared value
+   * - the level falls at the clearing edge
+     - the clear takes the level of the clearing cycle, which is the level before the fall
+   * - a read right after the clear
+     - an access that ends with OKAY has been done in the core domain when its data phase ends, so a read that follows returns at least the level at the clear and at most the highest level since. With the cluster idle it returns the idle level exactly (0 once the insert queue is empty).
+   * - inserts running during the clear
+     - the peak restarts from the level at the clear and keeps following the highest level
+   * - the crossing loses ``core_ready`` (a core reset)
+     - the write gets ERROR, with wait states first, as in Errors. Whether the core side did the clear before the reset is not known, but the core reset clears ``INSERT_PEAK`` in both cases, so once ``STATUS`` shows ``core_ready`` high again it holds the peak since the reset ended. Read ``STATUS`` after such an ERROR and clear again if you need a new window. If the acknowledge and the fall of ``core_ready`` reach the fabric side on the same edge, the write ends with OKAY and was done, and the core reset then clears ``INSERT_PEAK`` once more.
+   * - the first cycle after a core reset ends
+     - ``core_ready`` is still low, so the write gets ERROR and does nothing, like every core-register access until ``STATUS`` shows ``core_ready`` high
+   * - the first cycle after a fabric reset ends
+     - the write is held with ``hreadyout`` low until the core side has finished any access captured before the reset, and is then done and ends with OKAY
+   * - a fabric reset during the clear's crossing
+     - the transfer is abandoned with the bus, and the core side can still capture the request about two core edges after it falls and do the clear. Whether it did is not known, so clear again after the fabric reset if you need a new window.
+   * - a byte or halfword write to 0x110C, or a write to any other register
+     - ERROR, and no effect
+
+Any core reset restarts the window, whether or not a clear came before it. If a core reset can have passed unseen between a clear and the read that ends your window, read ``LOOKUP_COUNT`` at both ends too: a count lower at the end than at the start shows the reset, unless 2\ :sup:`32` lookups passed.
 
 ``core_ready`` is high when the core domain is out of reset and all four shards have finished their reset sweeps, as seen by the fabric domain through a two-flop synchronizer. A fabric reset does not clear the fabric domain's view of it, so ``STATUS`` reads the true value in the first cycle after a fabric reset.
 
@@ -332,8 +361,8 @@ Errors
 An access gets ERROR, and has no effect, in each of these cases:
 
 * The address is unmapped.
-* It is a write to a register (all registers are read-only).
-* It is a register access whose ``hsize`` is not 2 (word).
+* It is a write to a register other than ``INSERT_PEAK`` (the other registers are read-only), or, up to release 1.2, any register write.
+* It is a register access whose ``hsize`` is not 2 (word), a write to ``INSERT_PEAK`` included.
 * Its ``hsize`` is 3 or more, wider than the bus.
 * It is unaligned (a halfword at an odd address or a word at an address that is not a multiple of 4).
 * It is a table or core-register access while ``core_ready`` is low. No request is sent to the core domain.

@@ -276,9 +276,11 @@ Each shard's newflow is taken into a holding register of its own. A round-robin 
 
 The engine holds 16 credits for each shard. It spends one when it takes a newflow from the shard and returns it when the shard takes the install. ``newflow_ready`` is high while the shard's holding register is free and the shard has a credit. Because 4 x 16 credits match the 64 entries of the queue, the queue never overflows at any tracker size up to 24. A shard with more waiting flows than credits keeps its newflow valid until a credit returns, and its lookups go on meanwhile.
 
+The queue level (``INSERT_LEVEL``) never passes 60, so bit 6 of ``INSERT_LEVEL`` and ``INSERT_PEAK`` is never set. Every entry in the queue holds a credit, as does every entry in a holding register, in the engine's three-entry fetch buffer (fetched or with its read pending), in the table lookup, in an install register or on its way back. The level rises only in a cycle in which the engine writes the queue and does not read it, and with entries queued the engine skips a read only while its fetch buffer is full. A rise to *L* therefore needs *L* − 1 entries queued, one being written and three in the fetch buffer, so *L* + 3 ≤ 64 and *L* ≤ 61. A rise to 61 would need all 64 credits in the queue, the holding registers and the fetch buffer, and so a fetch buffer that did not pop in the two cycles before. With no credit in the lookup or the install registers, only an AHB access holding the table can stop a pop, and the core side of the AHB crossing takes the table in no two cycles running (a read in the cycle after its capture, a write two cycles later). The limit is worked out from the RTL in this way and has not been proved formally. ``cluster_tb +test=ahb_table`` fills the queue to 60 and reads exactly 60 from both registers.
+
 The selection table is two ``sram_256x64`` instances. Slot *s* is in SRAM *s*\ [10], word *s*\ [9:2], bits 16\ *s*\ [1:0] + 15 to 16\ *s*\ [1:0]. When an AHB access and an insert read want the table in the same cycle, the AHB access goes first and the insert read waits. An AHB write is a read, a merge and a write on separate cycles, so an insert read of the same slot can fall before or after its write. The order is free, and the insert gets either the whole old or the whole new backend.
 
-``INSTALL_COUNT``, ``LOOKUP_COUNT`` and ``INSERT_LEVEL`` are kept in the core domain next to the engine and the ingress. ``INSERT_PEAK`` (the highest ``INSERT_LEVEL`` since the core reset) stands beside them. Release 1.1 added it by a functional ECO on the routed top of release 1.0.1, and release 1.2 has it in the RTL.
+``INSTALL_COUNT``, ``LOOKUP_COUNT`` and ``INSERT_LEVEL`` are kept in the core domain next to the engine and the ingress. ``INSERT_PEAK`` (the highest ``INSERT_LEVEL`` since the core reset) stands beside them. Release 1.1 added it by a functional ECO on the routed top of release 1.0.1, and release 1.2 has it in the RTL. Release 1.3 lets a word write clear it, as a metal-only change of release 1.2's top (Release 1.3: the INSERT_PEAK clear in metal). The clear is a one-cycle strobe from the core side of the AHB crossing, raised in the cycle in which it runs the write, and it makes the peak register load the level as a rise above the peak does.
 
 
 AHB crossing
@@ -289,14 +291,14 @@ The AHB slave decodes each transfer in the fabric domain. ``ID`` and ``STATUS`` 
 Fabric side
 ~~~~~~~~~~~
 
-When a table or core-register access passes its checks, the fabric side loads its source flops (address, write data, size and direction) and then raises the request. Write data arrives in the first data-phase cycle, so the request rises after that cycle. The source flops have no reset and change only for a new access, so a fabric reset cannot change them while the core side samples them. When the synchronized acknowledge rises, the fabric side ends the transfer with OKAY and the core side's read data, and lowers the request. A new request is raised only when the synchronized acknowledge and busy level are both low.
+The fabric side's decode lets one register write through, the word write to ``INSERT_PEAK`` from release 1.3 on, and the core side then takes any write to a core register for that clear. When a table or core-register access passes its checks, the fabric side loads its source flops (address, write data, size and direction) and then raises the request. Write data arrives in the first data-phase cycle, so the request rises after that cycle. The source flops have no reset and change only for a new access, so a fabric reset cannot change them while the core side samples them. When the synchronized acknowledge rises, the fabric side ends the transfer with OKAY and the core side's read data, and lowers the request. A new request is raised only when the synchronized acknowledge and busy level are both low.
 
 While the synchronized core-ready is low, table and core-register accesses get the two-cycle ERROR and raise no request. If core-ready falls while a request is up and the acknowledge has not come, the access ends with ERROR and the request falls. When the acknowledge and the fall of core-ready reach the fabric side on the same edge, the acknowledge wins and the access ends with OKAY.
 
 Core side
 ~~~~~~~~~
 
-The core side captures an access when the synchronized request is high, the acknowledge is low, core-ready is high and the request has been seen low since the core reset ended. It copies address, data, size and direction into its own flops, raises the busy level and runs the access from that copy. A table read reads the 64-bit word and registers it. A table write reads the word, merges the selected bytes and writes the word back. A core-register read samples the register. The core side then loads its read data and response flops, which have no reset and change only for a new access, and raises the acknowledge. When the synchronized request has fallen, it lowers the acknowledge and the busy level together.
+The core side captures an access when the synchronized request is high, the acknowledge is low, core-ready is high and the request has been seen low since the core reset ended. It copies address, data, size and direction into its own flops, raises the busy level and runs the access from that copy. A table read reads the 64-bit word and registers it. A table write reads the word, merges the selected bytes and writes the word back. A core-register read samples the register. A core-register write (from release 1.3, only the clear of ``INSERT_PEAK`` reaches the core side) raises the clear strobe for one cycle, in the cycle after the capture. The core side then loads its read data and response flops, which have no reset and change only for a new access, and raises the acknowledge. When the synchronized request has fallen, it lowers the acknowledge and the busy level together.
 
 The busy level covers the cycles between the capture and the acknowledge, in which the acknowledge alone would show the core side as idle. After a fabric reset the fabric side waits for both to be low, so a new access cannot reload the source flops while the core side copies them.
 
