@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.2 is a new base of both levels, with the ``INSERT_PEAK`` register of release 1.1 in its RTL and spare cells in the shard and the top. Its ports, pins, outline, clocks and bumps are those of release 1.0.1, so integration sees no change but the register at 0x110C, and its hand-off views are built into ``build/LEVEL/handoff``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.2 is a new base of both levels, with the ``INSERT_PEAK`` register of release 1.1 in its RTL and spare cells in the shard and the top. Its ports, pins, outline, clocks and bumps are those of release 1.0.1, so integration sees no change but the register at 0x110C, and its hand-off views are built into ``build/LEVEL/handoff``. Release 1.3 is a metal revision of release 1.2's top (see `Release 1.3`_), whose hand-off views are built into ``build/borax_cluster_metal_eco/handoff``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -318,6 +318,18 @@ The whole difference comes from the launch edge of the input delay. The function
 No other part differs. Both timings derate the top's cells and wires by 5%. A shard view takes that 5% on each of its arcs as a whole (``u_shard1`` from ``clk_core`` to ``newflow_valid`` is 469.67 ps in the view and 493.15 ps on a path), but no view arc lies on this path. Neither timing removes common path pessimism between the reference register and the capturing flop. The other ``clk_core`` ports move with the reference. Every input is launched 15.16 ps later in flat timing, so the worst pipe request input has 29.83 ps with the views and 14.68 ps flat. An output's required time moves 8.27 ps later, and it loses the common path pessimism that the launching flop no longer shares with the reference register. The worst response output loses this way, from 99.94 to 85.85 ps with 42.44 and 20.09 ps of pessimism removed, and the worst request ready output gains, from 160.15 to 168.41 ps. The port budgets above count from the mean arrival of the top's own registers, as the view-based timing does. If you time the block flat, its port slacks are measured from a mean 11.71 ps later.
 
 In flat timing the shards' registers arrive 18.39 ps after the top's on average. The shard clock pins arrive at 269.18 to 286.47 ps, and with the 170.1 ps of the shard's SS latency view they would put the registers 8.28 ps after the top's. The copies' own trees take 180.21 ps on average, 10.11 ps more than the latency view gives, and the cause of that gap was not traced. The hand-off reports give the launch, capture, path and slack figures to one decimal. The two decimals of the table, the mean arrivals, register counts and early arrivals, the view arc and the other port paths were read in a rerun of the same two sessions on the 1.0.1 databases with the same scripts and constraints, which agrees with the reports to their last decimal. Only function mode at SS was examined.
+
+
+Release 1.3
+-----------
+
+Release 1.3 changes only metal and via layers of the top: M2 to M7 and V1 to V6, 12 masks. The shard, its GDS and views, and every base layer of the top are release 1.2's. What you see change is this:
+
+- A word write to ``INSERT_PEAK`` (0x110C) now clears it and ends with OKAY, where release 1.2 answered ERROR. Every other register write, and a byte or halfword write to 0x110C, still gets ERROR.
+- ``ID`` reads 0x4246_4302. Its low byte is the metal revision, so software can tell whether the clear is there.
+- No port, pin, clock, reset, bump or outline changes, and the LEF of the top is unchanged. The Liberty views, SPEF and timing reports change with the new wires: the worst setup at SS is +19.1 ps against +19.3 ps, on the same ``pipe2_rsp_ready`` input, and every port budget and hold figure above holds. The run record "Release 1.3: the INSERT_PEAK clear in metal" gives the figures against release 1.2.
+
+Use the views of ``build/borax_cluster_metal_eco/handoff`` for release 1.3. Its GDS holds every layer, and its base layers equal release 1.2's.
 
 
 Open items

@@ -209,6 +209,31 @@ again at ``ef32eb6`` from an empty build folder before run 38, with the same lay
 figures as at ``78e47ed``. Hold of runs 30 and 32 to 35 is
 the flow's own on extracted wires.
 
+Rows of the metal change of release 1.3 on the top (``borax_cluster_metal_eco``), in the
+same units. Each build starts from the routed top of run 38 and changes no cell;
+overflow is that of the change's incremental global route beyond the 38 edges of run
+38, DRC is the router's violations and sign-off's markers beyond those of stock blocks,
+and the last column gives the spare cells taken and the nets routed again.
+
+====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
+Run   Commit       Stage reached                       WNS      TNS     Hold   Overflow  DRC    Spares
+====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
+1     ``22c330a``  metal change, any feeding net       n/a      n/a     n/a    0         0      12, 36
+2     ``22c330a``  metal change, one domain in all     n/a      n/a     n/a    n/a       n/a    12, 36
+3     ``22c330a``  derivation, each point's domain     n/a      n/a     n/a    n/a       n/a    none
+4     ``b804ea8``  metal change and final              +17.3    0       +9.8   0         0      12, 36
+5     ``b804ea8``  whole sign-off, recorded            +19.1    0       +7.4   n/a       0, 0   12, 39
+====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
+
+Runs 1 to 3 ran with scripts in the working tree on top of ``22c330a`` (M1 to M3 in
+``release_1_3.rst``). Run 2 was stopped after its derivation gave run 1's patch again,
+and run 3's derivation found no point for three inputs. Run 4 ran before its scripts were
+committed, with the content that ``b804ea8`` commits. Run 4's WNS and hold are the
+flow's own at the final stage (hold at FF). Run 5 is the sign-off of run 4's layout in
+two parts, ``borax_cluster_metal_eco_full`` (every group but function) and
+``borax_cluster_metal_eco_function``, both with ``--record``; its figures are in
+``signoff.csv`` and its record is ``release_1_3.rst``.
+
 Rows of the ECO of release 1.1 on the top (``borax_cluster_eco``), in the same units.
 Each build starts from the routed top of run 26 and adds the same gate-level patch;
 overflow is that of the ECO's incremental global route, and area is the sign-off
@@ -261,4 +286,5 @@ Record                                 Subject
 ``signoff_power_ir.rst``               the sign-off command's power and drop
 ``timing_scripts.rst``                 merged timing scripts and content stamps
 ``borax_cluster_eco.rst``              the INSERT_PEAK ECO's builds
+``release_1_3.rst``                    the metal change of release 1.3
 =====================================  ============================================

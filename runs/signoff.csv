@@ -15,6 +15,22 @@ borax_cluster,setup_slack_ns,0.019336
 borax_cluster,synth_cells,34678
 borax_cluster,timed_endpoints,59326
 borax_cluster,wire_length_um,488047
+borax_cluster_metal_eco,bench_hit_latency_cycles,11
+borax_cluster_metal_eco,bench_sustained_lookups_per_cycle,3.156
+borax_cluster_metal_eco,cell_area_um2,7425.89
+borax_cluster_metal_eco,core_area_um2,90151.3
+borax_cluster_metal_eco,die_area_um2,90151.3
+borax_cluster_metal_eco,excepted_endpoints,12288
+borax_cluster_metal_eco,exceptions,17
+borax_cluster_metal_eco,hold_slack_ns,0.0074
+borax_cluster_metal_eco,max_delays_ns,3.909
+borax_cluster_metal_eco,multicycles,3
+borax_cluster_metal_eco,period_ns,0.909
+borax_cluster_metal_eco,power_mw,143.107
+borax_cluster_metal_eco,setup_slack_ns,0.019092
+borax_cluster_metal_eco,synth_cells,34609
+borax_cluster_metal_eco,timed_endpoints,59326
+borax_cluster_metal_eco,wire_length_um,488318
 borax_shard,bench_hit_latency_cycles,6
 borax_shard,cell_area_um2,3373.2
 borax_shard,core_area_um2,16448.1
