@@ -353,7 +353,7 @@ $(METAL_BUILD)/patch/done: $(METAL_BUILD)/patch/inputs.sha
 # The change on the routed database, then the final stage's views and reports
 metal-eco-layout: metal-eco-patch $(METAL_BUILD)/eco/done
 $(METAL_BUILD)/eco/inputs.sha: $(METAL_BUILD)/patch/done FORCE
-	$(call stage_hash,metal layout,$(METAL_BUILD)/patch/patch.tcl $(METAL_START)/$(TOP).odb eco/metal_eco.tcl $(STAGE_FILES_route) $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS) $(PARTITION_VIEWS))
+	$(call stage_hash,metal layout,$(METAL_BUILD)/patch/patch.tcl $(METAL_START)/$(TOP).odb eco/metal_eco.tcl flow/lib/metal_change.tcl $(STAGE_FILES_route) $(FLOW_COMMON) $(LEVEL_SETTINGS) $(CONSTRAINTS) $(PARTITION_VIEWS))
 
 $(METAL_BUILD)/eco/done: $(METAL_BUILD)/eco/inputs.sha
 	@echo "make: metal change of $(LEVEL)"

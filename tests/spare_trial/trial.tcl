@@ -25,39 +25,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner [file join $start_dir $top.spef]
 }
 
-# Count the fillers of every flavour as physical cells
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
-            lappend filler_masters [$master getName]
-        }
-    }
-}
-
-# Note every cell's master and place, and every net's pins
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+# Note the layout before the change
+source flow/lib/metal_change.tcl
+note_fillers
+note_layout
 puts "trial: [dict size $cells_before] cells and [dict size $pins_before] nets in the routed top"
 
 # Places and distances in microns
@@ -265,30 +236,9 @@ proc nearest_status_net {inst} {
     return $best
 }
 
-# Rewire one pin, with the dont_touch marks lifted around the change
-set connections {}
-proc rewire {inst pin net} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        fail "[$inst getName] has no pin $pin"
-    }
-    set old [$iterm getNet]
-    set marked {}
-    foreach object [list $inst $old $net] {
-        if {$object ne "NULL" && [$object isDoNotTouch]} {
-            $object setDoNotTouch 0
-            lappend marked $object
-        }
-    }
-    if {$old ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-    foreach object $marked {
-        $object setDoNotTouch 1
-    }
-    set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
-    lappend ::connections "[$inst getName]/$pin: $old_name -> [$net getName]"
+# Rewire one pin and say so
+proc connect_pin {inst pin net} {
+    set old_name [rewire $inst $pin $net]
     puts "trial: [$inst getName]/$pin from $old_name to [$net getName]"
 }
 proc new_net {name {type SIGNAL}} {
@@ -304,101 +254,37 @@ proc new_net {name {type SIGNAL}} {
 global_route -start_incremental
 
 # Clock flop A from its leaf, with a status register's output on D
-rewire $flop_a CLK $leaf_a
-rewire $flop_a D [nearest_status_net $flop_a]
+connect_pin $flop_a CLK $leaf_a
+connect_pin $flop_a D [nearest_status_net $flop_a]
 
 # Clock the clock gate from its leaf, enable it from another status register
-rewire $spare_gate CLK $leaf_gate
-rewire $spare_gate ENA [nearest_status_net $spare_gate]
+connect_pin $spare_gate CLK $leaf_gate
+connect_pin $spare_gate ENA [nearest_status_net $spare_gate]
 
 # Clock flop B from the gated clock
 set gated_clock [new_net spare_g${group}_gclk_net CLOCK]
-rewire $spare_gate GCLK $gated_clock
-rewire $flop_b CLK $gated_clock
+connect_pin $spare_gate GCLK $gated_clock
+connect_pin $flop_b CLK $gated_clock
 
 # Feed flop B from the XOR2 nearest to it, on two more status outputs
 set spare_xor [lindex [lsort -real -index 1 [lmap inst $spare_xors {list $inst [distance [centre $inst] [centre $flop_b]]}]] 0 0]
-rewire $spare_xor A [nearest_status_net $spare_xor]
-rewire $spare_xor B [nearest_status_net $spare_xor]
+connect_pin $spare_xor A [nearest_status_net $spare_xor]
+connect_pin $spare_xor B [nearest_status_net $spare_xor]
 set xor_output [new_net spare_g${group}_xor_net]
-rewire $spare_xor Y $xor_output
-rewire $flop_b D $xor_output
+connect_pin $spare_xor Y $xor_output
+connect_pin $flop_b D $xor_output
 
 # Stop if any cell was added, removed, moved or resized
-set cell_changes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        lappend cell_changes "added $name"
-    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
-        lappend cell_changes "changed $name: [dict get $cells_before $name] -> [cell_state $inst]"
-    }
-}
-if {[llength [$block getInsts]] != [dict size $cells_before]} {
-    lappend cell_changes "[expr {[dict size $cells_before] - [llength [$block getInsts]]}] cells removed"
-}
-if {[llength $cell_changes]} {
-    fail "the change touched cells: [join [lrange $cell_changes 0 9] {; }]"
-}
+check_cells_kept
 puts "trial: [llength $connections] connections made, every cell kept in place"
 
-# Take the wires off every net whose pins changed
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        lappend rerouted $net
-    }
-}
+# Take the wires off every net whose pins changed, and route them again
+set rerouted [nets_with_new_pins]
 destroy_wires $rerouted
 puts "trial: [llength $rerouted] nets to route again: [lsort [lmap net $rerouted {$net getName}]]"
+set rerouted [route_changed_nets $rerouted $report_dir]
+set violations $router_violations
 
-# Route the changed nets globally
-set congestion_file [file join $report_dir congestion.rpt]
-file delete -force $congestion_file
-global_route -end_incremental -congestion_report_file $congestion_file
-if {[overflow_edges $congestion_file] > $overflow_edges_allowed} {
-    fail "the incremental global route left [overflow_edges $congestion_file] gcell edges over capacity"
-}
-puts "trial: [overflow_edges $congestion_file] gcell edges over capacity after the global route"
-
-# Route in detail
-# A net that the change never touched can stop the router with DRT-1231.
-# The wires of the nets that the message names are then taken off as well
-# and the route is run again, up to three times.
-source flow/lib/detail_route.tcl
-set drc_file [file join $report_dir drc.rpt]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_in_detail $drc_file} result]} {
-        set violations $result
-        break
-    }
-    set stuck {}
-    foreach {match name} [regexp -all -inline {DRT-1231[^\n]*?[Nn]et\s+(\S+)} $result] {
-        set net [$block findNet [string trim $name ".,'\""]]
-        if {$net ne "NULL"} {
-            lappend stuck $net
-        }
-    }
-    if {$attempt >= 3 || ![llength $stuck]} {
-        fail "detailed routing stopped: $result"
-    }
-    destroy_wires $stuck
-    lappend rerouted {*}$stuck
-    puts "trial: DRT-1231 on [lmap net $stuck {$net getName}], wires taken off and routed again"
-}
-puts "trial: $violations router violations after the change"
 report_to antenna.rpt {check_antennas -verbose}
 
 # Save before extraction, which drops the router's patches
