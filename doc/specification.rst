@@ -848,7 +848,7 @@ Every spare instance and net is named ``spare_g<group>_<cell>_<index>`` (the tie
      - 1,092
      - 168
 
-The spare share is the spare cells, their tie cells aside, over the placed standard cells of the final DEF that are not spares (fill, decap and taps aside). It is about 2% and must lie between 1.5% and 3%. The number of groups follows from the lattice, so the pitch is what sets the share. At each level every placed standard cell must lie within 30 um of a group's centre, which is the mean of the centres of its cells, measured as a straight line in the plane. Every group holds every kind of spare, so that is also the reach of each kind. The lattice and the 27 um of the placement leave 3 um for the rows' sampling and the packing of a group. ``scripts/check_spares.py`` measures both on the final DEF, together with the mix of every group, the tie of every spare input, the clock tie and the open outputs, and it gives the farthest cell along x and y too, which a route has to cover.
+The spare share is the spare cells, their tie cells aside, over the placed standard cells of the final DEF that are not spares (fill, decap and taps aside). It is about 2% and must lie between 1.5% and 3%. The number of groups follows from the lattice, so the pitch is what sets the share. At each level every placed standard cell must lie within 30 um of a group's centre, which is the mean of the centres of its cells, measured as a straight line in the plane. Every group holds every kind of spare, so that is also the reach of each kind. The lattice and the 27 um of the placement leave 3 um for the rows' sampling and the packing of a group. ``scripts/check_spares.py`` measures both on the final DEF, together with the mix of every group, the tie of every spare input, the clock tie and the open outputs, and it gives the farthest cell along x and y too, which a route has to cover. After a metal change it takes the change's connections (``--used``) and tells the spares in use from the others. A spare in use must have every input on a driven net and the connections that the change made, and the unused ones are checked as before, with each used group's remaining stock given. Release 1.3 takes 12 spares of the top's groups 29, 30 and 33 into use (Release 1.3: the INSERT_PEAK clear in metal), so the reach of a kind that those groups no longer hold is that of the next group holding it.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~

@@ -182,7 +182,7 @@ outputs, a share of 2.52% and the farthest cell 18.4 um from a group.
 Nets and masks
 --------------
 
-The layout stage freed 39 inputs from the tie nets of groups 29, 30 and 33, moved the
+The layout stage freed 26 inputs from the tie nets of groups 29, 30 and 33, moved the
 loads of the six point nets (13 pins), and routed 36 nets again (``eco/changes.rpt``):
 the 12 new nets, the 9 tie nets, the 6 point nets and 9 nets that feed the patch. The
 incremental global route added no overflow, and the detailed route left no violation.
