@@ -383,7 +383,7 @@ $(METAL_BUILD)/final/$(TOP).gds: $(METAL_BUILD)/final/done scripts/merge_gds.py 
 
 # The project's checks on the metal change, which sign-off does not make
 METAL_CHECK_ENV := CHECKS_BUILD=build/checks_metal LEVEL_BUILD=$(METAL_BUILD)
-.PHONY: metal-eco-timing metal-eco-scan-shift metal-eco-four-state metal-eco-slvt-share metal-eco-utilization metal-eco-floorplan \
+.PHONY: metal-eco-picture metal-eco-timing metal-eco-scan-shift metal-eco-four-state metal-eco-slvt-share metal-eco-utilization metal-eco-floorplan \
 	metal-eco-spares metal-eco-flat-timing metal-eco-handoff metal-eco-masks metal-eco-ir-budget
 metal-eco-scan-shift:
 	$(METAL_CHECK_ENV) SCAN_CHAIN_REPORT=build/$(TOP_LEVEL)/global_place/scan_chains.rpt SIM=$(SIM) scripts/scan_shift.sh $(TOP_LEVEL)
@@ -436,3 +436,10 @@ metal-eco-timing: $(METAL_BUILD)/final/done
 		|| { tail -n 20 $(METAL_BUILD)/timing/change.log; exit 1; }
 	@paste -d' ' $(METAL_BUILD)/timing/base.rpt $(METAL_BUILD)/timing/change.rpt | head -n 1
 	@cat $(METAL_BUILD)/timing/change.rpt
+
+# Picture of the wires that the metal change added (full colour) and removed
+# (light), around the spares it took (grey)
+metal-eco-picture: $(METAL_BUILD)/final/$(TOP).gds
+	$(PYTHON_EXE) scripts/change_picture.py build/$(TOP_LEVEL)/final/$(TOP).gds $(METAL_BUILD)/final/$(TOP).gds \
+		--def $(METAL_BUILD)/final/$(TOP).def --used $(METAL_BUILD)/patch/patch.tcl --area 272 150 300 190 --pixel 0.035 \
+		--out runs/$(METAL_ECO)_change.png

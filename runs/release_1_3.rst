@@ -200,6 +200,15 @@ The sign-off command's frozen check counts 39 nets rerouted, against the goal of
    30/0 (M3 drawing), 35/0 (V3 drawing), 40/0 (M4 drawing), 45/0 (V4 drawing), 50/0 (M5 drawing),
    55/0 (V5 drawing), 60/0 (M6 drawing), 65/0 (V6 drawing), 70/0 (M7 drawing)
 
+.. image:: borax_cluster_metal_eco_change.png
+   :width: 400
+
+The window from x 272 to 300 um and y 150 to 190 um of the top (``make
+metal-eco-picture``, from both GDS): the wires that the change added in full colour
+and those it removed in light colour (M2 blue, M3 green, M4 orange, M5 red, M6
+violet, M7 cyan), new vias in black and the 12 spares in grey. Group 29 is at the lower
+left, group 30 at the lower right and group 33 at the upper right.
+
 The revision needs 12 masks: M2 to M7 and V1 to V6. M1, V7, M8, M9 and every base layer
 are unchanged, and no pin or label moved. The spares lie within 30 um of the logic
 that they join, so M2 to M4 would carry the new connections. The upper layers changed
