@@ -179,7 +179,7 @@ picture: $(BUILD)/$(PICTURE_STAGE)/done
 
 # Sign-off of every level, built from the sources, with the project's own checks
 signoff:
-	PARTITIONS="$(PARTITIONS)" ECOS="$(METAL_ECO)" scripts/signoff_levels.sh $(PARTITIONS) $(TOP_LEVEL) $(METAL_ECO)
+	PARTITIONS="$(PARTITIONS)" ECOS="$(METAL_ECO)" TOP_LEVEL="$(TOP_LEVEL)" scripts/signoff_levels.sh $(PARTITIONS) $(TOP_LEVEL) $(METAL_ECO)
 
 # One routed level's sign-off run alone
 signoff-level: $(BUILD)/final/$(TOP).gds
@@ -400,7 +400,7 @@ metal-eco-utilization:
 metal-eco-floorplan:
 	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=$(METAL_BUILD) CHECK_STAGE=final CHECK_TARGETS=eco/metal_targets.tcl $(PNR) scripts/check_floorplan.tcl
 
-metal-eco-spares:
+metal-eco-spares: metal-eco-guard
 	python3 scripts/check_spares.py $(METAL_BUILD)/final/$(TOP).def $(addprefix --lef ,$(GDS_LEFS)) --reach 30 --share 0.015 0.03 \
 		--used $(METAL_BUILD)/patch/patch.tcl
 
@@ -408,7 +408,7 @@ metal-eco-flat-timing:
 	LEVEL_BUILD=$(METAL_BUILD) PNR="$(PNR)" FLOW_HOOKS=$(PNR_HOOKS) FLAT_TIMING_BUILD=$(METAL_BUILD)/handoff/flat_timing scripts/flat_timing.sh
 
 # Layers that differ between the base's GDS and the change's
-metal-eco-masks:
+metal-eco-masks: metal-eco-guard
 	$(PYTHON_EXE) scripts/compare_masks.py build/$(TOP_LEVEL)/final/$(TOP).gds $(METAL_BUILD)/final/$(TOP).gds \
 		$(METAL_BUILD)/final/masks.rpt --expect-only $(METAL_LAYERS)
 

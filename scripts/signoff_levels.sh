@@ -69,7 +69,7 @@ for level in "${levels[@]}"; do
   # The project's own checks, on a metal change from its own build folder
   if [[ $ecos == *" $level "* ]]; then
     for name in scan-shift four-state slvt-share utilization floorplan spares flat-timing handoff masks; do
-      check "$level" "$name" make --no-print-directory "metal-eco-$name"
+      check "$level" "$name" make --no-print-directory "metal-eco-$name" LEVEL="${TOP_LEVEL:?the top level is needed for a metal change}"
     done
     continue
   fi
