@@ -223,6 +223,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 3     ``22c330a``  derivation, each point's domain     n/a      n/a     n/a    n/a       n/a    none
 4     ``b804ea8``  metal change and final              +17.3    0       +9.8   0         0      12, 36
 5     ``b804ea8``  whole sign-off, recorded            +19.1    0       +7.4   n/a       0, 0   12, 39
+6     ``a3ad3af``  whole sign-off, clean, judged       +19.1    0       +7.4   0         0, 0   12, 39
 ====  ===========  ==================================  =======  ======  =====  ========  =====  ==========
 
 Runs 1 to 3 ran with scripts in the working tree on top of ``22c330a`` (M1 to M3 in
@@ -232,7 +233,10 @@ committed, with the content that ``b804ea8`` commits. Run 4's WNS and hold are t
 flow's own at the final stage (hold at FF). Run 5 is the sign-off of run 4's layout in
 two parts, ``borax_cluster_metal_eco_full`` (every group but function) and
 ``borax_cluster_metal_eco_function``, both with ``--record``; its figures are in
-``signoff.csv`` and its record is ``release_1_3.rst``.
+``signoff.csv`` and its record is ``release_1_3.rst``. Run 6 is ``make signoff`` from a
+clean checkout of ``a3ad3af``: every sign-off verdict passed and its DEF is run 4's, but
+two project checks of the change failed from a make call without ``LEVEL``
+(``release_1_3.rst``, Judging).
 
 Rows of the ECO of release 1.1 on the top (``borax_cluster_eco``), in the same units.
 Each build starts from the routed top of run 26 and adds the same gate-level patch;

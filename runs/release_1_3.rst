@@ -364,3 +364,17 @@ Unchecked
 - Releases 1.0.1, 1.1 and 1.2 were rebuilt from clean checkouts of their own commits
   (``4fd6d41`` and ``4f41186``), to their hand-off views, with every final DEF at its
   recorded SHA-256. Their sign-off was not run again.
+
+Judging
+-------
+
+A clean checkout of ``a3ad3af``, with ``build/`` a link to an empty folder and the
+locked limits beside it, ran ``make signoff`` as committed and without recording. The
+sign-off command passed on all three configurations (shard 29 passed, top 30, change
+31, lock and record among them), every final DEF came out with its recorded SHA-256,
+and every project check passed except the change's spare check and mask comparison.
+Those two failed before they ran, because ``make signoff`` called their targets
+without ``LEVEL`` and they looked for ``borax_shard.def`` and ``borax_shard.gds`` in the
+change's folder. Called with ``LEVEL=borax_cluster`` in that checkout, both passed on
+the judged layout. ``d201885`` mends the call. The mended commit has not been judged.
+
