@@ -377,4 +377,6 @@ Those two failed before they ran, because ``make signoff`` called their targets
 without ``LEVEL`` and they looked for ``borax_shard.def`` and ``borax_shard.gds`` in the
 change's folder. Called with ``LEVEL=borax_cluster`` in that checkout, both passed on
 the judged layout. ``d201885`` mends the call. The mended commit has not been judged.
+``signoff run --release`` on the same layouts, in the working checkout, passed on all
+three (29, 30 and 31 passed).
 
