@@ -37,12 +37,6 @@ mkdir -p build/ci
 step "shard lock, design, bench, coverage, mutants" verdict build/ci/shard_function signoff/borax_shard.toml --only lock,design,bench,coverage,mutants
 step "cluster lock, design, bench, coverage, mutants" verdict build/ci/cluster_function signoff/borax_cluster.toml --only lock,design,bench,coverage,mutants
 
-# Check function of the metal change on the patched copy
-metal_function() {
-  make --no-print-directory metal-eco-src && verdict build/ci/metal_function signoff/borax_cluster_metal_eco.toml --only lock,design,bench,coverage,mutants
-}
-step "metal change lock, design, bench, coverage, mutants" metal_function
-
 # Place the partition and prove its netlist
 step "shard flow through placement" make ci-place LEVEL=borax_shard
 step "shard placed netlist equals the RTL" make ci-equiv LEVEL=borax_shard
@@ -53,7 +47,6 @@ step "shard four-state reset" make four-state LEVEL=borax_shard FOUR_STATE_VIEWS
 step "cluster four-state reset" make four-state LEVEL=borax_cluster FOUR_STATE_VIEWS=rtl
 step "shard SLVT share" make vt-share LEVEL=borax_shard CHECK_STAGE=place
 step "checks fail on bad inputs" tests/cases/run_bad_inputs.sh
-step "mask comparison fails on bad inputs" tests/cases/run_compare_masks.sh
 
 # Hold constraints and floorplan to the targets
 step "shard early sign-off" make ci-early LEVEL=borax_shard

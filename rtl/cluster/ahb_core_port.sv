@@ -26,7 +26,8 @@ module ahb_core_port (
   input  logic [31:0]           install_count,
   input  logic [31:0]           lookup_count,
   input  logic [6:0]            insert_level,
-  input  logic [6:0]            insert_peak
+  input  logic [6:0]            insert_peak,
+  output logic                  clear_peak
 );
 
   typedef enum logic [2:0] {
@@ -185,6 +186,10 @@ module ahb_core_port (
       read_data_q <= address_q[2] ? table_read_data[63:32] : table_read_data[31:0];
     end
   end
+
+  // A write to a core register clears INSERT_PEAK: the fabric side lets
+  // no other register write through
+  assign clear_peak = (state_q == START) && address_q[12] && write_q;
 
   assign acknowledge        = acknowledge_q;
   assign busy               = busy_q;

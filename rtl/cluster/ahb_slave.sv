@@ -31,7 +31,7 @@ module ahb_slave (
   input  logic [31:0] response_read_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4246_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4246_4302;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -99,6 +99,7 @@ module ahb_slave (
   logic is_id;
   logic is_status;
   logic is_core_register;
+  logic is_peak;
   logic is_register;
   logic transfer_error;
   logic core_access;
@@ -114,9 +115,10 @@ module ahb_slave (
   assign is_id            = (haddr == 16'h1000);
   assign is_status        = (haddr == 16'h1004);
   assign is_core_register = (haddr == 16'h1100) || (haddr == 16'h1104) || (haddr == 16'h1108) || (haddr == 16'h110c);
+  assign is_peak          = (haddr == 16'h110c);
   assign is_register      = is_id || is_status || is_core_register;
   assign transfer_error   = !size_legal || !aligned || !(is_table || is_register)
-                         || (is_register && (hwrite || (hsize != 3'd2)));
+                         || (is_register && ((hwrite && !is_peak) || (hsize != 3'd2)));
   assign core_access      = is_table || is_core_register;
 
   // Raise the request only while the core side is idle. After a fabric

@@ -525,6 +525,7 @@ module borax_cluster
   logic [31:0] install_count;
   logic [31:0] lookup_count;
   logic [6:0]  insert_peak;
+  logic        clear_peak;
 
   status_registers u_status (
     .clk              (clk_core),
@@ -532,6 +533,7 @@ module borax_cluster
     .lookup_accepted  (lookup_accepted),
     .install_accepted (install_accepted),
     .insert_level     (insert_level),
+    .clear_peak       (clear_peak),
     .install_count    (install_count),
     .lookup_count     (lookup_count),
     .insert_peak      (insert_peak)
@@ -592,7 +594,8 @@ module borax_cluster
     .install_count      (install_count),
     .lookup_count       (lookup_count),
     .insert_level       (insert_level),
-    .insert_peak        (insert_peak)
+    .insert_peak        (insert_peak),
+    .clear_peak         (clear_peak)
   );
 
   // Shards, each with its own reset synchronizer

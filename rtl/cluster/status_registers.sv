@@ -8,6 +8,7 @@ module status_registers
   input  logic [PIPES-1:0]  lookup_accepted,
   input  logic [SHARDS-1:0] install_accepted,
   input  logic [6:0]        insert_level,
+  input  logic              clear_peak,
   output logic [31:0]       install_count,
   output logic [31:0]       lookup_count,
   output logic [6:0]        insert_peak
@@ -44,7 +45,7 @@ module status_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_peak_q <= '0;
-    end else if (insert_level > insert_peak_q) begin
+    end else if (clear_peak || (insert_level > insert_peak_q)) begin
       insert_peak_q <= insert_level;
     end
   end

@@ -18,6 +18,11 @@ package borax_model_pkg;
   // Insert-queue entries, 16 credits for each of the four shards
   localparam int INSERT_QUEUE_WORDS = 64;
 
+  // Highest insert-queue level that the engine can reach. A rise needs the three fetch entries and the
+  // entry being written to hold credits as well, and a rise to 61 would need the bus to take the table in
+  // two cycles in a row, which it never does.
+  localparam int INSERT_LEVEL_LIMIT = 60;
+
   typedef bit [KEY_BITS-1:0]     key_t;
   typedef bit [HASH_BITS-1:0]    hash_t;
   typedef bit [BACKEND_BITS-1:0] backend_t;
@@ -317,6 +322,11 @@ package borax_model_pkg;
     // because an access that the core side acknowledged as the reset came ends OKAY with the old peak.
     int           insert_peak_window_high;
 
+    // Clear of the peak in its crossing, with the highest upper bound since its data phase began
+    bit           peak_clear_open;
+    int           peak_clear_high;
+    real          peak_cleared_at;
+
     // counters
     int           count [string];
     longint       max_latency;
@@ -338,6 +348,9 @@ package borax_model_pkg;
       insert_peak_low = 0;
       insert_peak_high = 0;
       insert_peak_window_high = 0;
+      peak_clear_open = 0;
+      peak_clear_high = 0;
+      peak_cleared_at = -1.0;
     endfunction
 
     function void error(string message);
@@ -425,11 +438,14 @@ package borax_model_pkg;
       end
       if (request.may_insert) begin
         insert_waiting++;
-        if (insert_waiting > insert_peak_high && insert_peak_high < INSERT_QUEUE_WORDS) begin
+        if (insert_waiting > insert_peak_high && insert_peak_high < INSERT_LEVEL_LIMIT) begin
           insert_peak_high = insert_waiting;
         end
         if (insert_peak_high > insert_peak_window_high) begin
           insert_peak_window_high = insert_peak_high;
+        end
+        if (peak_clear_open && insert_waiting > peak_clear_high && peak_clear_high < INSERT_LEVEL_LIMIT) begin
+          peak_clear_high = insert_waiting;
         end
       end
 
@@ -554,7 +570,7 @@ package borax_model_pkg;
         if (set_installs.exists(set_index(flow)) && set_installs[set_index(flow)] > WAYS
             && table_state.may_read(flow.slot, backend, flow.window_start, now)) begin
           bump("reinstalls_seen");
-          raise_insert_peak(1);
+          raise_peak_for_install(flow);
           flow.backend = backend;
           return;
         end
@@ -569,7 +585,7 @@ package borax_model_pkg;
       flow.fixed = 1;
       flow.backend = backend;
       flow.status = FLOW_INSTALLED;
-      raise_insert_peak(1);
+      raise_peak_for_install(flow);
       if (!set_installs.exists(set_index(flow))) begin
         set_installs[set_index(flow)] = 0;
       end
@@ -670,6 +686,34 @@ package borax_model_pkg;
       if (level > insert_peak_low) begin
         insert_peak_low = level;
       end
+    endfunction
+
+    // An install shows that the queue held an entry after the lookup that asked for it, so it raises the
+    // peak only for a lookup taken after the last clear had ended
+    function void raise_peak_for_install(flow_rec flow);
+      if (flow.window_start > peak_cleared_at) begin
+        raise_insert_peak(1);
+      end
+    endfunction
+
+    // Open a clear of the peak as its data phase begins
+    function void start_peak_clear();
+      peak_clear_open = 1;
+      peak_clear_high = (insert_waiting < INSERT_LEVEL_LIMIT) ? insert_waiting : INSERT_LEVEL_LIMIT;
+    endfunction
+
+    // Close a clear. One that was done restarts the peak from a level no higher than the bound since its
+    // data phase began. One that may have been done keeps only the upper bound.
+    function void finish_peak_clear(bit done, bit maybe, real now);
+      if (done) begin
+        insert_peak_low = 0;
+        insert_peak_high = peak_clear_high;
+        peak_cleared_at = now;
+      end else if (maybe) begin
+        insert_peak_low = 0;
+        peak_cleared_at = now;
+      end
+      peak_clear_open = 0;
     endfunction
 
     // Start the window of a register access at the present upper bound
