@@ -269,6 +269,7 @@ module borax_shard
   // newflow picker
   logic                          newflow_load;
   logic [ENTRIES-1:0]            newflow_pick;
+  logic [ENTRIES-1:0]            newflow_above;
 
   // Reset and sweep
 
@@ -829,13 +830,22 @@ module borax_shard
   // Newflow picker
 
   assign newflow_load = !newflow_valid || newflow_ready;
-  assign newflow_pick = first_entry(tracker_pending);
+
+  // Offer pending entries round robin, starting above the one offered last.
+  // A lowest-first pick starves the high entries under a flood of misses,
+  // because each install frees a low entry that the next miss takes again.
+  assign newflow_pick = (|(tracker_pending & newflow_above)) ? first_entry(tracker_pending & newflow_above)
+                                                             : first_entry(tracker_pending);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       newflow_valid_q <= 1'b0;
+      newflow_above   <= '0;
     end else if (newflow_load) begin
       newflow_valid_q <= |tracker_pending;
+      if (|tracker_pending) begin
+        newflow_above <= ~((newflow_pick - 1'b1) | newflow_pick);
+      end
     end
   end
 
