@@ -229,7 +229,7 @@ Order
 
 Responses of one flow that entered on one pipe leave that pipe's east edge in the order in which the pipe's lookups were accepted at the west edge. Responses of different flows can leave in any order, because a hit can pass a miss that waits for its install, and lookups to different shards are independent.
 
-When two pipes send lookups of one flow, the owner shard serves them in the order in which it accepts them from the request crossbar. The crossbar takes the lookups that wait for one shard in round-robin order of the pipes, starting with the pipe after the one that it took last, and it keeps that place through cycles in which no lookup waits. So lookups of one flow that wait together are served in that order, and without other contention each leaves its own east edge one edge after the one served before it. Where other traffic delays a response, the order between the pipes' east edges is free. Within each pipe the rule above still holds.
+When two pipes send lookups of one flow, the owner shard serves them in the order in which it accepts them from the request crossbar. The crossbar takes the lookups that wait for one shard in round-robin order of the pipes, starting with the pipe after the one that it took last, and it keeps that place through cycles in which no lookup waits. After a core reset it starts with pipe 0, as if pipe 3 had been taken last. So lookups of one flow that wait together are served in that order, and without other contention each leaves its own east edge one edge after the one served before it. Where other traffic delays a response, the order between the pipes' east edges is free. Within each pipe the rule above still holds.
 
 Cluster latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ Response timing
 
 ``ID`` and ``STATUS`` answer with zero wait states. Their data phase is the cycle after the address phase, with ``hreadyout`` high and ``hresp`` OKAY.
 
-Table and core-register accesses cross to the core domain. ``hreadyout`` is low while the crossing runs and then goes high with OKAY. The number of wait states depends on the phase of the two clocks. With the clocks at their function-mode periods it must be between 1 and 16 for every access, including one that follows another at once or that waits for an access captured before a fabric reset. Insert-engine traffic never delays an AHB access, because AHB takes priority at the table.
+Table and core-register accesses cross to the core domain. ``hreadyout`` is low while the crossing runs and then goes high with OKAY. The number of wait states depends on the phase of the two clocks. With the clocks at their function-mode periods it must be between 1 and 16 for every access, including one that follows another at once or that waits for an access captured before a fabric reset. The rules of this document hold in slow capture too (both clocks at 5,000 ps, ``scan_en`` low), except the bound of 1 to 16 wait states. Insert-engine traffic never delays an AHB access, because AHB takes priority at the table.
 
 An ERROR response has two cycles, both with ``hresp`` high. ``hreadyout`` is low in the first and high in the second. An access that is refused before it crosses gets the ERROR in its first two data-phase cycles. An access that loses ``core_ready`` during its crossing gets wait states first and then the two ERROR cycles. ``hrdata`` has no meaning in an ERROR.
 
@@ -492,7 +492,7 @@ Responses of one flow leave the shard in the order in which the shard accepted t
 New flows and installs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each newflow carries the tracker tag and the flow's slot. The insert engine must answer every newflow with exactly one install of the same tag, and send no other install. It can answer after any delay and in any order among the outstanding tags. A tag is used again only after its install has been taken and its parked lookups have been sent.
+Each newflow carries the tracker tag and the flow's slot. The insert engine must answer every newflow with exactly one install of the same tag, and send no other install. It can answer after any delay and in any order among the outstanding tags. The shard offers its waiting tags round robin, starting with the next waiting tag above the one that it offered last and wrapping to tag 0, and with tag 0 after a core reset. A waiting tag is therefore offered after at most ``TRACKER_ENTRIES`` − 1 other newflows, however long new flows keep arriving. A tag is used again only after its install has been taken and its parked lookups have been sent.
 
 ``install_ready`` does not depend on the response port, on lookups or on ``newflow_ready``. After the reset sweep it is low only for a few cycles at a time, while an earlier install is using the way SRAMs or is between its read and its write of the same set, and never for more than 8 cycles in a row. ``newflow_valid`` can stay high for any time while ``newflow_ready`` is low, and lookups continue meanwhile (new flows keep parking until the tracker or the park buffer is full).
 
@@ -596,9 +596,9 @@ Core reset
 
 A core reset clears the four shards (all sets are swept to invalid, and the trackers, park buffers and response queues are emptied), the request and response crossbars, the insert engine and the core registers. Lookups that are in flight are dropped, including any accepted at edges 0, 1 and 2, and they get no response. Newflows and installs in flight are dropped as well, so a testbench that stands in for the insert engine must forget its outstanding newflows at a core reset and send no install for them. The selection table keeps its contents.
 
-After the reset, each shard sweeps its 256 sets. ``lkup_req_ready``, ``install_ready`` and ``pipeP_req_ready`` stay low until the sweep is done. They rise no earlier than 256 edges and no later than 300 edges after edge *R*, and a lookup offered in the first cycle that ready is high is accepted and served normally (as a miss, since the cache is empty). ``core_ready`` rises at the same time in the core domain and reaches ``STATUS`` two or three fabric edges later.
+After the reset, each shard sweeps its 256 sets. ``lkup_req_ready``, ``install_ready`` and ``pipeP_req_ready`` stay low until the sweep is done. The first edge at which ``pipeP_req_ready`` (or ``lkup_req_ready``, ``install_ready``) is high, and so can take a transfer, is between edge *R* + 256 and edge *R* + 300, and a lookup offered at that edge is accepted and served normally (as a miss, since the cache is empty). ``core_ready`` rises at the same time in the core domain. A ``STATUS`` read whose address phase is sampled at the third ``clk_fabric`` edge after the core edge at which ``core_ready`` changes, or later, returns the new value (the fourth in silicon, where the synchronizer can resolve an edge late). This count holds for the rise and for the fall.
 
-The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. The fabric side can see ``core_ready`` fall up to three fabric edges after the top's logic entered reset (edge 3, or 4 in silicon), and an access that crosses in that time ends as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
+The fabric domain keeps running. While ``core_ready`` is low, ``ID`` and ``STATUS`` answer as usual and table and core-register accesses get ERROR. ``core_ready`` falls at the edge at which the top's logic enters reset (edge 3, or 4 in silicon), and an access that crosses before ``STATUS`` shows the fall ends as described in `Errors`_. A table access in the first cycle after ``STATUS`` shows ``core_ready`` high is served normally.
 
 Fabric reset
 ~~~~~~~~~~~~

@@ -166,7 +166,7 @@ The pending-flow tracker has ``TRACKER_ENTRIES`` entries, 24 in this design (see
      - the list is empty. A lookup that matches the entry joins it and returns it to draining.
      - the last descriptor is in the response queue, no join to the entry is in S4, and at least four cycles have passed since the install write (to free)
 
-A newflow leaves from the picker over entries with newflow-pending set, never from the pipeline, so ``newflow_ready`` never holds up a lookup.
+A newflow leaves from the picker over entries with newflow-pending set, never from the pipeline, so ``newflow_ready`` never holds up a lookup. The picker is round robin. A register marks the entries above the one offered last, the lowest pending entry among them is offered next, or else the lowest pending entry, and a core reset clears the register, so entry 0 goes first. A pending entry is therefore offered after at most ``TRACKER_ENTRIES`` − 1 other newflows, whatever the rate of misses. Allocation still takes the lowest free entry.
 
 Park buffer
 ~~~~~~~~~~~
@@ -291,7 +291,7 @@ The AHB slave decodes each transfer in the fabric domain. ``ID`` and ``STATUS`` 
 Fabric side
 ~~~~~~~~~~~
 
-The fabric side's decode lets one register write through, the word write to ``INSERT_PEAK`` from release 1.3 on, and the core side then takes any write to a core register for that clear. When a table or core-register access passes its checks, the fabric side loads its source flops (address, write data, size and direction) and then raises the request. Write data arrives in the first data-phase cycle, so the request rises after that cycle. The source flops have no reset and change only for a new access, so a fabric reset cannot change them while the core side samples them. When the synchronized acknowledge rises, the fabric side ends the transfer with OKAY and the core side's read data, and lowers the request. A new request is raised only when the synchronized acknowledge and busy level are both low.
+The fabric side's decode lets one register write through, the word write to ``INSERT_PEAK`` from release 1.3 on, and the core side then takes any write to a core register for that clear. When a table or core-register access passes its checks, the fabric side loads address, size and direction into its source flops at the address phase, and the write data, which arrives in the first data-phase cycle, on the edge at which it raises the request. The source flops have no reset and change only for a new access, so a fabric reset cannot change them while the core side samples them. When the synchronized acknowledge rises, the fabric side ends the transfer with OKAY and the core side's read data, and lowers the request. A new request is raised only when the synchronized acknowledge and busy level are both low.
 
 While the synchronized core-ready is low, table and core-register accesses get the two-cycle ERROR and raise no request. If core-ready falls while a request is up and the acknowledge has not come, the access ends with ERROR and the request falls. When the acknowledge and the fall of core-ready reach the fabric side on the same edge, the acknowledge wins and the access ends with OKAY.
 
