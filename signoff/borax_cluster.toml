@@ -6,6 +6,9 @@ design = "designs/borax_cluster.json"
 # keys, 1 lookup in 8 from a new flow
 [power]
 workload = "test=heavy"
+# Steady full-rate traffic only, without the reset, the table writes and the drain
+from_ns = "heavy_traffic_start_ns"
+to_ns = "heavy_traffic_end_ns"
 
 [files]
 synth = "build/borax_cluster/synth/borax_cluster.v"
@@ -119,7 +122,7 @@ reason = "four-phase request and acknowledge, with the core-ready and busy level
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.address_q", "u_ahb.write_q", "u_ahb.write_data_q", "u_ahb.size_q"]
-reason = "held by the fabric side from before the request rises until the acknowledge returns; the core side captures them on its synchronized request"
+reason = "address, direction and size load at the address phase, and the write data at the fabric edge at which the request rises; all stay held until the acknowledge returns, and the core side captures them two core edges or more after the request rises, through its two-flop synchronizer, with the path bounded to 909 ps"
 
 # Read data held stable while the acknowledge is up
 [[crossing]]

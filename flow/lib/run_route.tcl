@@ -63,7 +63,9 @@ detailed_placement
 check_placement -verbose
 
 # Route globally
-# The first route may overflow, since repair follows. The route after repair is held to none.
+# The first route may overflow, since repair follows. The route after repair
+# may leave at most the level's overflow_edges_allowed gcell edges over
+# capacity (check_overflow), and is routed again once if it leaves more.
 global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_to global_route_timing.rpt {
