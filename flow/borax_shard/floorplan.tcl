@@ -88,12 +88,16 @@ foreach {edge side} $gap_edges {
     $strip setMaxDensity $strip_density
 }
 
-# Park buffer near the port edge, over the response pins
-# It is written from the decision stage and read into the response FIFO,
-# whose outputs leave on the east half of the south edge.
+# Park buffer against the east core edge, over the response pins
+# It is read into the response FIFO, whose outputs leave on the east half of
+# the south edge. Between the back-to-back way SRAMs and the south edge lies
+# the only passage for M2 and M4 between the west and east halves, and with
+# the park buffer in its middle, a placement that put the S2 compare in the
+# east gap left 134 gcell edges over capacity there.
 set park_master [[lindex $park_buffers 0] getMaster]
 set park_height [expr {double([$park_master getHeight]) / $unit}]
-set park_x [snap [expr {$core_left + 0.58 * $core_width}] $row_height]
+set park_width [expr {double([$park_master getWidth]) / $unit}]
+set park_x [expr {$core_right - $park_width}]
 set park_lift [expr {min(30 * $row_height, ($sram_bottom - $core_bottom - $park_height) / 2)}]
 set park_y [expr {$core_bottom + [snap $park_lift $row_height]}]
 place_macro -macro_name [[lindex $park_buffers 0] getName] -location [list $park_x $park_y] -orientation R0
