@@ -45,6 +45,7 @@
       "+test=same_set",
       "+test=drain_join",
       "+test=reset",
+      "+test=newflow_flood",
       "+test=random +seed=1"
     ]
   },

@@ -16,12 +16,34 @@ module shard_tb;
   localparam int INSTALL_WAIT_MAX = 8;
   localparam longint NEVER        = 64'sh3fff_ffff_ffff_ffff;
 
+  // Insert engine and length of the new-flow flood
+  localparam int FLOOD_INSTALL_DELAY = 60;
+  localparam int FLOOD_CREDITS       = 4;
+  localparam int FLOOD_EDGES         = 2000;
+  // Latest tracker write of a lookup's allocation after its handshake. S4 decides at c + 4, and the
+  // lookup can wait in the skid while installs hold the way SRAMs, two cycles for each of the four
+  // installs that the engine can have outstanding.
+  localparam int ALLOCATION_EDGES    = 5 + 2 * FLOOD_CREDITS;
+
   // Take the tracker size from the same define as the shard, since the bench sets no parameter
 `ifdef BORAX_TRACKER_ENTRIES
   localparam int TRACKER_ENTRIES  = `BORAX_TRACKER_ENTRIES;
 `else
   localparam int TRACKER_ENTRIES  = 16;
 `endif
+
+  // Longest wait from a lookup's handshake to its response in the flood. The entry is written within
+  // ALLOCATION_EDGES of the handshake and then waits for at most TRACKER_ENTRIES newflows, the other
+  // entries' and its own. Each credit carries a newflow at least once in 98 edges, because its install
+  // is offered 60 edges after the newflow and taken within 36 (behind at most three installs, with
+  // install_ready low for at most 8 edges each), and the returned credit is taken within 2. Four credits
+  // thus need TRACKER_ENTRIES / 4 such rounds, rounded up. The entry's own install then takes at most
+  // 60 + 36 edges, and the install write, the three drain stages, three other drains and eight queued
+  // responses at most 24 more.
+  localparam int FLOOD_CREDIT_ROUND  = FLOOD_INSTALL_DELAY + FLOOD_CREDITS * (INSTALL_WAIT_MAX + 1) + 2;
+  localparam int FLOOD_WAIT_LIMIT    = ALLOCATION_EDGES
+                                       + (TRACKER_ENTRIES + FLOOD_CREDITS - 1) / FLOOD_CREDITS * FLOOD_CREDIT_ROUND
+                                       + FLOOD_INSTALL_DELAY + FLOOD_CREDITS * (INSTALL_WAIT_MAX + 1) + 24;
 
   typedef struct packed {
     int     flow;
@@ -149,6 +171,17 @@ module shard_tb;
   bit           last_newflow_valid;
   logic [TAG_BITS+SLOT_BITS-1:0] last_newflow_payload;
   int           install_ready_low_run;
+
+  // newflow order and lookup waits in the flood
+  bit           flood_checks;
+  longint       allocation_edge [int];
+  int           newflows_ahead [int];
+  int           most_newflows_ahead;
+  int           most_waiting_for_newflow;
+  longint       longest_wait;
+  bit           wait_reported [int];
+  int           flood_offers_by_tag [int];
+  bit           flood_running;
 
   // phase checks
   bit           hits_only_phase;
@@ -345,6 +378,8 @@ module shard_tb;
       request_presented = 0;
       request_flop <= 1'b0;
       engine_outstanding = 0;
+      allocation_edge.delete();
+      newflows_ahead.delete();
       for (int p = 0; p < PIPES; p++) begin
         top_count[p] = 0;
       end
@@ -401,6 +436,9 @@ module shard_tb;
         end
         model.respond(int'(lkup_rsp_pipe), lkup_rsp_desc, lkup_rsp_backend, cycle, $realtime);
         top_count[lkup_rsp_pipe]++;
+        if (model.last_latency > longest_wait) begin
+          longest_wait = model.last_latency;
+        end
       end
       check_source_rule_rsp(rsp_taken);
 
@@ -425,6 +463,10 @@ module shard_tb;
         end
       end else begin
         install_ready_low_run = 0;
+      end
+
+      if (flood_checks) begin
+        check_flood_waits();
       end
 
       // Retire lookups taken by the shard
@@ -516,6 +558,9 @@ module shard_tb;
       $display("[%0t] edge %0d: newflow tag %0d flow %0d", $realtime, cycle, tag, flow.id);
     end
     model.newflow(flow, tag, cycle);
+    if (flood_checks) begin
+      count_newflow_order(flow, tag);
+    end
     engine_outstanding++;
     if (engine_outstanding > engine_credits) begin
       model.error($sformatf("%0d newflows outstanding against %0d credits", engine_outstanding, engine_credits));
@@ -564,6 +609,13 @@ module shard_tb;
     flow_rec flow;
     item = lookup_queue.pop_front();
     flow = model.flows[item.flow];
+    if (flood_checks && (flow.epoch != model.epoch || flow.status == FLOW_IDLE)) begin
+      allocation_edge[flow.id] = cycle + ALLOCATION_EDGES;
+      newflows_ahead[flow.id] = 0;
+      if (allocation_edge.size() > most_waiting_for_newflow) begin
+        most_waiting_for_newflow = allocation_edge.size();
+      end
+    end
     request = model.accept(flow, item.pipe, lkup_req_desc, cycle, $realtime);
     if (trace) begin
       $display("[%0t] edge %0d: lookup request %0d flow %0d pipe %0d", $realtime, cycle, request.id, flow.id, item.pipe);
@@ -572,6 +624,56 @@ module shard_tb;
     if (model.outstanding() > PARK_SLOTS + RESPONSE_FIFO_DEPTH) begin
       model.error($sformatf("%0d lookups outstanding, more than the park buffer and response queue hold",
                             model.outstanding()));
+    end
+  endfunction
+
+  // Report the first few breaches of a flood check as errors and count the rest
+  function automatic void flood_breach(string counter, string message);
+    model.bump(counter);
+    if (model.get(counter) <= 3) begin
+      model.error(message);
+    end
+  endfunction
+
+  // Count this newflow against every entry that still waits for its own. An entry counts from the
+  // latest edge at which its allocation can have been written, so no earlier newflow is counted.
+  function automatic void count_newflow_order(flow_rec flow, int tag);
+    if (flood_running) begin
+      flood_offers_by_tag[tag] = flood_offers_by_tag.exists(tag) ? flood_offers_by_tag[tag] + 1 : 1;
+    end
+    if (allocation_edge.exists(flow.id)) begin
+      if (newflows_ahead[flow.id] > most_newflows_ahead) begin
+        most_newflows_ahead = newflows_ahead[flow.id];
+      end
+      model.bump("newflow_order_checks");
+      allocation_edge.delete(flow.id);
+      newflows_ahead.delete(flow.id);
+    end
+    foreach (allocation_edge[id]) begin
+      if (allocation_edge[id] < cycle) begin
+        newflows_ahead[id]++;
+        if (newflows_ahead[id] == TRACKER_ENTRIES) begin
+          flood_breach("newflow_order_breaches",
+                       $sformatf("flow %0d, written to the tracker by edge %0d, still waits for its newflow after %0d others, the limit is %0d",
+                                 id, allocation_edge[id], newflows_ahead[id], TRACKER_ENTRIES - 1));
+        end
+      end
+    end
+  endfunction
+
+  // Check that every lookup in the flood is answered within FLOOD_WAIT_LIMIT edges of its handshake
+  function automatic void check_flood_waits();
+    if (flood_running && lkup_rsp_ready !== '1) begin
+      model.error($sformatf("lkup_rsp_ready is %b during the flood, expected all high", lkup_rsp_ready));
+    end
+    foreach (model.requests[id]) begin
+      if (cycle - model.requests[id].accept_cycle > FLOOD_WAIT_LIMIT && !wait_reported.exists(id)) begin
+        wait_reported[id] = 1;
+        flood_breach("waits_over_limit",
+                     $sformatf("lookup %0d of flow %0d accepted at edge %0d is unanswered after %0d edges, the limit is %0d",
+                               id, model.requests[id].flow, model.requests[id].accept_cycle,
+                               cycle - model.requests[id].accept_cycle, FLOOD_WAIT_LIMIT));
+      end
     end
   endfunction
 
@@ -1397,6 +1499,68 @@ module shard_tb;
     model.require("hits", 500);
   endtask
 
+  task automatic test_newflow_flood();
+    longint flood_end;
+    string tags;
+    int starved;
+    engine_delay_min = FLOOD_INSTALL_DELAY;
+    engine_delay_max = FLOOD_INSTALL_DELAY;
+    engine_credits = FLOOD_CREDITS;
+    engine_any_order = 0;
+
+    // Offer a new flow at every edge while installs come back slowly
+    note($sformatf("new flows at every edge for %0d edges, installs %0d edges after each newflow, %0d credits",
+                   FLOOD_EDGES, FLOOD_INSTALL_DELAY, FLOOD_CREDITS));
+    flood_checks = 1;
+    flood_running = 1;
+    longest_wait = 0;
+    flood_end = cycle + FLOOD_EDGES;
+    while (cycle < flood_end) begin
+      while (lookup_queue.size() < 2) begin
+        send(make_flow(-1), int'(rng.below(PIPES)), 0);
+      end
+      @(posedge clk_core);
+      if (cycle > flood_end - FLOOD_EDGES && cycle < flood_end && (flood_end - cycle) % 500 == 0) begin
+        note($sformatf("%0d lookups taken, %0d newflows, %0d entries waiting for a newflow", model.get("lookups"),
+                       model.get("newflows"), allocation_edge.size()));
+      end
+    end
+    flood_running = 0;
+
+    // List the tags offered during the flood
+    starved = 0;
+    tags = "";
+    for (int tag = 0; tag < TRACKER_ENTRIES; tag++) begin
+      if (flood_offers_by_tag.exists(tag)) begin
+        tags = {tags, $sformatf(" %0d", tag)};
+      end else begin
+        starved++;
+      end
+    end
+    note($sformatf("flood over, tags offered:%s, %0d of %0d never offered", tags, starved, TRACKER_ENTRIES));
+
+    // Drain, then report the longest waits
+    wait_idle(6000);
+    flood_checks = 0;
+    $display("[%0t] longest wait %0d edges, limit %0d; most newflows ahead of a waiting entry %0d, limit %0d",
+             $realtime, longest_wait, FLOOD_WAIT_LIMIT, most_newflows_ahead, TRACKER_ENTRIES - 1);
+    $display("[%0t] %0d lookups over the wait limit, %0d entries passed over more than %0d times",
+             $realtime, model.get("waits_over_limit"), model.get("newflow_order_breaches"), TRACKER_ENTRIES - 1);
+    if (model.get("waits_over_limit") > 3 || model.get("newflow_order_breaches") > 3) begin
+      model.error($sformatf("%0d waits over %0d edges and %0d entries passed over, the first three of each shown",
+                            model.get("waits_over_limit"), FLOOD_WAIT_LIMIT, model.get("newflow_order_breaches")));
+    end
+    model.count["flood_longest_wait"] = int'(longest_wait);
+    model.count["flood_most_newflows_ahead"] = most_newflows_ahead;
+    model.count["flood_most_waiting_for_newflow"] = most_waiting_for_newflow;
+    model.require("newflow_order_checks", 100);
+    model.require("flood_most_waiting_for_newflow", 8);
+    model.require("admission_stall_cycles", FLOOD_EDGES / 2);
+    model.require("misses", 100);
+    model.require("installs", 100);
+    engine_credits = INSERT_CREDITS;
+  endtask
+
   initial begin
     rst_core_n = 1'b0;
     scan_en = 1'b0;
@@ -1432,6 +1596,11 @@ module shard_tb;
     last_rsp_valid = 0;
     last_newflow_valid = 0;
     install_ready_low_run = 0;
+    flood_checks = 0;
+    flood_running = 0;
+    most_newflows_ahead = 0;
+    most_waiting_for_newflow = 0;
+    longest_wait = 0;
     last_install_set = -1;
     last_install_cycle = -100;
     for (int p = 0; p < PIPES; p++) begin
@@ -1484,6 +1653,7 @@ module shard_tb;
       "drain_join":     test_drain_join();
       "reset":          test_reset();
       "random":         test_random();
+      "newflow_flood":  test_newflow_flood();
       default:          model.error($sformatf("unknown test %s", test_name));
     endcase
 
