@@ -54,7 +54,7 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=latency",
+      "+test=latency +then=newflow_flood",
       "+test=throughput",
       "+test=heavy",
       "+test=cold",

@@ -41,6 +41,28 @@ module cluster_tb;
   localparam int        TRACKER_ENTRIES  = 16;
 `endif
 
+  // New-flow flood on every pipe
+  localparam int        SHARD_CREDITS    = 16;
+  localparam int        FLOOD_EDGES      = 3000;
+  // Edges in which each credit of a shard carries at least one newflow under the flood. The newflow
+  // reaches the insert queue within 4 edges, waits behind at most 63 entries popped one per cycle, and
+  // passes the fetch buffer, the table read and an install_ready held low for up to 8 edges, about 85
+  // edges in all. The documents give no bound on installs held back by other shards, so 100 is a chosen
+  // figure.
+  localparam int        CREDIT_ROUND     = 100;
+  // Longest wait from a west-edge handshake to its response in the flood. The shard takes at most 20
+  // lookups before this one: four of its own pipe (in the ingress register and its queue), up to three
+  // from the other pipes' queues before each of those five (served round robin), and one in the crossbar
+  // register. They take tracker entries as the 16 credits free them, so within two rounds. The entry is
+  // written within 37 edges after the shard takes the lookup (S4 at 4, and up to 32 in the skid while
+  // the installs of 16 credits hold the way SRAMs for two cycles each). It then waits for at most
+  // TRACKER_ENTRIES newflows on 16 credits (two rounds at 24 entries) and for its install one more round.
+  // The paths from the west edge to the shard and back to the east edge, with the drain and the response
+  // queues, get a chosen allowance of 43 edges.
+  localparam int        FLOOD_WAIT_LIMIT = 2 * CREDIT_ROUND + 5 + 2 * SHARD_CREDITS
+                                           + (TRACKER_ENTRIES + SHARD_CREDITS - 1) / SHARD_CREDITS * CREDIT_ROUND
+                                           + CREDIT_ROUND + 43;
+
   // AHB transfer types
   localparam bit [1:0] TRANS_IDLE   = 2'd0;
   localparam bit [1:0] TRANS_BUSY   = 2'd1;
@@ -184,6 +206,7 @@ module cluster_tb;
   flow_hasher   hasher;
   prng          rng;
   string        test_name;
+  string        then_name;
   int           seed;
   bit           trace;
   int           flow_by_hash [longint];
@@ -204,6 +227,11 @@ module cluster_tb;
   int           last_accepted_id [PIPES];
   longint       accepted_at [int];
   longint       responded_at [int];
+
+  // lookup waits under the flood
+  bit           wait_checks;
+  longint       longest_wait;
+  bit           wait_reported [int];
 
   // core edge until which the insert-queue load sends no new flows
   longint       insert_load_pause_end;
@@ -546,6 +574,9 @@ module cluster_tb;
       end
       if (taken && core_judged) begin
         model.respond(p, rsp_desc[p], rsp_backend[p], cycle, $realtime);
+        if (model.last_latency > longest_wait) begin
+          longest_wait = model.last_latency;
+        end
         if (record_edges) begin
           responded_at[int'(rsp_desc[p][REQUEST_ID_BITS-1:0])] = cycle;
         end
@@ -555,6 +586,10 @@ module cluster_tb;
       end
       last_rsp_valid[p] = core_judged && (rsp_valid[p] === 1'b1) && !taken;
       last_rsp_payload[p] = payload;
+    end
+
+    if (wait_checks) begin
+      check_waits();
     end
 
     // Retire lookups taken at the west edge
@@ -598,6 +633,22 @@ module cluster_tb;
       rsp_ready[p] <= !rsp_hold[p] && rng.chance(rsp_ready_percent, 100);
     end
   endtask
+
+  // Report a lookup that waits longer than the flood allows, the first three as errors
+  function automatic void check_waits();
+    foreach (model.requests[id]) begin
+      if (cycle - model.requests[id].accept_cycle > FLOOD_WAIT_LIMIT && !wait_reported.exists(id)) begin
+        wait_reported[id] = 1;
+        model.bump("waits_over_limit");
+        if (model.get("waits_over_limit") <= 3) begin
+          model.error($sformatf("lookup %0d on pipe %0d (flow %0d, shard %0d) accepted at core edge %0d is unanswered after %0d edges, the limit is %0d",
+                                id, model.requests[id].pipe, model.requests[id].flow,
+                                model.flows[model.requests[id].flow].shard, model.requests[id].accept_cycle,
+                                cycle - model.requests[id].accept_cycle, FLOOD_WAIT_LIMIT));
+        end
+      end
+    end
+  endfunction
 
   // Core readiness that the fabric side can have seen during a transfer
   function automatic int core_state(real from_time, real to_time);
@@ -2890,6 +2941,61 @@ module cluster_tb;
     record_edges = 0;
   endtask
 
+  // Offer a new flow on every pipe at every edge, and every lookup must be answered within
+  // FLOOD_WAIT_LIMIT edges however long the flood lasts
+  task automatic test_newflow_flood();
+    longint flood_end;
+    int lookups_before;
+    int blocked_before;
+    rsp_ready_percent = 100;
+    for (int p = 0; p < PIPES; p++) begin
+      rsp_hold[p] = 0;
+    end
+    wait_idle(20000);
+    note($sformatf("new flows on every pipe at every edge for %0d edges, wait limit %0d edges", FLOOD_EDGES,
+                   FLOOD_WAIT_LIMIT));
+    lookups_before = model.get("lookups");
+    blocked_before = model.get("all_pipes_blocked_cycles");
+    longest_wait = 0;
+    wait_checks = 1;
+    flood_end = cycle + FLOOD_EDGES;
+    while (cycle < flood_end) begin
+      for (int p = 0; p < PIPES; p++) begin
+        while (pipe_queue[p].size() < 2) begin
+          send(make_flow(-1, -1, -1), p, 0);
+        end
+      end
+      @(posedge clk_core);
+      if (req_valid !== 4'hf && cycle > flood_end - FLOOD_EDGES + 2) begin
+        model.bump("flood_gaps");
+      end
+      if (cycle > flood_end - FLOOD_EDGES && cycle < flood_end && (flood_end - cycle) % 1000 == 0) begin
+        note($sformatf("%0d lookups taken, %0d outstanding, longest wait so far %0d edges",
+                       model.get("lookups") - lookups_before, model.outstanding(), longest_wait));
+      end
+    end
+
+    // Drain, then report the longest wait
+    note("flood over, draining");
+    wait_idle(20000);
+    wait_checks = 0;
+    $display("[%0t] %0d lookups in the flood, longest wait %0d edges, limit %0d, %0d lookups over the limit", $realtime,
+             model.get("lookups") - lookups_before, longest_wait, FLOOD_WAIT_LIMIT, model.get("waits_over_limit"));
+    if (model.get("waits_over_limit") > 3) begin
+      model.error($sformatf("%0d lookups waited over %0d edges, the first three shown", model.get("waits_over_limit"),
+                            FLOOD_WAIT_LIMIT));
+    end
+    if (model.get("flood_gaps") != 0) begin
+      model.error($sformatf("%0d edges of the flood with a pipe not offering", model.get("flood_gaps")));
+    end
+    model.count["flood_lookups"] = model.get("lookups") - lookups_before;
+    model.count["flood_longest_wait"] = int'(longest_wait);
+    model.count["flood_all_pipes_blocked_cycles"] = model.get("all_pipes_blocked_cycles") - blocked_before;
+    model.require("flood_lookups", FLOOD_EDGES / 2);
+    model.require("flood_all_pipes_blocked_cycles", FLOOD_EDGES / 4);
+    check_idle_registers();
+  endtask
+
   task automatic test_random();
     bit [31:0] data;
     bit error;
@@ -2952,6 +3058,28 @@ module cluster_tb;
     check_idle_registers();
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "latency":         test_latency();
+      "throughput":      test_throughput();
+      "heavy":           test_heavy();
+      "cold":            test_cold();
+      "ahb_table":       test_ahb_table();
+      "core_reset":      test_core_reset();
+      "fabric_reset":    test_fabric_reset();
+      "backpressure":    test_backpressure();
+      "same_flow_pipes": test_same_flow_pipes();
+      "random":          test_random();
+      "park_full": begin
+        test_park_wrap();
+        test_park_full();
+      end
+      "retire_join":     test_retire_join();
+      "newflow_flood":   test_newflow_flood();
+      default:           model.error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
@@ -2999,6 +3127,8 @@ module cluster_tb;
     fabric_judged = 0;
     expect_idle_registers = 0;
     record_edges = 0;
+    wait_checks = 0;
+    longest_wait = 0;
     insert_load_pause_end = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3036,29 +3166,15 @@ module cluster_tb;
     $display("[%0t] core ready at edge %0d", $realtime, cycle);
     program_table(test_name == "throughput" || test_name == "heavy" ? 256 : 64, 4);
 
-    case (test_name)
-      "latency":         test_latency();
-      "throughput":      test_throughput();
-      "heavy":           test_heavy();
-      "cold":            test_cold();
-      "ahb_table":       test_ahb_table();
-      "core_reset":      test_core_reset();
-      "fabric_reset":    test_fabric_reset();
-      "backpressure":    test_backpressure();
-      "same_flow_pipes": test_same_flow_pipes();
-      "random":          test_random();
-      "park_full": begin
-        test_park_wrap();
-        test_park_full();
-      end
-      "retire_join":     test_retire_join();
-      default:           model.error($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      run_test(then_name);
+    end
 
     wait_idle(20000);
     model.check_idle();
     model.print_counters();
-    $display("cluster_tb: %s done at core edge %0d", test_name, cycle);
+    $display("cluster_tb: %s%s done at core edge %0d", test_name, (then_name == "") ? "" : {" then ", then_name}, cycle);
     if (model.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
