@@ -33,6 +33,9 @@ module cluster_tb;
   localparam real       PHASE_MARGIN_NS  = 0.1;
   localparam longint    NEVER            = 64'sh3fff_ffff_ffff_ffff;
   localparam real       FAR_FUTURE       = 1.0e30;
+  // Full-rate edges of the heavy run before its power window opens, and the window's length
+  localparam int        HEAVY_RAMP_EDGES   = 100;
+  localparam int        HEAVY_WINDOW_EDGES = 2500;
 
   // Take the tracker size from the same define as the shards, for the printout only
 `ifdef BORAX_TRACKER_ENTRIES
@@ -1365,8 +1368,33 @@ module cluster_tb;
   endtask
 
   task automatic test_heavy();
+    longint window_start;
+    longint window_end;
     warm(256);
-    traffic(2000, 1, 8, 0);
+
+    // Run full rate on every pipe, and mark the power window inside it
+    note("full rate on every pipe, 1 lookup in 8 from a new flow");
+    window_start = cycle + HEAVY_RAMP_EDGES;
+    window_end = window_start + HEAVY_WINDOW_EDGES;
+    fork
+      traffic(4 * HEAVY_WINDOW_EDGES, 1, 8, 0, window_end);
+      begin
+        wait_cycles(HEAVY_RAMP_EDGES);
+        $display("FIGURE heavy_traffic_start_ns %.3f", $realtime);
+        note("power window opens");
+        while (cycle < window_end) begin
+          @(posedge clk_core);
+          if (req_valid !== 4'hf) begin
+            model.bump("heavy_window_gaps");
+          end
+        end
+        $display("FIGURE heavy_traffic_end_ns %.3f", $realtime);
+        note("power window closes");
+      end
+    join
+    if (model.get("heavy_window_gaps") != 0) begin
+      model.error($sformatf("%0d edges in the power window with a pipe not offering", model.get("heavy_window_gaps")));
+    end
     model.require("misses", 800);
     model.require("joins", 50);
     model.require("hits", 4000);
