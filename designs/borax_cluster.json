@@ -54,10 +54,10 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=latency +then=newflow_flood",
+      "+test=latency",
       "+test=throughput",
       "+test=heavy",
-      "+test=cold",
+      "+test=cold +then=newflow_flood",
       "+test=ahb_table",
       "+test=core_reset",
       "+test=fabric_reset",
