@@ -57,7 +57,7 @@
       "+test=latency",
       "+test=throughput",
       "+test=heavy",
-      "+test=cold",
+      "+test=cold +then=newflow_flood",
       "+test=ahb_table",
       "+test=core_reset",
       "+test=fabric_reset",
