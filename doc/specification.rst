@@ -930,6 +930,8 @@ A reference model in SystemVerilog predicts each response's backend and the orde
      - joins aimed at the last drain cycle, all 64 park slots free again once idle
    * - ``shard_tb +test=reset``
      - core reset in mid-traffic, a lookup in the first cycle that ready is high again
+   * - ``shard_tb +test=newflow_flood``
+     - a new flow at every edge for 2,000 edges against an insert engine with 4 credits that installs 60 edges after each newflow. No entry waits for more than ``TRACKER_ENTRIES`` − 1 other newflows, and every lookup is answered within the bound derived in the bench
    * - ``shard_tb +test=random +seed=1``
      - random traffic
    * - ``cluster_tb +test=latency``
@@ -937,9 +939,9 @@ A reference model in SystemVerilog predicts each response's backend and the orde
    * - ``cluster_tb +test=throughput``
      - ``FIGURE sustained_lookups_per_cycle``, at least 3.0, at the chosen ``TRACKER_ENTRIES``
    * - ``cluster_tb +test=heavy``
-     - full rate on all pipes, random keys, 1 in 8 new flows, power activity
-   * - ``cluster_tb +test=cold``
-     - cold cache through the insert engine
+     - full rate on all pipes, random keys, 1 in 8 new flows, power activity over the steady traffic between ``FIGURE heavy_traffic_start_ns`` and ``FIGURE heavy_traffic_end_ns``
+   * - ``cluster_tb +test=cold +then=newflow_flood``
+     - cold cache through the insert engine, then a new flow with a random key on every pipe at every edge for 3,000 edges, each lookup answered within 580 edges
    * - ``cluster_tb +test=ahb_table``
      - table writes and reads of every size, register reads, every ERROR case, an AHB write to a slot that an insert reads
    * - ``cluster_tb +test=core_reset``
