@@ -427,7 +427,7 @@ The partition's core is sized from its synthesized cells and SRAMs for 54% utili
 
 The first placements on that sizing filled 54.57% of the placeable area, so the outline is frozen at 130.41 x 130.41 um (17,006.8 um\ :sup:`2`): a core of 128.25 um on a side (475 rows, 2,375 sites) inside a margin of 1.08 um. The shard then places at 53.92% (``runs/borax_shard_outline.rst``), and the top reads an abstract of that size.
 
-The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic, the tracker and the park buffer sit between the gaps and the port edge.
+The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic and the tracker sit between the gaps and the port edge. The park buffer stands against the east core edge, above the response pins, because the rows below the back-to-back pair are the only passage on M2 and M4 between the west and east halves and must stay open.
 
 All partition ports sit on the edge that faces the horizontal channel, the lookup edge. Along it, from west to east, the pins are ``lkup_req``, then ``install`` and ``newflow``, then ``lkup_rsp``. The clock, reset and scan pins sit on the same edge. The north copies are placed R0 and the south copies MX. MX flips the partition about the horizontal axis, so the lookup edge faces the channel in all four copies while the west-to-east order stays the same. In every copy the request pins face west, toward the ingress, and the response, newflow and install pins face east, toward the egress and the insert engine.
 

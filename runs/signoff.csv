@@ -32,16 +32,16 @@ borax_cluster_metal_eco,synth_cells,34609
 borax_cluster_metal_eco,timed_endpoints,59326
 borax_cluster_metal_eco,wire_length_um,488318
 borax_shard,bench_hit_latency_cycles,6
-borax_shard,cell_area_um2,3373.2
+borax_shard,cell_area_um2,3365.08
 borax_shard,core_area_um2,16448.1
 borax_shard,die_area_um2,17006.8
 borax_shard,excepted_endpoints,4
 borax_shard,exceptions,5
-borax_shard,hold_slack_ns,0.009134
+borax_shard,hold_slack_ns,0.008719
 borax_shard,max_delays_ns,5.909
 borax_shard,period_ns,0.909
-borax_shard,power_mw,29.5647
-borax_shard,setup_slack_ns,0.00948
-borax_shard,synth_cells,15604
-borax_shard,timed_endpoints,26467
-borax_shard,wire_length_um,168061
+borax_shard,power_mw,29.6072
+borax_shard,setup_slack_ns,0.025769
+borax_shard,synth_cells,15744
+borax_shard,timed_endpoints,26587
+borax_shard,wire_length_um,168853
