@@ -661,6 +661,52 @@ Release 1.3 lets a word write clear ``INSERT_PEAK`` and reads 0x02 in the low by
      - interface, clear table
 
 
+Review of the newflow order and the park buffer's place
+-------------------------------------------------------
+
+Release 1.4 offers the tracker's pending entries round robin, moves the shard's park buffer to the east core edge, and makes five interface rules exact (Release 1.4: fair newflow order and the drop at the heaviest load). A reviewer who had no part in the change read the requirements and the changed interface and specification. Its report stopped partway through its sixth finding, and R11-6 below is that finding as far as it was written. The cases are R11-1 to R11-6, with what the release does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R11-1
+     - The bound of ``TRACKER_ENTRIES`` − 1 other newflows holds from the edge at which the entry is allocated, but the interface gave no start. Counted from the lookup's handshake, a pick that passes the entry just before its allocation makes it wait for every other tag, one of them twice.
+     - moderate
+     - The interface counts from the allocation, five edges after the handshake plus any cycles in which installs hold the way SRAMs before the lookup's read.
+     - ``shard_tb +test=newflow_flood``, whose count starts at the latest edge at which the allocation can be written
+   * - R11-2
+     - "The next waiting tag, wrapping to tag 0" reads as tag 0 even when it has nothing to send, and "waiting" also covers tags whose newflow was sent.
+     - minor
+     - The interface names the tags whose newflow is still to be sent, and gives the lowest such tag above the last one offered, or else the lowest such tag.
+     - interface, New flows and installs
+   * - R11-3
+     - The specification's RTL freeze section still named one change since the freeze and said the shard's RTL was unchanged, the size, scan and spare tables gave release 1.2's layouts, and the interface stated the new order without the release that brings it.
+     - moderate
+     - The freeze section lists the release 1.3 fold-in and the picker with their reasons, the tables give release 1.4's layouts, and the interface names release 1.4 and the old order.
+     - specification, RTL freeze, Size and Scan chains; ``runs/release_1_4.rst``
+   * - R11-4
+     - With the park buffer against the east edge, the response, newflow and install wires must pass it on their way to the south edge, and the specification gave no orientation, pin edge or place.
+     - moderate
+     - The specification gives R0, the west pin edge and the lower edge at y = 8.928 um. The rows under it stay for those wires.
+     - global routing of the shard (1 gcell edge over after repair), sign-off ``routing`` and ``slack`` of the shard
+   * - R11-5
+     - The decision stage's park write and the drain's park read now run some tens of microns to the east edge, on a shard that had little setup margin after the tree, and a register added there would change the timing that the protocol models check.
+     - moderate
+     - No register was added. The sign-off command's timing of the routed shard passes with +25.8 ps of setup at SS over every path, the park buffer's pins among them, against +9.5 ps in release 1.2.
+     - sign-off ``slack`` and ``corners`` of the shard
+   * - R11-6
+     - The park buffer draws 6.05 mW and now sits where the M5 and M6 straps end, where the first partition grid dropped 0.66%, and a spare lattice point may land on or beside it.
+     - minor
+     - The partition's drop is 0.298% on VDD, at the park buffer, and 0.286% on VSS, against 0.5%, and the IR maps were drawn again. The spare check passes with every cell within 22.7 um of a group.
+     - sign-off ``ir`` of the shard, ``make ir-maps``, ``make check-spares``
+
+
 Surviving mutants
 -----------------
 

@@ -427,7 +427,7 @@ The partition's core is sized from its synthesized cells and SRAMs for 54% utili
 
 The first placements on that sizing filled 54.57% of the placeable area, so the outline is frozen at 130.41 x 130.41 um (17,006.8 um\ :sup:`2`): a core of 128.25 um on a side (475 rows, 2,375 sites) inside a margin of 1.08 um. The shard then places at 53.92% (``runs/borax_shard_outline.rst``), and the top reads an abstract of that size.
 
-The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic and the tracker sit between the gaps and the port edge. The park buffer stands against the east core edge, above the response pins, because the rows below the back-to-back pair are the only passage on M2 and M4 between the west and east halves and must stay open.
+The four way SRAMs stand in a row along the partition's outer edge as two mirrored pairs (MY then R0), so that each pair's pin edges face one gap, where the 256 read-data flops of the pair sit. The compare logic and the tracker sit between the gaps and the port edge. The park buffer stands against the east core edge in R0, with its pins facing west and its lower edge at y = 8.928 um, over the response pins. It stays out of the rows below the back-to-back pair, which are the only passage on M2 and M4 between the west and east halves.
 
 All partition ports sit on the edge that faces the horizontal channel, the lookup edge. Along it, from west to east, the pins are ``lkup_req``, then ``install`` and ``newflow``, then ``lkup_rsp``. The clock, reset and scan pins sit on the same edge. The north copies are placed R0 and the south copies MX. MX flips the partition about the horizontal axis, so the lookup edge faces the channel in all four copies while the west-to-east order stays the same. In every copy the request pins face west, toward the ingress, and the response, newflow and install pins face east, toward the egress and the insert engine.
 
@@ -738,7 +738,7 @@ The requirements' 16,000 cells for the top, and the estimate of 20,000 to 25,000
 Scan chains
 ~~~~~~~~~~~
 
-The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops. At the top the chains of each clock are stitched region by region, so that no chain crosses the channel or a partition, and the flops counted below are those of the release 1.2 placement. The spare flops are in no chain.
+The chain counts in ``borax_pkg`` are set from the first synthesis so that no chain exceeds 300 flops. At the top the chains of each clock are stitched region by region, so that no chain crosses the channel or a partition, and the flops counted below are those of the release 1.4 placement. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -749,19 +749,19 @@ The chain counts in ``borax_pkg`` are set from the first synthesis so that no ch
      - flops a chain
    * - shard
      - 18
-     - 270 or 271
+     - 271 or 272
    * - top, ``clk_core``, west region
      - 27
-     - 285 or 286 (7,700 flops)
+     - 285 or 286 (7,701 flops)
    * - top, ``clk_core``, east region
      - 13
-     - 269 or 270 (3,507 flops)
+     - 269 or 270 (3,506 flops)
    * - top, ``clk_fabric``, east region
      - 1
      - 94
    * - shards, through the top's ports
      - 4 x 18
-     - 270 or 271
+     - 271 or 272
    * - top ports (``CLUSTER_SCAN_CHAINS``)
      - 113
      -
@@ -887,7 +887,7 @@ The RTL of both levels is frozen at commit ``9ca92b9``, the commit that put the 
 
 The utilization figures come from ``scripts/utilization.tcl`` on the placed layouts of release 1.0.1. The top's outline was narrowed from 64 um regions after the freeze, with no RTL change (see `Top`_). After the freeze, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its run record gives that reason.
 
-The one RTL change since the freeze is commit ``9fa825b``, which takes ``INSERT_PEAK`` into the top's RTL for release 1.2. Its reason is the released functional change of release 1.1, taken into the next base, so that the base holds the register without an ECO. The folded files equal release 1.1's patched copy file for file. The shard's RTL, the ports and the outlines do not change.
+Three RTL changes have been made since the freeze. Commit ``9fa825b`` takes ``INSERT_PEAK`` into the top's RTL for release 1.2, and commit ``d465538`` takes release 1.3's clear of ``INSERT_PEAK`` and ``ID`` 0x4246_4302 into it for release 1.4. The reason of both is a released functional change, taken into the next base so that the base holds it without an ECO, and the folded files equal that release's patched copy file for file. Commit ``163f75f`` makes the shard's newflow picker round robin (see `Tracker`_) for release 1.4. Its reason is a failing test: in the flood cases of both benches, the lowest-first pick held the high entries' newflows back for as long as new flows kept arriving (``runs/release_1_4.rst``). The ports and the outlines do not change.
 
 Protocol model
 --------------

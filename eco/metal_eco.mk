@@ -2,7 +2,7 @@
 #
 # Release 1.3 is a metal-only change on the routed top of release 1.2, built
 # from release 1.2's sources and the patches in this folder. The sources now
-# hold that change, so these rules no longer run: the Makefile included them
+# hold that change, so these rules no longer run. They stood in the Makefile
 # at commit 01d16e2, where 'make signoff' builds and signs off the change.
 # They are kept here unchanged, outside the build and CI.
 
