@@ -712,7 +712,7 @@ Surviving mutants
 
 The sign-off command's mutant check draws its mutants from the RTL and runs every bench against each. A survivor gets a test that catches it, except where the mutant changes nothing at the ports in any legal sequence. Those are listed here, with the reasoning and the sequence that was worked through. The numbers are the command's, from the draw of the release RTL. Of the top's survivors of release 1.0, mutant 9 (a bit of the park buffer's next pointer at slot 63 of shard 1) is now caught by ``cluster_tb +test=park_full``, which first fills shard 1's park buffer through its last slot, 17 (pipe 0's east-edge register loading only while ready is high) by ``backpressure``, and 99 (the request arbiter of shard 2 moving its place in idle cycles) by ``same_flow_pipes``. That part of the run depends on timing: it reaches slot 63 followed by a slot with bit 2 set in 5 of its 8 trials, because the shard hands out the lowest free slot, which the documents do not state. A change of the drain's or the insert engine's timing could leave mutant 9 uncaught without any run failing.
 
-Release 1.3 draws the metal change's mutants from its patched copy, and its patched bench catches 29 of 30 and 19 of 20. Its two survivors, 20 and 96, are the same mutations as release 1.2's 20 and 96 (the same file, line and change), so their reasoning below holds for it. Release 1.2 draws the top's mutants from the folded RTL, which is release 1.1's patched copy. Its two survivors, numbered 20 and 96 in that draw, are the same mutations as the top's 19 and 96 below (same file, line and change). The one drawn in the new register (bit 6 of the peak inverted, mutant 13) is caught by ``latency``. The ECO of release 1.1 drew its mutants from the patched RTL. Its bench catches 29 of 30 and 19 of 20, among them the one drawn in the new register (bit 6 of the peak inverted, seen as a read of 65). Its two survivors are the same mutations as the top's 19 and 96 below (the same file, line and change, numbered 20 and 96 in that draw), in the park buffer and the tracker, which the patch does not touch, so their reasoning holds for release 1.1 as it stands.
+Release 1.4 draws its mutants from its own RTL, and its benches catch 28 of 30 and 20 of 20 in the shard and 29 of 30 and 19 of 20 at the top. The shard's survivors, 7 and 14, are the same mutations as the shard's 7 and 15 below, and the top's, 20 and 96, the same as release 1.2's 20 and 96 (the same file and change, line 540 for 539 since the picker's register was declared), so their reasoning holds for release 1.4. The one drawn in the picker (bit 17 of the newflow pick stuck at 0, shard mutant 21) is caught by ``latency``. Release 1.3 draws the metal change's mutants from its patched copy, and its patched bench catches 29 of 30 and 19 of 20. Its two survivors, 20 and 96, are the same mutations as release 1.2's 20 and 96 (the same file, line and change), so their reasoning below holds for it. Release 1.2 draws the top's mutants from the folded RTL, which is release 1.1's patched copy. Its two survivors, numbered 20 and 96 in that draw, are the same mutations as the top's 19 and 96 below (same file, line and change). The one drawn in the new register (bit 6 of the peak inverted, mutant 13) is caught by ``latency``. The ECO of release 1.1 drew its mutants from the patched RTL. Its bench catches 29 of 30 and 19 of 20, among them the one drawn in the new register (bit 6 of the peak inverted, seen as a read of 65). Its two survivors are the same mutations as the top's 19 and 96 below (the same file, line and change, numbered 20 and 96 in that draw), in the park buffer and the tracker, which the patch does not touch, so their reasoning holds for release 1.1 as it stands.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Borax-FC integration notes
 ==========================
 
-Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.2 is a new base of both levels, with the ``INSERT_PEAK`` register of release 1.1 in its RTL and spare cells in the shard and the top. Its ports, pins, outline, clocks and bumps are those of release 1.0.1, so integration sees no change but the register at 0x110C, and its hand-off views are built into ``build/LEVEL/handoff``. Release 1.3 is a metal revision of release 1.2's top (see `Release 1.3`_), whose hand-off views are built into ``build/borax_cluster_metal_eco/handoff``. You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
+Borax-FC is delivered as the hardened cluster top ``borax_cluster``, which contains four placements of the hardened shard ``borax_shard``. Release 1.4 is a new base of both levels. Its RTL carries the ``INSERT_PEAK`` register of release 1.1, the clear and ``ID`` of release 1.3, and a round-robin order of newflows in each shard, and the shard and the top hold spare cells. Its ports, pins, outline, clocks and bumps are those of release 1.0.1, so integration sees no change but those of `Release 1.4`_, and its hand-off views are built into ``build/LEVEL/handoff``. Release 1.3 was a metal revision of release 1.2's top (see `Release 1.3`_). You place the top as one block of 330.588 x 272.70 um. It needs two clocks, two resets, the pipes on its west and east edges, an AHB-Lite port on its south edge, scan ports on its south and east edges, and the core supply from the bump array above it. The port list and protocols are in the Borax-FC interface, and the design in the Borax-FC specification.
 
 
 Clocks
@@ -100,7 +100,7 @@ In shift mode every port of both levels has 2.0 ns outside, with a BUFx2 driver 
 Pins and floorplan
 ------------------
 
-Every pin of release 1.2 stands where it stood in release 1.0.1: the shard's pins come from its unchanged floorplan, and the top's floorplan places its pins from ``flow/borax_cluster/pins.tcl``, which is written from the routed DEF of release 1.0.1 (``scripts/pins_from_def.py``). The tables below are generated from the routed layout of each level (``scripts/integration_tables.py``). A position is a pin centre in um from the lower-left corner of the outline, along its edge (x on the north and south edges, y on the east and west edges). A bus is listed once for each edge and layer that its bits use. Each budget is the function-mode input or output delay that the port must meet, as in the table above.
+Every pin of release 1.4 stands where it stood in release 1.0.1: the shard's pins come from its unchanged floorplan, and the top's floorplan places its pins from ``flow/borax_cluster/pins.tcl``, which is written from the routed DEF of release 1.0.1 (``scripts/pins_from_def.py``). The tables below are generated from the routed layout of each level (``scripts/integration_tables.py``). A position is a pin centre in um from the lower-left corner of the outline, along its edge (x on the north and south edges, y on the east and west edges). A bus is listed once for each edge and layer that its bits use. Each budget is the function-mode input or output delay that the port must meet, as in the table above.
 
 .. include:: generated/integration_tables.rst
    :start-after: .. begin edges of borax_cluster
@@ -145,7 +145,7 @@ The core supply enters at a checkerboard of VDD and VSS bumps on a 50 um pitch a
    :start-after: .. begin bumps of borax_cluster
    :end-before: .. end bumps of borax_cluster
 
-The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow. By the sign-off command at that load, each shard draws 29.62 mW and drops 0.322% on VDD and 0.313% on VSS, and the block draws 142.78 mW with its four shards and drops 0.933% on VDD and 1.069% on VSS at the top. The two levels' drops added and scaled by 1.25 give 1.569% on VDD and 1.728% on VSS, a margin of 1.431% and 1.272% against the 3%. The top's analysis spreads each shard's current over the shard's supply pins, and no flat analysis of the block with the four shard grids was run.
+The static IR drop limit is 3% per rail at 1.25 times the heaviest load's power, which is 2.4% at that load. It is shared as 0.5% in each shard and 1.9% at the top, 3.5 mV and 13.3 mV at 0.70 V. The heaviest load is all four pipes at full rate with random keys and 1 lookup in 8 from a new flow. By the sign-off command at that load, each shard draws 29.61 mW and drops 0.298% on VDD and 0.286% on VSS, and the block draws 154.51 mW with its four shards over the steady full-rate traffic of the heavy run and drops 1.185% on VDD and 1.262% on VSS at the top. The two levels' drops added and scaled by 1.25 give 1.854% on VDD and 1.935% on VSS, a margin of 1.146% and 1.065% against the 3%. The top's analysis spreads each shard's current over the shard's supply pins, and no flat analysis of the block with the four shard grids was run.
 
 The SRAM models' Liberty views charge about 3.09 mW for each 256x128 and 256x64 macro and 6.05 mW for each 64x64 when every clock runs each cycle. The power figures add 0.91 mW to each 256xN macro, so each counts at least its estimate of 4 mW, and nothing to the 64x64, whose Liberty power is above its estimate of 1.5 mW. No SRAM clock is gated. If you gate one, its power falls below the estimate that the figures assume. Every SRAM power figure is an estimate.
 
@@ -320,6 +320,16 @@ No other part differs. Both timings derate the top's cells and wires by 5%. A sh
 In flat timing the shards' registers arrive 18.39 ps after the top's on average. The shard clock pins arrive at 269.18 to 286.47 ps, and with the 170.1 ps of the shard's SS latency view they would put the registers 8.28 ps after the top's. The copies' own trees take 180.21 ps on average, 10.11 ps more than the latency view gives, and the cause of that gap was not traced. The hand-off reports give the launch, capture, path and slack figures to one decimal. The two decimals of the table, the mean arrivals, register counts and early arrivals, the view arc and the other port paths were read in a rerun of the same two sessions on the 1.0.1 databases with the same scripts and constraints, which agrees with the reports to their last decimal. Only function mode at SS was examined.
 
 
+Release 1.4
+-----------
+
+Release 1.4 builds both levels again from the sources. What you see change against release 1.3 is this:
+
+- Under a flood of new flows every accepted lookup is answered within a time that does not depend on how long the flood lasts. Each shard offers its waiting flows to the insert engine round robin, where it offered the lowest-numbered first (Borax-FC interface, New flows and installs).
+- ``ID`` still reads 0x4246_4302, and the registers behave as in release 1.3, so software cannot tell release 1.4 from release 1.3 by ``ID``.
+- No port, pin, clock, reset, bump or outline changes. The shard's park buffer stands against its east core edge, which changes the obstructions of the shard's LEF inside its outline only. The Liberty views, SPEF and timing reports change with the new layouts. The top's worst setup at SS is +22.7 ps and its hold at FF +8.9 ps in sign-off, and every port budget above holds.
+- The top's power and drop are now given over the heavy run's steady full-rate traffic (see `Power`_).
+
 Release 1.3
 -----------
 
@@ -329,17 +339,17 @@ Release 1.3 changes only metal and via layers of the top: M2 to M7 and V1 to V6,
 - ``ID`` reads 0x4246_4302. Its low byte is the metal revision, so software can tell whether the clear is there.
 - No port, pin, clock, reset, bump or outline changes, and the LEF of the top is unchanged. The Liberty views, SPEF and timing reports change with the new wires: the worst setup at SS is +19.1 ps against +19.3 ps, on the same ``pipe2_rsp_ready`` input, and every port budget and hold figure above holds. The run record "Release 1.3: the INSERT_PEAK clear in metal" gives the figures against release 1.2.
 
-Use the views of ``build/borax_cluster_metal_eco/handoff`` for release 1.3. Its GDS holds every layer, and its base layers equal release 1.2's.
+Release 1.3's views are built into ``build/borax_cluster_metal_eco/handoff`` at commit ``01d16e2``. Its GDS holds every layer, and its base layers equal release 1.2's. Release 1.3 was never named (see the README).
 
 
 Open items
 ----------
 
-Both levels of release 1.2 are signed off (SIGNOFF PASS) in the release run that the README names, and nothing stands in ``signoff/pending``.
+Both levels of release 1.4 pass the sign-off command (SIGNOFF PASS) in the runs that the README names, and nothing stands in ``signoff/pending``.
 
-Other figures that you may want to know, from the layouts of release 1.2:
+Other figures that you may want to know, from the layouts of release 1.4:
 
-- Flat timing across the cluster meets hold at FF by 9.6 ps, on ``scan_in[40]`` into the first stage of the core-ready synchronizer, and setup at SS by 2.2 ps, on ``pipe3_rsp_ready`` into the egress arbiter of pipe 3. The top timed on the shard's views reads +9.6 ps and +17.5 ps in the hand-off reports, and sign-off +7.4 ps and +19.3 ps. Keep the east-edge ready inputs within their budget: flat timing measures them from a reference 15 ps later, as derived above for release 1.0.1.
-- The top places at 51.94% of its placeable area on its functional cells against its 52%, and at 52.84% with the spare cells and their ties. Global placement keeps the strip beside the keep-out below 30% density.
-- The top's worst static drop is at a clock buffer at the west end of a row beside the selection table's SRAM, 4.6 um from the row's first via to the straps (run record "Release 1.2: spare cells and INSERT_PEAK in the RTL", section Release 1.2 against release 1.0.1). The sum of both levels at 1.25 times the load stays within 3% on both rails.
+- Flat timing across the cluster meets hold at FF by 8.9 ps, on a scan path between two park slots inside each shard copy, and setup at SS by 4.2 ps, on ``pipe2_rsp_ready`` into pipe 2's response queue of shard 2. Sign-off reads +8.9 ps and +22.7 ps on the top timed with the shard's views. Keep the east-edge ready inputs within their budget: flat timing measures them from a reference 15 ps later, as derived above for release 1.0.1.
+- The top places at 51.95% of its placeable area on its functional cells against its 52%, and at 52.86% with the spare cells and their ties. Global placement keeps the strip beside the keep-out below 30% density.
+- The top's worst static drop is at a clock buffer of pipe 2's response queue at (312.1, 182.5) um. The sum of both levels at 1.25 times the load stays within 3% on both rails, with 1.065% to spare on VSS.
 - Mutants that the benches do not catch are listed in the Borax-FC design review, with the reason that no port shows them.

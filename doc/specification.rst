@@ -594,7 +594,7 @@ SLVT cells must stay at or below 35% of the cells at each level. Synthesis maps 
 Size
 ----
 
-The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic, about 104,000 placed cells in all. Both levels have been routed, and the sizes below are measured on the layouts of release 1.2. They are compared by placed standard cells (fill, decap and taps aside, SRAMs and partitions counted), with the spare cells and their ties apart, and the synthesized counts are given beside them. Nothing is added to reach a size and no function is cut to leave one.
+The Borax-FC requirements (Function) give about 22,000 cells for the partition and 16,000 for the top's own logic, about 104,000 placed cells in all. Both levels have been routed, and the sizes below are measured on the layouts of release 1.4. They are compared by placed standard cells (fill, decap and taps aside, SRAMs and partitions counted), with the spare cells and their ties apart, and the synthesized counts are given beside them. Nothing is added to reach a size and no function is cut to leave one.
 
 .. list-table::
    :header-rows: 1
@@ -606,27 +606,27 @@ The Borax-FC requirements (Function) give about 22,000 cells for the partition a
      - spares and ties
      - planned
    * - ``borax_shard``, each copy
-     - 15,604
-     - 19,918
+     - 15,744
+     - 19,787
      - 480
      - 22,000
    * - ``borax_cluster``, own cells
-     - 34,678
-     - 43,259
+     - 34,609
+     - 42,694
      - 1,260
      - 34,633
    * - unique (one shard and the top)
      -
-     - 63,177
+     - 62,481
      - 1,740
      - 56,633
    * - total (four shards and the top)
      -
-     - 122,931
+     - 121,842
      - 3,180
      - 122,633
 
-The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. The top's synthesis has 45 more cells since ``INSERT_PEAK`` joined the RTL. Against the requirements' own figures, the top's functional placed cells are 2.7 times its 16,000, and the cluster's 122,931 are 18% above about 104,000. The shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt``. Of the top's placed cells 2,453 are hold cells and 1,176 are clock buffers, and of the shard's 2,446 are hold cells. Release 1.0.1 placed 20,085 cells in the shard and 43,475 at the top, with 2,665 and 2,709 hold cells (``runs/release_1_2.rst``).
+The planned size of the top is corrected from the requirements' estimate of 16,000 to its first synthesis (see `Top cells`_), so the plan above is 22,000 for each shard and 34,633 for the top. The top's synthesis has 24 fewer cells than at the freeze, with ``INSERT_PEAK`` and its clear in the RTL. Against the requirements' own figures, the top's functional placed cells are 2.7 times its 16,000, and the cluster's 121,842 are 17% above about 104,000. The shards are below their 22,000. Placed cells are counted in each level's final ``cells.rpt``. Of the top's placed cells 2,046 are hold cells, and of the shard's 2,174. Release 1.2 placed 19,918 cells in the shard and 43,259 at the top, with 2,446 and 2,453 hold cells (``runs/release_1_2.rst``).
 
 Tracker size
 ~~~~~~~~~~~~

@@ -81,6 +81,10 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 26    ``27c0f66``  sign-off, 26-cell spare groups      +9.5   0    +9.1   2         0, 0   3,373
 27    ``78e47ed``  whole sign-off, recorded            +9.5   0    +9.1   2         0, 0   3,373
 28    ``4f41186``  whole sign-off, clean, judged       +9.5   0    +9.1   2         0, 0   3,373
+29    ``163f75f``  global route, park buffer mid-edge  n/a    n/a  n/a    134       n/a    n/a
+30    ``8e4b702``  ECO and final, park buffer at the   +21.8  0    +8.9   1         0      n/a
+                   east edge
+31    ``30fa4ef``  whole sign-off, recorded            +25.8  0    +8.7   1         0, 0   3,365
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -148,6 +152,8 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 37    ``78e47ed``  whole sign-off, recorded            +13.3    0       +11.4  41        0, 0   7,413
 38    ``ef32eb6``  whole sign-off, recorded            +19.3    0       +7.4   38        0, 0   7,426
 39    ``4f41186``  whole sign-off, clean, judged       +19.3    0       +7.4   38        0, 0   7,426
+40    ``8e4b702``  ECO and final on the 1.4 shard      +17.9    0       +9.3   31        0      n/a
+41    ``0255c0d``  whole sign-off, recorded            +22.7    0       +8.9   31        0, 0   7,387
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -208,6 +214,13 @@ both final DEFs have the same SHA-256 as in runs 38 and 27. The shard's run 27 w
 again at ``ef32eb6`` from an empty build folder before run 38, with the same layout and
 figures as at ``78e47ed``. Hold of runs 30 and 32 to 35 is
 the flow's own on extracted wires.
+
+Runs 40 and 41 (and the shard's 29 to 31) are release 1.4: release 1.3's function in the
+sources, the round-robin newflow pick and the park buffer against the shard's east edge
+(``release_1_4.rst``). Run 29 stopped at the route stage's overflow check with 134 gcell
+edges over; the trials that found the cause ran from synthesis to that check and are
+listed in the record, not here. Runs 31 and 41 are the sign-off runs whose figures
+``signoff.csv`` holds. The hold of runs 30 and 40 is the flow's own on extracted wires.
 
 Rows of the metal change of release 1.3 on the top (``borax_cluster_metal_eco``), in the
 same units. Each build starts from the routed top of run 38 and changes no cell;
@@ -291,4 +304,6 @@ Record                                 Subject
 ``timing_scripts.rst``                 merged timing scripts and content stamps
 ``borax_cluster_eco.rst``              the INSERT_PEAK ECO's builds
 ``release_1_3.rst``                    the metal change of release 1.3
+``release_1_4.rst``                    the newflow order, the park buffer and the
+                                       windowed drop of release 1.4
 =====================================  ============================================

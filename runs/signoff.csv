@@ -1,20 +1,22 @@
 name,figure,value
+borax_cluster,bench_heavy_traffic_end_ns,8141.46
+borax_cluster,bench_heavy_traffic_start_ns,5868.96
 borax_cluster,bench_hit_latency_cycles,11
 borax_cluster,bench_sustained_lookups_per_cycle,3.156
-borax_cluster,cell_area_um2,7425.89
+borax_cluster,cell_area_um2,7386.62
 borax_cluster,core_area_um2,90151.3
 borax_cluster,die_area_um2,90151.3
 borax_cluster,excepted_endpoints,12288
 borax_cluster,exceptions,17
-borax_cluster,hold_slack_ns,0.0074
+borax_cluster,hold_slack_ns,0.008924
 borax_cluster,max_delays_ns,3.909
 borax_cluster,multicycles,3
 borax_cluster,period_ns,0.909
-borax_cluster,power_mw,143.107
-borax_cluster,setup_slack_ns,0.019336
-borax_cluster,synth_cells,34678
+borax_cluster,power_mw,154.508
+borax_cluster,setup_slack_ns,0.022711
+borax_cluster,synth_cells,34609
 borax_cluster,timed_endpoints,59326
-borax_cluster,wire_length_um,488047
+borax_cluster,wire_length_um,495189
 borax_cluster_metal_eco,bench_hit_latency_cycles,11
 borax_cluster_metal_eco,bench_sustained_lookups_per_cycle,3.156
 borax_cluster_metal_eco,cell_area_um2,7425.89
