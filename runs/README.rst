@@ -85,6 +85,7 @@ Run   RTL          Stage reached                       WNS    TNS  Hold   Overfl
 30    ``8e4b702``  ECO and final, park buffer at the   +21.8  0    +8.9   1         0      n/a
                    east edge
 31    ``30fa4ef``  whole sign-off, recorded            +25.8  0    +8.7   1         0, 0   3,365
+32    ``924abf4``  whole sign-off, clean, judged       +25.8  0    +8.7   1         0, 0   3,365
 ====  ===========  ==================================  =====  ===  =====  ========  =====  =====
 
 Run 1 hung the SRAM clock pins straight on register leaves and left the ports without
@@ -154,6 +155,7 @@ Run   Commit       Stage reached                       WNS      TNS     Hold   O
 39    ``4f41186``  whole sign-off, clean, judged       +19.3    0       +7.4   38        0, 0   7,426
 40    ``8e4b702``  ECO and final on the 1.4 shard      +17.9    0       +9.3   31        0      n/a
 41    ``0255c0d``  whole sign-off, recorded            +22.7    0       +8.9   31        0, 0   7,387
+42    ``924abf4``  whole sign-off, clean, judged       +22.7    0       +8.9   31        0, 0   7,387
 ====  ===========  ==================================  =======  ======  =====  ========  =====  =====
 
 Runs 3 to 6 are recorded in ``borax_cluster_channel.rst`` and
@@ -220,7 +222,8 @@ sources, the round-robin newflow pick and the park buffer against the shard's ea
 (``release_1_4.rst``). Run 29 stopped at the route stage's overflow check with 134 gcell
 edges over; the trials that found the cause ran from synthesis to that check and are
 listed in the record, not here. Runs 31 and 41 are the sign-off runs whose figures
-``signoff.csv`` holds. The hold of runs 30 and 40 is the flow's own on extracted wires.
+``signoff.csv`` holds. Runs 32 and 42 are the judging run of release 1.4, ``make signoff``
+from a clean checkout of ``924abf4`` without recording, with the same final DEFs. The hold of runs 30 and 40 is the flow's own on extracted wires.
 
 Rows of the metal change of release 1.3 on the top (``borax_cluster_metal_eco``), in the
 same units. Each build starts from the routed top of run 38 and changes no cell;

@@ -216,3 +216,22 @@ Not done
   the documents do not bound how long one shard's installs can be held back by the
   others. The shard's count of newflows ahead is the sharp check of the order.
 - ``make spare-trial`` was not run on the new top.
+
+Judging
+-------
+
+A clean checkout of ``924abf4``, with ``build/`` a link to an empty folder and the
+locked limits beside it, ran ``make signoff`` as committed and without recording:
+
+.. code-block:: text
+
+   # Verdicts of make signoff at commit 924abf4
+   borax_shard     signoff                SIGNOFF PASS borax_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   borax_cluster   signoff                SIGNOFF PASS borax_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   all             ir-budget              PASS
+
+The lock, record and levels checks passed, every other verdict of the run (build,
+bump sources, scan shift, four-state, SLVT share, utilization, floorplan, spares, flat
+timing, bad inputs, hand-off) was PASS, and both final DEFs have the SHA-256 of the
+recorded layouts (shard ``dcc5acd0...``, top ``7373caca...``). CI passed 13 of 13 on
+the same commit in a clean checkout.
