@@ -3,7 +3,7 @@ Release 1.1: the INSERT_PEAK ECO
 
 Release 1.1 adds one read-only register to the cluster top, ``INSERT_PEAK`` at 0x110C, which holds the highest insert-queue level since the core reset ended. Software reads it to see how close installs came to filling the insert queue. The register is added as a functional ECO on the routed and signed-off top of release 1.0.1. The partition, the ports, the pins, the outline, the clocks and the partition's layout do not change. The register itself is specified in the Borax-FC interface, Register map.
 
-Release 1.2 carries the register in its RTL and bench, and its base layers are new, so the ECO's files left the sources after release 1.1. This document describes release 1.1 as it is built at its own commit, ``4fd6d41``, where ``make signoff`` rebuilds release 1.0.1 and then the ECO. Of ``eco/``, only ``derive_patch.py`` stays in later commits, for the next change, with its small bad-input case in ``tests/cases/eco_derive``.
+Release 1.2 carries the register in its RTL and bench, and its base layers are new, so later commits do not build the ECO. Its patches, layout script, targets, sign-off configuration, design description and make rules stand in ``eco/release_1_1`` as they were at ``4fd6d41``, outside the build and CI, and they run at that commit, where ``make signoff`` rebuilds release 1.0.1 and then the ECO. The derivation stays as ``eco/derive_patch.py``, as release 1.3 changed it. This document describes release 1.1 as it is built there.
 
 At ``4fd6d41`` the sources of release 1.0.1 stay as they are, so ``make`` still rebuilds and signs off release 1.0.1, and everything that belongs to the ECO is in ``eco/``:
 

@@ -492,7 +492,7 @@ Responses of one flow leave the shard in the order in which the shard accepted t
 New flows and installs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each newflow carries the tracker tag and the flow's slot. The insert engine must answer every newflow with exactly one install of the same tag, and send no other install. It can answer after any delay and in any order among the outstanding tags. From release 1.4 on, the shard offers the tags whose newflow is still to be sent round robin: the lowest such tag above the tag that it offered last, or else the lowest such tag, and the lowest such tag first after a core reset. A tag is therefore offered after at most ``TRACKER_ENTRIES`` − 1 other newflows, counted from the edge at which its entry is allocated (five edges after the lookup's ``lkup_req`` handshake, plus any cycles in which installs hold the way SRAMs before its read), however long new flows keep arriving. Releases up to 1.3 offered the lowest such tag first and bound no wait. A tag is used again only after its install has been taken and its parked lookups have been sent.
+Each newflow carries the tracker tag and the flow's slot. The insert engine must answer every newflow with exactly one install of the same tag, and send no other install. It can answer after any delay and in any order among the outstanding tags. The shard offers the tags whose newflow is still to be sent round robin: the lowest such tag above the tag that it offered last, or else the lowest such tag, and the lowest such tag first after a core reset. A tag is therefore offered after at most ``TRACKER_ENTRIES`` − 1 other newflows, counted from the edge at which its entry is allocated (five edges after the lookup's ``lkup_req`` handshake, plus any cycles in which installs hold the way SRAMs before its read), however long new flows keep arriving. A tag is used again only after its install has been taken and its parked lookups have been sent.
 
 ``install_ready`` does not depend on the response port, on lookups or on ``newflow_ready``. After the reset sweep it is low only for a few cycles at a time, while an earlier install is using the way SRAMs or is between its read and its write of the same set, and never for more than 8 cycles in a row. ``newflow_valid`` can stay high for any time while ``newflow_ready`` is low, and lookups continue meanwhile (new flows keep parking until the tracker or the park buffer is full).
 

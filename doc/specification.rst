@@ -166,7 +166,7 @@ The pending-flow tracker has ``TRACKER_ENTRIES`` entries, 24 in this design (see
      - the list is empty. A lookup that matches the entry joins it and returns it to draining.
      - the last descriptor is in the response queue, no join to the entry is in S4, and at least four cycles have passed since the install write (to free)
 
-A newflow leaves from the picker over entries with newflow-pending set, never from the pipeline, so ``newflow_ready`` never holds up a lookup. The picker is round robin. A register marks the entries above the one offered last, the lowest pending entry among them is offered next, or else the lowest pending entry, and a core reset clears the register, so entry 0 goes first. A pending entry is therefore offered after at most ``TRACKER_ENTRIES`` − 1 other newflows, whatever the rate of misses. Allocation still takes the lowest free entry.
+A newflow leaves from the picker over entries with newflow-pending set, never from the pipeline, so ``newflow_ready`` never holds up a lookup. The picker is round robin. A register marks the entries above the one offered last, the lowest pending entry among them is offered next, or else the lowest pending entry, and a core reset clears the register, so entry 0 goes first. A pending entry is therefore offered after at most ``TRACKER_ENTRIES`` − 1 other newflows, whatever the rate of misses. Allocation takes the entry kept ready in a register, which is loaded with the lowest free entry at each allocation, or with the first entry that frees when none was free.
 
 Park buffer
 ~~~~~~~~~~~

@@ -31,13 +31,13 @@ signoff`` or CI, since the layouts built from the sources carry the change alrea
 Newflow starvation
 ------------------
 
-The shard's newflow picker took the lowest-numbered pending entry, and allocation
-takes the lowest free entry. Under a flood of new flows each install freed a low entry,
-the next miss took it, and it was pending again before the next insert credit came
-back, so it won over every higher pending entry for as long as misses kept coming. The
-lookups parked on the higher entries waited for the flood to end, without bound. The
-RTL change after the freeze has its reason in the failing test below (Borax-FC
-specification, Tracker).
+The shard's newflow picker took the lowest-numbered pending entry, and allocation takes
+the entry kept ready in a register, which is loaded with the lowest free entry at each
+allocation. Under a flood of new flows each install freed a low entry, a miss soon took
+it, and it was pending again before the next insert credit came back, so it won over
+every higher pending entry for as long as misses kept coming. The lookups parked on the
+higher entries waited for the flood to end, without bound. The RTL change after the
+freeze has its reason in the failing test below (Borax-FC specification, Tracker).
 
 Commit ``163f75f`` makes the pick round robin, as the drain's already was. A register
 marks the entries above the one offered last, the lowest pending entry among them goes
@@ -80,8 +80,9 @@ response crossbars, the insert engine's capture of newflows and the drain pick a
 round robin. The shard's way SRAMs serve an install before a lookup, but each install
 answers a newflow of one of the ``TRACKER_ENTRIES`` entries, so a lookup waits for at
 most that many installs. The selection table serves AHB first, and AHB never takes it
-two cycles running. The lowest-free allocation of tracker entries and park slots hands
-out resources and keeps no requester waiting. No other fixed-priority choice was found.
+two cycles running. The allocation of tracker entries and park slots, from registers
+loaded with the lowest free one, hands out resources and keeps no requester waiting. No
+other fixed-priority choice was found.
 
 Park buffer
 -----------
